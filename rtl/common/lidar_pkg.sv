@@ -28,6 +28,9 @@ package lidar_pkg;
   localparam int COUNT_W = 16;
   localparam int FRAME_WORDS = NUM_BANKS * WORDS;
 
+  // FRAME CONTROL
+  localparam int ACQ_DELAY = 3;               // frame_start to first taken strobe
+
   // CONFIGURATION PORT
   localparam int CFG_ADDR_W = 8;
   localparam int CFG_DATA_W = 16;

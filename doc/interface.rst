@@ -1,0 +1,514 @@
+Interface
+=========
+
+This is what an integrator, a software writer and a verification engineer see of
+``lidar_top`` and of its column tile ``lidar_tile``: the ports, the cycle timing at
+each port, the registers, and what each reset does. Cycle numbers count rising
+edges of the core clock (``clk_core``, 714 ps). "Cycle n" is the clock period that
+begins at edge n. A signal "in cycle n" is sampled at the edge that ends cycle n.
+
+Sizes follow ``COLS_PER_TILE`` (``C`` below, 16 as built) in the package
+``lidar_pkg``. Column ``c`` of the array belongs to tile ``c / C`` as its local
+column ``c % C``.
+
+Column protocol
+---------------
+
+Each column has a strobe, a 10-bit coarse count, a 15-bit thermometer fine code and
+a 9-bit row code, all synchronous to ``clk_core``. A strobe is one cycle high with
+its data valid in the same cycle.
+
+.. list-table:: Column fields
+   :header-rows: 1
+
+   * - field
+     - bits of column c at the top
+     - meaning
+   * - ``col_strobe``
+     - ``[c]``
+     - first arrival stamped by the column converter
+   * - ``col_coarse``
+     - ``[10c+9 : 10c]``
+     - coarse time
+   * - ``col_fine``
+     - ``[15c+14 : 15c]``
+     - fine time, thermometer code
+   * - ``col_row``
+     - ``[9c+8 : 9c]``
+     - wired-OR of the 3-of-9 codes of the pixels that fired
+   * - ``col_grant``
+     - ``[c]``
+     - recharge grant to the column
+
+Grant
+  Every strobe in cycle n gives ``col_grant`` high in cycle n+3 and in no other
+  cycle, whatever happens to its event, also while ``acq`` is low and while the
+  core is in reset. Strobes closer than three cycles give one grant each.
+
+Taken strobes
+  A strobe in cycle n is *taken* when the tile's ``acq`` input is high in cycle n
+  and the tile is not in reset. At the top that is when n lies in the acquisition
+  window (see Frame control). Strobes that are not taken are only granted: they are
+  not counted, do not wake the tile and do not take part in overrun spacing.
+
+Overrun
+  A taken strobe 1 to 7 cycles after the previous taken strobe of the same column is
+  an overrun: it is granted, counted as a strobe and as an overrun, and dropped. The
+  spacing counts from the previous taken strobe, overrun or not. A strobe exactly 8
+  cycles or more after the previous one is normal traffic.
+
+Fine code
+  The fine value is the number of ones in ``col_fine`` (0 to 15). Bubbles in the
+  thermometer code are tolerated by counting.
+
+Timestamp
+  ``t = 16 * coarse + fine`` (14 bits).
+
+Row code
+  The row weight is the number of ones in ``col_row``.
+
+  * Weight 3: a row event. Its index is the code's rank among the 84 codes of weight
+    3 in ascending binary order (``0b000000111`` is rank 0, ``0b111000000`` is rank
+    83). With set bit positions ``p1 < p2 < p3`` the rank is
+    ``C(p1,1) + C(p2,2) + C(p3,3)``. Ranks 0 to 63 are rows 0 to 63; ranks 64 to 83
+    are code errors.
+  * Weight 4 or more: a collision (two pixels fired together).
+  * Weight 0 to 2: a code error.
+
+  Collisions and code errors are counted and dropped.
+
+Coincidence filter
+  With ``coinc_enable`` = 1, a valid event of column c strobed in cycle s is kept
+  only when column c-1 or column c+1 has a taken strobe that is not an overrun, in
+  one of the cycles s-7 to s+7, whose timestamp differs from the event's by at most
+  ``coinc_window``. The neighbor's strobe counts whatever its own row code is.
+  Neighbors across a tile edge count like any other (the top feeds each tile the
+  edge columns of its neighbors on ``nbw_`` and ``nbe_``). Column 0 of the array has
+  no west neighbor and column 127 no east neighbor. With ``coinc_enable`` = 0 every
+  valid event passes. A dropped event is counted as filtered.
+
+Binning
+  ``d = t - offset[c]``, with ``offset`` the column's 14-bit register. The event is
+  kept when ``0 <= d < (32 << bin_shift)``, and its bin is ``d >> bin_shift``
+  (0 to 31). An event outside this range is counted as out of range and dropped.
+
+Histogram
+  Each kept event adds one to bin ``bin`` of the macropixel of its pixel
+  (columns ``4m`` to ``4m+3`` and rows ``4r`` to ``4r+3``), saturating at 65535.
+
+Throughput
+  Every column may strobe every 8 cycles, all at once, in every cycle of an
+  acquisition. All such events are kept and counted in the histogram when the
+  filter and binning keep them, with no loss, as long as ``ro_ready`` does not stall
+  the readout of an earlier frame (it cannot: acquisitions start only in IDLE).
+
+Frame control
+-------------
+
+The frame controller has the states SWEEP, IDLE, ARM, ACQUIRE, DRAIN and READOUT
+(state codes 0 to 5 in ``STATUS``).
+
+.. list-table:: Frame states
+   :header-rows: 1
+
+   * - state
+     - what happens
+     - leaves to
+   * - SWEEP
+     - After every core reset all histogram words are written to zero, 128 cycles,
+       all banks at once. ``frame_start`` is counted as missed.
+     - IDLE
+   * - IDLE
+     - Waits for ``frame_start``. Configuration writes are allowed.
+     - ARM on ``frame_start``
+   * - ARM
+     - Waits until a register write that was accepted by the core register bus no
+       later than the ``frame_start`` cycle has been performed (zero cycles when
+       none is in flight). New configuration writes get SLVERR.
+     - ACQUIRE
+   * - ACQUIRE
+     - ``acq`` is high at every tile for ``ACQ_CYCLES`` cycles.
+     - DRAIN
+   * - DRAIN
+     - Waits until every tile's ``busy``, every lane input register, every spine
+       stage and every engine have been empty for longer than the round trip of
+       ``acq`` out and ``busy`` back.
+     - READOUT
+   * - READOUT
+     - Reads every histogram word in order and clears it (see Readout stream).
+     - IDLE after the last word has been read and cleared
+
+``frame_start`` is sampled in every cycle, and each cycle in which it is high is one
+request. A request in IDLE starts a frame. A request in any other state is counted
+in ``MISSED_STARTS`` and ignored. Requests while the core is in reset are not
+counted.
+
+Acquisition window
+  When ``frame_start`` is high in cycle F (in IDLE) and no write is in flight, strobes
+  are taken in cycles ``F + 3`` to ``F + 2 + ACQ_CYCLES`` inclusive
+  (``ACQ_DELAY`` = 3 in ``lidar_pkg``). When a write is in flight, the window
+  starts ``ACQ_DELAY`` cycles after the last cycle of ARM instead. With
+  ``ACQ_CYCLES`` = 0 no strobe is taken and the frame reads out an empty histogram.
+
+Readout stream
+--------------
+
+READOUT reads the banks in the order tile, bank, word address. Word ``w`` of the
+frame (0 to ``FRAME_WORDS`` - 1, 4096 as built) is word address ``w % 128`` of
+bank ``(w / 128) % (C/4)`` of tile ``w / (128 * C/4)``. Each word is written to zero
+in the cycle after it is read.
+
+.. list-table:: Stream port (``clk_core``)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``ro_valid``
+     - out
+     - a word is offered
+   * - ``ro_data[63:0]``
+     - out
+     - the word
+   * - ``ro_last``
+     - out
+     - high with the frame's last word
+   * - ``ro_ready``
+     - in
+     - the word is taken when ``ro_valid`` and ``ro_ready`` are both high
+
+While ``ro_valid`` is high and ``ro_ready`` low, ``ro_valid``, ``ro_data`` and
+``ro_last`` hold. No word is lost or repeated under any pattern of ``ro_ready``.
+Words reach the port in frame order. ``ro_valid`` is low while the core is in reset
+and during SWEEP.
+
+Histogram word
+  Bank ``b`` of tile ``k`` holds macropixel column ``4k'`` where ``k' = k*C/4 + b``,
+  that is array columns ``C*k + 4b`` to ``C*k + 4b + 3``. Word address ``a`` holds
+  macropixel row ``r = a >> 3`` (array rows ``4r`` to ``4r+3``) and bins
+  ``4*(a & 7)`` to ``4*(a & 7) + 3``. Bin ``4*(a & 7) + i`` is
+  ``ro_data[16i+15 : 16i]``.
+
+Control port (AXI4-Lite)
+------------------------
+
+The slave runs on ``clk_ctrl``, the core clock divided by two. Its edges coincide
+with every second core edge. ``ctrl_phase`` is a core-domain output that is high in
+each core cycle that ends on a control edge, so a master clocked by the core clock
+uses it as its clock enable.
+
+.. list-table:: Control port (``clk_ctrl``)
+   :header-rows: 1
+
+   * - channel
+     - signals
+   * - write address
+     - ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[15:0]``
+   * - write data
+     - ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``
+   * - write response
+     - ``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``
+   * - read address
+     - ``axil_arvalid``, ``axil_arready``, ``axil_araddr[15:0]``
+   * - read data
+     - ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``
+
+The protection signals are not implemented. The slave handles one access at a time.
+It asserts ``axil_awready`` and ``axil_wready`` together, once both valids are high
+and no access is in progress. When a read and a write are both waiting at one control edge,
+the write is served first. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
+Address bits [1:0] are ignored.
+
+``ctrl_phase``
+  High in the core cycle that ends on each control edge. While the control reset
+  holds the control clock gate open, ``ctrl_phase`` is low. After release the first
+  control edge is the second core edge after the last held-open edge, and
+  ``ctrl_phase`` is high in the core cycle that ends on it.
+
+Register map
+------------
+
+All registers are 32 bits. Control-domain registers answer at all times.
+Core-domain registers answer SLVERR, change nothing and return zero data while the
+core is in reset or SWEEP.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - reset
+     - contents
+   * - ``0x0000``
+     - ``ID``
+     - control
+     - RO
+     - ``0x4C44_1008``
+     - ``0x4C44``, ``COLS_PER_TILE`` [15:8], number of tiles [7:0]
+   * - ``0x0004``
+     - ``STATUS``
+     - control
+     - RO
+     - 0
+     - [0] ``CORE_READY`` (core out of reset and SWEEP done), [6:4] frame state
+   * - ``0x0100``
+     - ``ACQ_CYCLES``
+     - core
+     - RW
+     - 1024
+     - acquisition length in core cycles
+   * - ``0x0104``
+     - ``FRAME_COUNT``
+     - core
+     - RO
+     - 0
+     - frames whose READOUT has ended, saturating
+   * - ``0x0108``
+     - ``MISSED_STARTS``
+     - core
+     - RO
+     - 0
+     - ``frame_start`` requests ignored, saturating
+   * - ``0x1000 + (k << 10) + (a << 2)``
+     - tile k register a
+     - core
+     - see tile map
+     - see tile map
+     - tile k, 0 <= k < 8, 0 <= a < 256; data in [15:0], [31:16] read 0
+
+Error responses
+  * A write while the frame state is not IDLE: SLVERR, no change.
+  * A write with ``axil_wstrb`` other than ``4'b1111``: SLVERR, no change.
+  * A write to ``ID``, ``STATUS``, ``FRAME_COUNT`` or ``MISSED_STARTS``: SLVERR.
+  * Any access to an address not in the table: SLVERR, read data zero.
+  * A core-domain access while the core is in reset or SWEEP, or one in flight when
+    the core reset arrives: SLVERR, read data zero.
+
+Writes to a tile register that the tile map marks read-only, or to an unmapped tile
+address, are forwarded, ignored by the tile and answered OKAY. Reads of unmapped
+tile addresses return zero with OKAY.
+
+Tile register map
+-----------------
+
+.. list-table:: Tile registers (16 bits)
+   :header-rows: 1
+
+   * - tile address
+     - name
+     - access
+     - reset
+     - contents
+   * - ``0x00``
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``coinc_enable``; [1] writing 1 clears all seven counters, reads 0
+   * - ``0x01``
+     - ``COINC_WINDOW``
+     - RW
+     - 0
+     - [7:0] window in fine LSBs
+   * - ``0x02``
+     - ``BIN_SHIFT``
+     - RW
+     - 0
+     - [3:0]
+   * - ``0x10 + c``
+     - ``OFFSET[c]``
+     - RW
+     - 0
+     - [13:0] offset of local column c, c < ``COLS_PER_TILE``
+   * - ``0x20 + 2n``
+     - counter n, low half
+     - RO
+     - 0
+     - bits [15:0]; the read also copies bits [31:16] into the holding register
+   * - ``0x21 + 2n``
+     - counter n, high half
+     - RO
+     - 0
+     - the holding register
+
+Counters, 32 bits, saturating at ``0xFFFF_FFFF``, cleared by the core reset and by
+``CONTROL[1]``:
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - n
+     - counts
+   * - 0
+     - taken strobes of the tile's own columns
+   * - 1
+     - collisions (taken, not overrun, weight 4 or more)
+   * - 2
+     - code errors (taken, not overrun, weight 0 to 2, or rank 64 to 83)
+   * - 3
+     - overruns
+   * - 4
+     - events dropped by the coincidence filter
+   * - 5
+     - events out of the binning range
+   * - 6
+     - events dropped at a full lane FIFO
+
+For every tile: strobes = collisions + code errors + overruns + filtered + out of
+range + lane overflows + events delivered to the histogram. A counter is read low
+half first, then high half, which gives a consistent 32-bit value. A clear and an
+increment in the same cycle leave the counter at zero.
+
+Tile ports
+----------
+
+The tile's ports are internal to the block. They are given here for the tile's own
+timing and for verification at the tile's boundary.
+
+.. list-table:: ``lidar_tile`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock; synchronous reset, active low, from a register of the top
+   * - ``col_strobe[C-1:0]``, ``col_coarse[10C-1:0]``, ``col_fine[15C-1:0]``, ``col_row[9C-1:0]``
+     - in
+     - local columns, packed as at the top
+   * - ``col_grant[C-1:0]``
+     - out
+     - grants, three cycles after each strobe
+   * - ``nbw_strobe``, ``nbw_coarse[9:0]``, ``nbw_fine[14:0]``
+     - in
+     - copy of the column west of local column 0 (tied low at the array edge)
+   * - ``nbe_strobe``, ``nbe_coarse[9:0]``, ``nbe_fine[14:0]``
+     - in
+     - copy of the column east of local column C-1 (tied low at the array edge)
+   * - ``acq``
+     - in
+     - strobes are taken while high
+   * - ``busy``
+     - out
+     - registered: high in cycle n+1 when a taken event is in any capture, decode,
+       slot, binning or lane FIFO stage in cycle n
+   * - ``ev0_valid``, ``ev0_data[14:0]``, ``ev0_ready``
+     - out, out, in
+     - lane 0, local columns 0 to C/2-1; data ``{col[3:0], row[5:0], bin[4:0]}``
+   * - ``ev1_valid``, ``ev1_data[14:0]``, ``ev1_ready``
+     - out, out, in
+     - lane 1, local columns C/2 to C-1
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[15:0]``
+     - in
+     - one-cycle register request
+   * - ``cfg_rvalid``, ``cfg_rdata[15:0]``
+     - out
+     - read data, exactly two cycles after a read request
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - scan; ``test_mode`` holds the root clock gate open for capture
+
+Tile timing
+  A taken strobe in cycle 0 is captured at the end of cycle 0, decoded in cycle 1,
+  held in its column's coincidence slot in cycles 3 to 10, binned in cycle 11, and
+  written into its lane FIFO no earlier than the end of cycle 12. Each lane FIFO
+  holds 16 events. Up to C/2 events may enter a lane in one cycle, in ascending
+  column order. The room counts entries free at the start of the cycle; events that
+  do not fit are dropped, highest columns first, and counted as lane overflows. An
+  event leaves when ``evN_valid`` and ``evN_ready`` are both high. Events of one
+  lane leave in the order of their strobe cycles, and within one cycle in ascending
+  column order.
+
+``cfg_`` requests
+  A request in cycle n is captured at the end of cycle n and performed in cycle n+1.
+  A read returns ``cfg_rvalid`` high with ``cfg_rdata`` in cycle n+2. A request may
+  come in every cycle. A write followed by a read of the same register in the next
+  cycle returns the new value. A write has no response.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``clk_core``
+     - port ``clk``
+     - 714 ps
+   * - ``clk_ctrl``
+     - clock gate on ``clk_core``, enabled on alternate cycles
+     - 1428 ps
+   * - ``clk_shift``
+     - port ``clk`` in shift mode
+     - 10 ns
+
+.. list-table:: Resets (asynchronous at the pins, active low)
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_core_n``
+     - 8 core cycles
+     - tiles, lane registers, engines, frame controller, readout, register bus;
+       histogram words are undefined until the sweep ends
+   * - ``rst_ctrl_n``
+     - 8 core cycles
+     - the AXI slave and the control-domain registers
+
+Both pins are synchronized to ``clk_core`` by two plain flops. A reset takes effect
+within 3 core cycles of the pin falling, and ends within 3 core cycles of the pin
+rising. The two resets may be asserted in any order and overlap in any way.
+
+Core reset alone
+  Tiles, banks, frame controller and readout are cleared. Grants continue. A word
+  offered on the stream is withdrawn and the frame is lost. Then SWEEP runs, and
+  ``STATUS.CORE_READY`` rises when it ends, at most 140 core cycles after the pin
+  rises. Core-domain accesses answer SLVERR until then, including one in flight
+  when the reset arrives. Control-domain registers answer throughout.
+
+Control reset alone
+  The AXI slave is cleared and its ready and valid outputs go low. The frame in
+  progress continues. After release the slave asserts no ready until the core
+  register bus has finished any access that was in flight, and discards its
+  response. ``ctrl_phase`` is low while the reset holds the control clock gate open.
+
+Both resets
+  Everything above. The order in which they end is free.
+
+Modes
+  ``func``: ``scan_en`` = 0 and ``test_mode`` = 0. ``shift``: ``scan_en`` = 1 and
+  ``test_mode`` = 1, every clock gate is open, and every chain shifts on
+  ``clk_shift``. In functional use both inputs must be tied low.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes of simultaneous requests
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI read and write waiting at one control edge
+     - the write is served first
+   * - register write in flight and ``frame_start``
+     - the frame starts after the write (ARM), and uses the new value
+   * - ``frame_start`` outside IDLE
+     - counted as missed and ignored
+   * - two events of one bin in consecutive cycles
+     - both counted (forwarding beside the macro read)
+   * - two events of one word, other bins, in consecutive cycles
+     - both counted
+   * - more events for a lane than free FIFO entries
+     - lowest columns kept, the rest counted as lane overflows
+   * - counter clear and increment in one cycle
+     - counter is zero
+   * - strobe and reset in one cycle
+     - granted, not taken
+   * - counter low-half read and an increment in the same cycle
+     - the read returns the value before the increment, and the held high half
+       matches it
