@@ -1,0 +1,221 @@
+Design review
+=============
+
+The plan of the block was reviewed before any design work. The reviewers had no part
+in the plan and were given only the requirements and the plan. They worked concrete
+cases through it step by step (area and pin counts against the floorplan, timing
+budgets across the level boundary and the corners, the clock and power plans, and the
+hazards of the design itself), recomputed its budgets, and reported only faults that
+they could show with a failing case. The plan was then fixed, and the fixes stand in
+the design plan and the interface specification.
+
+A second, independent reading of the plan found five more cases (S1 to S5). All five
+are fixed in the interface specification as now written.
+
+Each row names the bench run (``test=...``) or the flow run that covers it. The bench
+and the flow runs are being written now, so every test is still pending.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 34 8 27 16 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A tile sleeps when an 8-cycle core reset arrives. Its wake register resets to
+       0, so the root gate stays shut, and slot valids, FIFO pointers, counters and
+       offsets keep their power-up values. ``busy`` and ``ev0_valid`` come out
+       unknown. Bank, lane, readout and AXI gates at the top fail the same way.
+     - serious
+     - Each gate enable includes the registered reset of its domain, and ``awake``
+       resets to 1.
+     - four-state simulation after reset, ``test=resets`` from random start states
+     - fixed in the plan, test pending
+   * - R2
+     - A write to ``OFFSET[3]`` in IDLE reaches a sleeping tile. The registered wake
+       opens the root gate two edges later, when the request has gone, so the write is
+       lost, and a read never returns ``cfg_rvalid``, which hangs the AXI port.
+     - serious
+     - The ``cfg_`` request is captured behind its own gate, enabled by
+       ``cfg_valid``, performed a cycle later and answered at a fixed latency.
+     - ``test=registers``, every tile register written and read back in IDLE with all
+       tiles asleep
+     - fixed in the plan, test pending
+   * - R3
+     - Column 5 strobes in cycle 0 and the core reset reaches the tile from cycle 1.
+       The reset clears the grant pipeline, the grant due in cycle 3 never leaves, and
+       the pixel is not recharged.
+     - serious
+     - The three-flop grant path has no reset and is flushed by the strobes. Every
+       strobe is granted three cycles later, in reset too, and its event is not taken.
+     - ``test=resets``, strobes in every cycle around a core reset, grant latency
+       checked
+     - fixed in the plan, test pending
+   * - R4
+     - A tile counter read is on the register bus when ``rst_core_n`` falls. Bus and
+       tile are cleared and no response returns. With the core held in reset, a
+       pending core read also blocks the ID and STATUS reads behind it.
+     - serious
+     - In core reset and SWEEP, core-register accesses complete at once with SLVERR,
+       and so does one in flight when the reset arrives.
+     - ``test=resets``, core reset in each cycle of an AXI read and of a write, with
+       the response and the next access checked
+     - fixed in the plan, test pending
+   * - R5
+     - The control reset synchronizer ran on ``clk_ctrl``, whose gate depends on the
+       divider that this reset clears. At release the control clock could stop, or
+       give edges 714 ps apart to paths timed at 1428 ps. The raw pin also drove a
+       gate enable.
+     - serious
+     - Both resets are synchronized on the free-running core clock. The control reset
+       holds the control clock gate open and resets the divider, which restarts at a
+       stated phase.
+     - ``test=ctrl_reset`` at minimum length, in mid-traffic and in each cycle of an
+       access, and the crossing check of sign-off
+     - fixed in the plan, test pending
+   * - R6
+     - The last event of a sparse frame waits in a lane input register of the top
+       while ``busy`` is low and both engine stages are empty. READOUT reads and
+       clears its word while the increment writes it, so the count is lost or carried
+       into the next frame.
+     - serious
+     - DRAIN ends only after ``busy``, the lane registers, the spine stages and the
+       engines have been empty for longer than the round trip of ``acq`` and
+       ``busy``.
+     - ``test=drain``, strobes in each of the last acquisition cycles on a quiet array,
+       histogram checked bin by bin
+     - fixed in the plan, test pending
+   * - R7
+     - ``acq`` was part of the wake condition, so with only tile 3 strobing, all eight
+       root gates stayed open. About 1,700 gated flops a tile clocked every cycle, and
+       the one-tile case came to 40 to 75% of full load against a limit of 30%.
+     - serious
+     - ``acq`` is sampled with each strobe and is no longer part of the wake
+       condition. The neighbor slots have a gate of their own, so a neighbor strobe
+       wakes nothing.
+     - ``test=one_tile`` and its partial-load power report
+     - fixed in the plan, test pending
+   * - R8
+     - With the stream port at the middle, the last word of tile 0 and the first word
+       of tile 1 reach one chain stage in the same cycle. One word is lost after its
+       bank word was cleared, three times a frame.
+     - serious
+     - The readout chain has the same number of stages from every bank.
+     - ``test=readout``, full frames of known contents under steady and random
+       ``ro_ready``
+     - fixed in the plan, test pending
+   * - R9
+     - A core pulse that is high only in the cycle that starts on a control edge is
+       not seen by the control flops. A control request one control cycle long is
+       seen by the core in two cycles and issued twice, so a read gets two
+       ``cfg_rvalid`` and the next read returns wrong data.
+     - serious
+     - Core signals that the control domain reads change only in the core cycle that
+       ends on a control edge. Core logic acts on a control signal once, in the core
+       cycle after a control edge.
+     - ``test=registers``, back-to-back AXI reads and writes at both control phases
+     - fixed in the plan, test pending
+   * - R10
+     - The macro Liberty gives 2.7 pJ a cycle on each clock pin. With one gate for
+       ``rclk`` and ``wclk`` together, a macro draws about 7 mW at full load against
+       the 2.0 mW assumed. The top could then not meet 1.8% of drop with 0.6% given
+       to the tile.
+     - serious
+     - Separate read and write clock gates, each open only on its access cycles
+       (about 3.8 mW a macro). The 2.4% at workload power is split 0.3% tile and 2.1%
+       top, and the bumps feed at their pad areas.
+     - power reports at both levels, with macro power marked as an estimate, and IR
+       drop at both levels
+     - fixed in the plan, run pending
+   * - R11
+     - The tile outline was sized on synthesized area. 3,700 um2 at 68% gives 104 x 52
+       um, but scan, clock tree, repair and hold buffers add 8 to 24% in this kit, so
+       the routed tile lands at 74 to 85%.
+     - serious
+     - The outline is sized for 68% of the routed cell area (about 112 x 56 um) and
+       set again from the first routed tile.
+     - utilization script on the routed tile
+     - fixed in the plan, run pending
+   * - R12
+     - ``ro_last`` was fixed at word 4096, which is right only at 16 columns a tile.
+     - minor
+     - The last word is derived from ``COLS_PER_TILE``.
+     - ``test=readout``, frame length check
+     - fixed in the plan, test pending
+   * - R13
+     - Forwarding matched on the word only. Bins 4 and 5 of one macropixel in
+       consecutive cycles gave bin 5 the count of bin 4 plus one.
+     - minor
+     - The match is on the word and the 16-bit lane.
+     - ``test=forwarding``, increments of one word, other lanes, in consecutive cycles
+     - fixed in the plan, test pending
+   * - R14
+     - An 8-entry lane FIFO had no margin at one event a cycle. One cycle of
+       ``evN_ready`` low lost an event in every later burst.
+     - minor
+     - 16 entries.
+     - ``test=workload`` with aligned strobes, every count checked
+     - fixed in the plan, test pending
+   * - R15
+     - "Within 8 cycles" made a strobe exactly 8 cycles after the previous one an
+       overrun.
+     - minor
+     - An overrun is a strobe 1 to 7 cycles after the previous one.
+     - ``test=random``, strobe spacings of 7, 8 and 9 cycles
+     - fixed in the plan, test pending
+   * - R16
+     - A configuration write could still be on the register bus when ``frame_start``
+       arrives, so the first cycles of the frame used the old value.
+     - minor
+     - ``frame_start`` is taken after any write in flight has been performed (ARM).
+     - ``test=registers``, a window write and a frame start in the same cycle
+     - fixed in the plan, test pending
+   * - R17
+     - 16-bit counters saturate after about 23 us at full load.
+     - minor
+     - 32-bit counters.
+     - ``test=workload``, counter reads after the full-load run
+     - fixed in the plan, test pending
+   * - S1
+     - Columns keep strobing on ambient light after the acquisition. Every strobe
+       raised ``busy``, so DRAIN did not end.
+     - serious
+     - Strobes are taken only while ``acq`` is high, and ``busy`` covers only events
+       captured then.
+     - ``test=drain``
+     - fixed in the specification, test pending in ``test=drain``
+   * - S2
+     - ``ctrl_phase`` stayed high while the control reset held the control clock gate
+       open, so an AXI master on the core clock sampled at twice the timed rate.
+     - serious
+     - ``ctrl_phase`` is low while the control reset holds the gate open, and resumes
+       for the first normal control edge.
+     - ``test=ctrl_reset``
+     - fixed in the specification, test pending in ``test=ctrl_reset``
+   * - S3
+     - A 32-bit tile counter read as two 16-bit halves could be torn by an increment
+       between the two reads.
+     - minor
+     - A low-half read copies the high half into a holding register, which the
+       high-half read returns. The order low then high is specified.
+     - ``test=registers``
+     - fixed in the specification, test pending in ``test=registers``
+   * - S4
+     - A read left on the core register bus by a control reset could answer the next
+       AXI read.
+     - serious
+     - After a control reset the slave keeps its ready outputs low until the core bus
+       is idle, and discards any response that arrives before.
+     - ``test=ctrl_reset``
+     - fixed in the specification, test pending in ``test=ctrl_reset``
+   * - S5
+     - Ambient strobes between frames kept tiles awake and broke the idle power limit.
+     - serious
+     - Strobes set the wake condition only while ``acq`` is high. Strobe counts and
+       overrun spacing cover those strobes only. Grants still answer every strobe.
+     - ``test=idle`` and the idle power report
+     - fixed in the specification, test pending in ``test=idle``

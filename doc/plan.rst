@@ -1,0 +1,674 @@
+Design plan
+===========
+
+The block turns photon events from the 128 x 64 SPAD array of a stacked flash lidar
+sensor into range histograms, one for each macropixel of 4 x 4 pixels. It is built in
+ASAP7 for a 1.4 GHz core clock, in two levels. ``lidar_tile`` is a hardened,
+logic-only column tile that captures column events, returns recharge grants, filters
+events by coincidence and bins them by range. It is placed eight times.
+``lidar_top`` holds the tiles, 32 histogram macros with their increment engines, the
+frame controller, the readout stream and the AXI4-Lite control port.
+
+What is seen at the ports and registers is given in the interface specification.
+This plan gives the structure behind it, and derives the floorplan and clocking from
+the data flow. Figures marked (planned) are not yet measured and are corrected at the
+first synthesis or layout that measures them. Figures marked (estimate) rest on the
+typical-only model of the histogram macro.
+
+Data flow
+---------
+
+At full load each column strobes once in 8 cycles, so the 128 columns deliver 16
+events a cycle, two a tile. Each tile sends its events on two lanes, local columns 0
+to 7 on lane 0 and 8 to 15 on lane 1, so at full load a lane carries one event a
+cycle on average. Each lane feeds the two banks that hold its columns, and no two lanes share a
+bank, so a bank sees at most one increment a cycle and, at full load, one every second
+cycle on average. After the acquisition the histogram is read out as 4096 words of 64
+bits, one word a cycle, and each word is cleared as it is read.
+
+These rates set the structure. The tile is pipelined so that a column can strobe
+every 8 cycles without loss. Each bank has a read-modify-write engine with
+forwarding, so an increment is accepted every cycle whatever the bins. The readout
+path and its output FIFO carry one word a cycle and absorb stalls on ``ro_ready``.
+
+Sizes
+-----
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - value
+     - note
+   * - ``COLS_PER_TILE``
+     - 16
+     - set in ``lidar_pkg``. 8, 12 or 16 are accepted, since a macropixel is four
+       columns wide
+   * - tiles
+     - 8
+     - array of 128 columns at 16 columns a tile
+   * - tile cells
+     - about 32,000 (planned)
+     - about 3,700 um2 synthesized (planned)
+   * - top cells, own logic
+     - about 28,000 (planned)
+     - tiles and macros excluded
+   * - all placed cells
+     - about 285,000 (planned)
+     - eight tiles and the top
+   * - histogram macros
+     - 32
+     - ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits), ``COLS_PER_TILE / 4``
+       banks a tile
+   * - histogram words
+     - 4096
+     - 128 words a bank, 4 bins of 16 bits a word
+
+The cell counts are estimates. At the first synthesis we count the tile and set
+``COLS_PER_TILE`` to the accepted value that comes nearest to the planned size, and we
+set the tile outline again from the first routed tile. The sign-off run fits this
+machine up to about 110,000 synthesized cells in one level, which both levels keep
+well under, since the top is timed with the tile as a Liberty view.
+
+Tile units and pipeline
+-----------------------
+
+The tile has four units: column front ends with the grant path, the coincidence
+filter, range binning, and two event lanes. The cycle numbers below count from a
+strobe in cycle 0, as in the interface specification, section Tile ports. That section
+gives the cycles seen at the ports. The table gives the work inside.
+
+.. list-table:: Tile pipeline
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work in the cycle
+     - registered at its end
+   * - 0
+     - front end
+     - column inputs arrive at the north edge
+     - capture registers behind the column gate (35 bits), taken flag, first grant
+       flop
+   * - 1
+     - front end
+     - ones count of the fine code, row weight and 3-of-9 rank, overrun spacing
+     - fine value, row index, code class, timestamp, second grant flop
+   * - 2
+     - front end
+     - event, collision or code error, counter increments
+     - column slot, third grant flop (``col_grant`` high in cycle 3)
+   * - 3 to 10
+     - coincidence
+     - window compare against both neighbor slots in every cycle, and
+       ``d = t - offset[c]`` once
+     - slot age, match flag, ``d``
+   * - 11
+     - binning
+     - shift of ``d`` by ``bin_shift`` and range check
+     - bin register
+   * - 12
+     - lanes
+     - position of each event among the valid events of its lane, room check
+     - FIFO entries
+
+- The timestamp is the coarse count with the 4-bit fine value appended, so it needs no
+  adder.
+- The subtraction for binning is done while the event waits in its slot. Cycle 11 then
+  holds only the shift and a mask compare, which keeps an adder and a wide mux tree out
+  of one stage. Offsets change only in IDLE, so the early subtraction sees the same
+  offset as a late one would.
+- Counter increments of up to 16 a cycle are summed in one stage and added to the
+  32-bit counters in the next.
+- The grant path is three free-running flops a column with no reset. It depends on
+  neither the root gate nor back-pressure.
+
+We plan about 450 ps of logic a stage, which is what remains of the 714 ps period
+after clock-to-output, setup, the 21 ps setup uncertainty and the 5% derate (planned).
+One adder of 16 bits with a compare fits in a stage. Two chained adders do not.
+
+Top units and pipelines
+-----------------------
+
+Increment engine
+^^^^^^^^^^^^^^^^
+
+Each bank has one engine. Cycle 0 below is the cycle in which the tile hands the event
+over on its lane.
+
+.. list-table:: Increment pipeline
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - tile lane port
+     - event leaves the lane FIFO (``evN_valid`` and ``evN_ready`` high)
+   * - 1
+     - lane input register
+     - event held in the spine below the tile, bank chosen from the column index
+   * - 2
+     - engine stage 0
+     - read address to the macro (read clock gate open), forwarding match on word and
+       16-bit lane against the event in stage 1
+   * - 3
+     - engine stage 1
+     - read data 218 ps after the edge, lane select, forwarded count on a match, add
+       one with saturation, write through ``wmask`` (write clock gate open),
+       forwarding register loaded
+   * - 4
+     -
+     - the word holds the new count
+
+A read and a write that meet on one address in one cycle return the old word, and the
+forwarding register covers that case. Stage 1 is the critical path of the top. Of the
+693 ps left after the setup uncertainty, the macro read takes about 240 ps with the 10%
+derate that sign-off applies to a typical-only view, and the write setup 50 ps, which
+leaves about 400 ps for the lane select, the forwarding mux, the incrementer and the
+wires (estimate). The match is computed in stage 0 so that stage 1 holds no compare.
+
+Readout
+^^^^^^^
+
+In READOUT the engine of the bank being read issues one read a cycle. The word is
+registered in the readout node beside its tile in the next cycle, and the same cycle
+writes zeros to it. The readout path runs along the spine as a tree, with a node for
+each half of the spine, about 250 um out from the middle of the south edge, and a node
+beside each tile. It has the same number of register stages from each bank, so words
+from two tiles cannot meet in one stage, and it ends in the output FIFO at the middle
+of the south edge.
+
+Reads are issued only against free FIFO entries (credits), so a stall on ``ro_ready``
+loses no word that has been read and cleared. The FIFO holds more entries than
+the cycles from a read to the FIFO, so the stream runs at one word a cycle while
+``ro_ready`` stays high. We plan 16 entries (planned).
+
+Frame controller, register bus and control port
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The frame controller runs the states of the interface specification, section Frame
+  control, on free-running flops. DRAIN waits for a count that is longer than the
+  round trip of ``acq`` out and ``busy`` back, including the lane registers, the spine
+  stages and both engine stages. The RTL derives that count from its register stages.
+- The AXI4-Lite slave runs on the control clock and hands each access to a core-domain
+  register bus. The bus reaches each tile through a register stage in the spine below
+  that tile, which adds latency only at the AXI port. A tile answers a read two cycles
+  after the request.
+- ``acq``, ``busy`` and each tile reset also pass through a register in the spine
+  below the tile, so each south-edge port of a tile faces a nearby top register.
+
+Clocks
+------
+
+The clocks and their periods are those of the interface specification, section
+Clocks, resets and modes. They are made as follows.
+
+- ``clk_core`` enters at the port ``clk`` at the middle of the south edge. Its trunk
+  runs east and west along the south band, with branches north to the bank gates and
+  to the clock pin of each tile, which sits at the middle of its south edge.
+- ``clk_ctrl`` is the output of a clock gate on ``clk_core`` whose enable comes from a
+  toggle flop on the free-running core clock. It is declared as a generated clock on
+  the gate output with ``-edges {1 2 5}``, high in the first half of every second core
+  cycle. Its edges coincide with core edges, so a crossing between the two clocks is an
+  ordinary timed path of one core period, with no synchronizer.
+- ``ctrl_phase`` is a core register beside the divider, high in each core cycle that
+  ends on a control edge.
+- ``clk_shift`` is the port ``clk`` in the shift mode. Every clock gate is open then,
+  so all chains shift in one domain.
+
+Two rules keep single-cycle events intact across the core and control clocks.
+Core signals that the control domain reads change only in the core cycle that ends on
+a control edge. Core logic acts on a control signal once, in the core cycle after a
+control edge.
+
+The top tree drives each tile clock pin early by the insertion delay of the tile,
+read from its Liberty view, so that tile registers and top registers see the clock at
+about the same time. The macro clock pins, behind their read and write gates, are
+balanced ahead of the bank registers, which also covers the 50 ps hold of the macro
+inputs. Before the tree is built the macro clock pins are taken off the clock net and
+joined to the register tree afterwards, so that the tree builder does not put them on
+a separate macro tree.
+
+Resets
+------
+
+What each reset clears, and its minimum length, are given in the interface
+specification, section Clocks, resets and modes. The structure is:
+
+- ``rst_core_n`` and ``rst_ctrl_n`` are synchronized by ``sync_2ff`` chains of plain
+  flops on the free-running core clock. The rest of the logic resets synchronously,
+  since the scan flops of the kit have no asynchronous reset.
+- The synchronized core reset feeds a tree of registers, one in the spine below each
+  tile driving its ``rst_n``, and one for each unit of the top.
+- Each clock gate enable includes the registered reset of its domain, and the tile
+  wake register resets to 1, so a synchronous reset reaches each register behind a
+  gate.
+- The synchronized control reset holds the control clock gate open and resets the
+  divider. The control flops then take their reset values at the core rate, through a
+  core-to-control path timed at one core period.
+
+The minimum length follows from what a reset must clear. A reset pulse keeps its
+length through the synchronizer and the reset registers, apart from up to one cycle
+lost at the asynchronous edge. A register behind a clock gate needs the reset for two
+edges, one for the registered reset term to open its gate and one to take its reset
+value. The control domain needs three, one to hold its gate open and two at the core
+rate to clear the slave and its handshake registers. So four cycles at the pin are
+enough, and the minimum of 8 core cycles leaves four cycles of margin. The bench
+applies each reset at that minimum (``test=resets``, ``test=ctrl_reset``).
+
+Modes and scan
+--------------
+
+- ``func`` and ``shift`` are timed as separate modes, each with a constraint file
+  at each level. In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 by case
+  analysis, and only ``clk_shift`` is defined.
+- The flow leaves ``scan_en`` and ``test_mode`` free, so that shift paths are timed and
+  get hold repair beside the functional ones.
+- Flops are swapped to scan flops after the floorplan and stitched by location after
+  the first global placement. The scan flops of the kit have only an inverted output,
+  so chains invert. No chain ends on the first stage of a synchronizer, and
+  ``scan_en`` gets a buffer tree.
+- The tile has 4 chains. The top has 8 of its own, and its ports carry the 32 tile
+  chains as well, 40 in all. At about 3,000 flops a tile a chain is about 750 flops
+  long, 7.5 us at the shift clock (planned).
+
+Clock gating
+------------
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - level
+     - gate
+     - enable
+     - behind it
+   * - tile
+     - one a column
+     - ``col_strobe`` of the column
+     - capture registers of the column
+   * - tile
+     - configuration
+     - ``cfg_valid``
+     - ``cfg_`` request registers
+   * - tile
+     - neighbor slots
+     - an event held in the ``nbw_`` or ``nbe_`` slot, or a taken neighbor strobe
+     - the two neighbor slots
+   * - tile
+     - root
+     - registered ``awake`` (a taken strobe of its columns in the last cycle, a
+       ``cfg_`` request or ``busy``) or reset
+     - decode, slots, binning, lane FIFOs, counters, configuration
+   * - top
+     - engine, one a bank
+     - an event for the bank in the lane register or the engine, SWEEP, READOUT or
+       reset
+     - engine stages, forwarding register
+   * - top
+     - read clock, one a bank
+     - a read in the cycle
+     - macro ``rclk``
+   * - top
+     - write clock, one a bank
+     - a write in the cycle
+     - macro ``wclk``
+   * - top
+     - lane input, one a lane
+     - ``evN_valid``
+     - lane input register
+   * - top
+     - readout
+     - READOUT or words in flight
+     - readout nodes, output FIFO
+   * - top
+     - register bus
+     - an access in flight
+     - register bus stages
+   * - top
+     - AXI slave
+     - a valid on any channel, a response pending, or reset
+     - slave registers, on ``clk_ctrl``
+
+The free-running flops are the grant path, the wake register and the registered gate
+enables in a tile, and the reset synchronizers, the divider, ``ctrl_phase``, the wake
+registers and the frame controller state in the top. We expect about 50 free-running
+flops in a tile of about 3,000, and about 20 in the top of about 3,500, so both levels
+are well above the 90% target (planned).
+
+Power plan
+----------
+
+Three cases are reported from the activity of the bench, on the routed netlist.
+
+.. list-table:: Power cases
+   :header-rows: 1
+
+   * - case
+     - what runs
+     - limit (of full-load standard-cell power)
+     - bench run
+   * - full load
+     - all 128 columns strobe every 8 cycles, every event kept, 16 increments a cycle
+     - reference
+     - ``test=workload``
+   * - one tile
+     - one tile strobes at full rate, its four banks increment, the other tiles sleep
+     - 30%
+     - ``test=one_tile``
+   * - idle
+     - laser off between frames, readout done, ambient strobes still granted
+     - 15%
+     - ``test=idle``
+
+- Full load. The workload prints ``FIGURE increments_per_kcycle N``, the histogram
+  total read out per 1000 acquisition cycles, which the sign-off limits hold against
+  their goal.
+- Idle. All tile root gates, neighbor slot gates, bank gates and readout gates are
+  closed. Ambient strobes outside the acquisition are granted and at most clock the
+  capture registers of their column, since they are not taken and set no wake. What
+  remains is the free-running flops, the clock trunk up to the gates and leakage. In a
+  tile that is about 20 clock gates and 50 flops on the free clock, against about
+  3,000 flops at full load (planned).
+- One tile. Each tile and its banks carry one eighth of the full-load activity, so we
+  expect the idle power plus one eighth of the rest, about 20% if idle is near 8%
+  (planned).
+
+Macro power is taken at its Liberty figure, which gives 1.345 pJ on each rising and
+each falling edge of a clock pin, about 2.7 pJ a clock-pin cycle (estimate). At full
+load a bank reads in half the cycles and writes in half, and with separate read and
+write gates each macro draws about 2.7 pJ a core cycle, 3.8 mW at 1.4 GHz (estimate).
+That is above the 2.0 mW floor of the requirements, so the Liberty figure binds. The
+32 macros draw about 120 mW at full load (estimate). In READOUT the bank being read
+draws about 7.5 mW and the others nothing. Macro power is excluded from the
+standard-cell ratios above.
+
+Tile floorplan
+--------------
+
+The tile is a 2:1 rectangle, long side north, at 68% utilization of its final routed
+cell area. Scan flops, the clock tree, repair and hold buffers add 8 to 24% to the
+synthesized cell area in this kit, and we plan for 16%, so the core must hold the
+synthesized area times 1.16 / 0.68 = 1.71.
+
+.. list-table:: Tile outline
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized area
+     - 3,700 um2 (planned)
+   * - routed cell area
+     - 4,290 um2 (planned)
+   * - core at 68%
+     - 6,310 um2, about 112 x 56 um (planned)
+   * - die with a margin of two rows
+     - about 114.5 x 57.2 um, height rounded to four rows (planned)
+
+- The front ends and coincidence slots fill a band under the north edge, about 40% of
+  the height, where the 560-bit column bus lands. Binning and the lane FIFOs lie below
+  it, and counters and configuration near the middle of the south edge.
+- North edge pins on M5, in column order, column 0 at the west. Each column group holds
+  its strobe, coarse, fine and row inputs and its grant. ``nbw_`` sits at the west end
+  and ``nbe_`` at the east end. That is 628 pins on about 112 um, one pin every third
+  or fourth M5 track.
+- South edge pins, 91 in all. Lane 0 lies under the west half and lane 1 under the east
+  half, above the banks that they feed. Clock, reset, ``acq``, ``busy`` and ``cfg_``
+  lie at the middle, and each scan chain has its ports under its slice of the tile.
+- The tile routes on M1 to M6. Rails run on M1 and M2, straps on M5 and M6, and the
+  supply pins are the M6 straps. Over the north band every second M5 strap pair is left
+  out, so the column bus keeps its tracks, and the dense M6 straps carry the current
+  (M5 pairs every 5.4 um, M6 pairs every 2.7 um, planned).
+
+Top floorplan
+-------------
+
+The tiles stand in one row along the north edge, with the spine of macros and shared
+logic below them. The width is set by the tiles, and the height by the tiles, the
+macros and the bands.
+
+.. list-table:: Die, from west to east and from north to south
+   :header-rows: 1
+
+   * - part
+     - size
+     - derivation
+   * - tile row
+     - 971.8 um wide
+     - 8 tiles of 114.5 um and 7 plain channels of 8 um (at most 10 um allowed)
+   * - die width
+     - about 992 um
+     - tile row and 10 um at each end
+   * - port buffer strip
+     - 2.7 um (10 rows)
+     - 4,608 port buffers of 0.073 um2 and as many hold buffers at 50% density need
+       1.4 um over the tile row, doubled for margin
+   * - tile row
+     - 57.2 um
+     - tile height
+   * - macro row of the spine
+     - 35.8 um
+     - macros of 33.6 um and a halo of 1.08 um above and below
+   * - south band
+     - 10.8 um (40 rows)
+     - readout path, register bus, frame controller, AXI slave, synchronizers
+   * - die height
+     - about 107 um
+     - sum, with one row at the north edge
+   * - die area
+     - about 0.106 mm2
+     -
+
+All figures in this table are planned.
+
+- Tile k has its four banks in the spine directly south of it, one in each quarter of
+  its width. Each macro sits at the east side of its quarter in orientation R0, with
+  its pins on the west edge on M4 facing its engine in the rest of the quarter. So the
+  lane wires run straight down from the tile, and each macro input has room for the
+  five or so hold buffers that its 50 ps hold needs.
+- The spine is sparse. An engine with its lane register takes about 100 um2 in a
+  quarter that offers about 600 um2 of rows (planned).
+- Channels between tiles hold no cells. They carry top M7 straps and give the router
+  room at the tile edges.
+- Column pins of the top sit on M5 along the north edge, directly above the pins of
+  the tile they serve, so each input runs straight down through its port buffer. The
+  port buffer of an edge column also drives the ``nbw_`` or ``nbe_`` input of the
+  neighbor tile. At the two array edges those inputs are tied low.
+- The stream port, the control port, ``clk``, the resets, ``frame_start`` and
+  ``ctrl_phase`` sit at the middle of the south edge, about 190 pins. The scan ports of
+  each tile chain sit on the south edge under that tile.
+- Signals route up to M7. M8 and M9 carry power only.
+
+Power grid and bumps
+--------------------
+
+- Top rows have rails on M1 and M2 and straps on M5 and M6, as in the tile.
+- M7 straps run north to south over the whole die, through the tiles, where they land
+  on the M6 supply pins of the tile, and over the spine. Vias from M6 to M7 use a cut
+  pitch of 0.34 x 0.08 um, since the default arrays break the via spacing rule.
+- M8 straps run east to west and M9 straps north to south, for power only.
+- Bumps lie on a 50 um grid over the die, VDD and VSS in a checkerboard, so each rail
+  has a bump every 71 um on the diagonal. On the planned die that is 20 columns and 2
+  rows, 40 bumps, 20 a rail (planned).
+- The supply is fed at the pad area of each bump on M9, not at a single point. M9 is
+  thin, and a single point a bump read about twice the drop of a pad-area feed in this
+  kit.
+- Starting strap widths are 0.544 um on M7 and 1.6 um on M8 and M9 (planned), set
+  again at the first IR-drop run.
+
+IR-drop budget
+--------------
+
+The requirement is 3% per rail at 1.25 times full-load power. Static drop scales with
+current, so at the workload power that sign-off measures the limit is 3% / 1.25 =
+2.4%. The drops of the two levels add, since the drop inside a tile is counted from
+its M6 pins, whose voltage the top sets.
+
+.. list-table:: IR-drop budget per rail, at workload power
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V (typical corner)
+   * - tile
+     - 0.3%
+     - 2.1 mV
+   * - top
+     - 2.1%
+     - 14.7 mV
+   * - sum
+     - 2.4%
+     - 16.8 mV
+
+A hardened block drops about 0.2% inside itself in this kit, so 0.3% leaves the tile a
+small margin. The top carries the bumps and the macros, and gets the rest. The macros
+alone give about 1.1 W/mm2 over the die at full load (estimate), which makes the top
+share the tightest budget of the plan.
+
+Timing budgets
+--------------
+
+Budgets count from the mean clock arrival at the registers, and minimum delays are 0.
+Setup uncertainty is 21 ps and hold uncertainty 8 ps in both modes, and cells and nets
+are derated by 5% early and late. Port budgets apply in ``func``.
+Each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+.. list-table:: Top port budgets (external delay, share of the clock period)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - external delay
+     - left inside
+   * - ``col_`` inputs
+     - in
+     - ``clk_core``
+     - 35% (250 ps)
+     - 464 ps
+   * - ``col_grant``
+     - out
+     - ``clk_core``
+     - 40% (286 ps)
+     - 428 ps
+   * - ``frame_start``
+     - in
+     - ``clk_core``
+     - 40% (286 ps)
+     - 428 ps
+   * - ``ro_``
+     - in and out
+     - ``clk_core``
+     - 50% (357 ps)
+     - 357 ps
+   * - ``axil_``
+     - in and out
+     - ``clk_ctrl``
+     - 45% (643 ps)
+     - 785 ps
+   * - ``ctrl_phase``
+     - out
+     - ``clk_core``
+     - 45% (321 ps)
+     - 393 ps
+
+The tile budgets are derived from these. Each one states what the tile may assume
+outside its edge, and so includes the share of the top between its port and the tile
+pin.
+
+.. list-table:: Tile port budgets (external delay, share of 714 ps)
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left in the tile
+     - share of the top
+   * - ``col_`` inputs, ``nbw_``, ``nbe_``
+     - 50% input (357 ps)
+     - 357 ps
+     - 15% (107 ps) above the 35% of the top port
+   * - ``col_grant``
+     - 55% output (393 ps)
+     - 321 ps
+     - 15% (107 ps) above the 40% of the top port
+   * - ``ev0_``, ``ev1_``, ``cfg_``, ``acq``, ``busy``, ``rst_n``, scan
+     - 55% input and output (393 ps)
+     - 321 ps
+     - the whole 393 ps, to or from a top register
+
+- Column inputs and grants. Between the top port and the tile pin lie one port buffer
+  and a wire across the strip, a few um long, or about 10 um to the neighbor tile for
+  an edge column copy. We expect that to take about 40 ps at the slow corner
+  (planned). The rest of the 15% covers the difference between the clock arrival at
+  the tile registers and the mean arrival at the top, which the top tree must keep
+  within about 65 ps. The capture registers take the inputs directly and the grants
+  leave from flops, so the tile needs only its input and output wiring in its share.
+- South-edge ports. Each of them meets a top register in the spine below the
+  tile (lane input registers, the register bus stage, the ``acq``, ``busy`` and reset
+  registers), so the top side is a wire of 10 to 20 um and a register. 55% is more
+  than that needs, and leaves the tile 45% for its side, which are registered
+  apart from the lane ready inputs and the reset fanout.
+- Levels are not checked against each other by sign-off, and the Liberty view of the
+  tile counts the driving cell of its clock port into every arc (about 25 ps). We
+  write the tile views from a constraint file without driving cells, and a flat timing
+  script of the project times both levels together.
+
+Known risks and what we do
+--------------------------
+
+.. list-table:: Risks
+   :header-rows: 1
+
+   * - risk
+     - what we do
+   * - The root gates of the tiles and the bank gates of the top sit near the clock
+       root, where their enables have the least time in a 714 ps cycle.
+     - Enables come from registers placed beside the gates, with one logic level
+       between. The reset term joins them as a registered signal. Sign-off checks the
+       gating timing.
+   * - The 560-bit column bus lands on the north edge of the tile and fans into the
+       coincidence compares, the densest logic with the highest current.
+     - Every second M5 strap pair is left out over the band and M6 carries the current.
+       We judge congestion there at global route, before detailed routing.
+   * - A strobe must be granted within four cycles.
+     - The grant path is fixed at three free-running flops, independent of the root
+       gate and of back-pressure. The bench checks each grant.
+   * - Static IR drop at the top is the tightest budget. A first grid may read 2.5% or
+       more against 2.1%.
+     - The levers are M8 and M9 strap width and pitch over the spine, pad-area feeds,
+       the separate macro clock gates and standard-cell power. We measure at the first
+       full pass.
+   * - Stage 1 of the engine, beside the 218 ps macro read, is the critical path of the
+       top.
+     - The match is computed a stage early, so stage 1 holds only muxes and the
+       incrementer (about 400 ps of room, estimate).
+   * - The macro has only a typical view, so its timing and power are estimates.
+     - Sign-off derates it by 10%, and we report macro power separately, marked as an
+       estimate.
+   * - Macro inputs need 50 ps of hold at every corner, and all pins are on the west
+       edge.
+     - Macro clocks are balanced ahead of the bank registers, and each engine keeps
+       room for hold buffers west of its macro.
+   * - The clock insertion of a tile, seen through its Liberty view, can use up the 15%
+       share of the top on the column inputs and grants.
+     - The top tree drives tile clock pins early by the tile insertion delay, and flat
+       timing checks the boundary.
+   * - Signals along the spine run up to about 480 um from the middle of the south
+       edge to the end tiles.
+     - The readout path and the register bus have a register stage for each half of
+       the spine and one beside each tile. ``acq``, ``busy`` and the tile resets have a
+       register below each tile.
+   * - The tile reset fans out to about 3,000 registers within the 45% that the tile
+       keeps on its south-edge inputs.
+     - The flow buffers it as a tree from its pin at the middle of the south edge. We
+       check it at the first placed tile.
+   * - The tile cell count is uncertain.
+     - ``COLS_PER_TILE`` and the tile outline are set again at the first synthesis and
+       the first routed tile.
+
+Status
+------
+
+Nothing in this plan has been measured yet. The plan was reviewed before design work
+began, and its fixes are listed in the design review. The RTL, the bench and the flow
+are being written from it.
