@@ -1,0 +1,93 @@
+include tools/common.mk
+include tools/tile.mk
+
+.PHONY: help tile tile-synth tile-floorplan tile-place tile-early tile-check tile-abstract tile-picture clean-tile
+
+help:
+	@echo "tile-synth      synthesize the column tile"
+	@echo "tile-floorplan  outline, scan swap, power grid and a first LEF of the tile"
+	@echo "tile-place      pins, scan chains, global and detailed placement with repair"
+	@echo "tile-check      hold the placed tile to its floorplan and scan targets"
+	@echo "tile-early      early sign-off run on the placed tile"
+	@echo "tile-abstract   LEF and slow and fast Liberty views of the placed tile"
+	@echo "tile-picture    picture of the placed tile"
+
+tile: tile-place tile-check tile-abstract
+
+# SYNTHESIS
+TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_CONSTRAINTS) tools/synth.tcl tools/common.mk tools/tile.mk
+tile-synth:
+	@if $(STAMP) check $(TILE_STAMPS)/synth '$(SYNTH_DONT_USE) $(VT_LIST)' $(TILE_SYNTH_INPUTS); then \
+	  echo "tile-synth: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-synth-run && $(STAMP) save $(TILE_STAMPS)/synth; \
+	fi
+
+tile-synth-run:
+	$(call synthesize,lidar_tile,$(TILE_RTL),$(TILE_SDC),$(TILE_NETLIST),$(TILE_SYNTH_REPORTS))
+	$(call tile_session,flow/common/count_cells.tcl,netlist $(TILE_NETLIST) $(TILE_SYNTH_REPORTS)/counts.txt)
+	cat $(TILE_SYNTH_REPORTS)/counts.txt
+
+# FLOORPLAN
+TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth $(TILE_NETLIST) flow/tile/config.mk flow/tile/floorplan.tcl \
+  flow/tile/pdn.tcl flow/tile/pins.tcl flow/common/scan_swap.tcl flow/common/save_def.tcl flow/common/pin_lef.tcl
+tile-floorplan: tile-synth
+	@if $(STAMP) check $(TILE_STAMPS)/floorplan '$(TILE_DONT_USE)' $(TILE_FLOORPLAN_INPUTS); then \
+	  echo "tile-floorplan: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-floorplan-run && $(STAMP) save $(TILE_STAMPS)/floorplan; \
+	fi
+
+tile-floorplan-run:
+	rm -rf $(TILE_RESULTS) $(TILE_LOGS) $(TILE_REPORTS)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT_ROOT)/$(TILE_SDC)" > $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call tile_flow,do-1_synth do-floorplan)
+	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/floorplan)
+	mkdir -p $(TILE_BUILD)/abstract
+	$(call tile_session,flow/common/pin_lef.tcl,$(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/abstract/lidar_tile.lef)
+
+# PLACEMENT
+TILE_PLACE_INPUTS = $(TILE_STAMPS)/floorplan flow/tile/pins.tcl flow/common/scan_stitch.tcl \
+  flow/tile/place_repair.tcl flow/common/save_def.tcl flow/common/report_timing.tcl
+tile-place: tile-floorplan
+	@if $(STAMP) check $(TILE_STAMPS)/place '$(TILE_DONT_USE)' $(TILE_PLACE_INPUTS); then \
+	  echo "tile-place: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-place-run && $(STAMP) save $(TILE_STAMPS)/place; \
+	fi
+
+tile-place-run:
+	$(call tile_flow,do-place)
+	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/placed)
+	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed)
+	$(call tile_session,flow/common/count_cells.tcl,odb $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed/counts.txt)
+
+# CHECKS AND VIEWS
+tile-check: tile-place
+	$(call tile_session,scripts/check_floorplan.tcl,$(TILE_BUILD)/placed.odb flow/tile/checks.tcl)
+
+tile-early: tile-place
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_tile.toml --early $(TILE_BUILD)/placed.def
+
+tile-abstract: tile-place
+	mkdir -p $(TILE_BUILD)/abstract
+	$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/placed.odb $(TILE_BUILD)/abstract lef)
+	$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/placed.odb $(TILE_BUILD)/abstract slow)
+	$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/placed.odb $(TILE_BUILD)/abstract fast)
+
+tile-picture: tile-place
+	$(call tile_picture,$(TILE_BUILD)/placed.def,runs/lidar_tile_placed.png)
+	convert runs/lidar_tile_placed.png -colors 16 PNG8:runs/lidar_tile_placed.png
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+# The floorplan check must fail on a tile whose pins and chains were disturbed.
+tile-check-fails: tile-place
+	@if $(call tile_session,scripts/check_floorplan.tcl,$(TILE_BUILD)/placed.odb flow/tile/checks.tcl tests/cases/floorplan_disturbed.tcl); then \
+	  echo "tile-check-fails: the floorplan check passed a disturbed tile"; exit 1; \
+	else \
+	  echo "tile-check-fails: the floorplan check failed the disturbed tile, as it must"; \
+	fi

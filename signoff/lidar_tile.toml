@@ -1,0 +1,63 @@
+include = "signoff/lidar_tile.limits.toml"
+design = "designs/lidar_tile.json"
+
+[files]
+synth = "build/tile/synth/lidar_tile.v"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/tile/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/tile/constraints/shift.sdc"]
+
+# PORTS
+# Budgets as shares of the period, derived in the constraints from the top's own budgets.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "col_grant*"
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "col_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "nbw_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "nbe_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "ev*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "acq"
+input_pct = [0, 55]
+
+[[timing.port]]
+name = "busy"
+output_pct = [0, 55]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement; the RTL ties scan_out low"
