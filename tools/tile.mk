@@ -25,3 +25,7 @@ tile_session = cd $(PROJECT_ROOT) && $(call orfs,$(TILE_CONFIG),$(TILE_WORK),DON
 # Pictures come from the open layout viewer, which reads the DEF with the kit's LEFs.
 tile_picture = cd $(PROJECT_ROOT) && $(call orfs,$(TILE_CONFIG),$(TILE_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl SESSION_ARGS='$(1) $(PROJECT_ROOT)/$(2)' RUN_LOG_NAME_STEM=picture run)
+
+# Register groups of the tile, from the north edge down, for the band report.
+TILE_BANDS := capture *capture_* decode *decode_* slot *slot_* neighbor u_west.* range *range_* \
+  bin *bin_* lanes u_lane* counters u_counters.* config u_config.*
