@@ -50,7 +50,7 @@ tile-floorplan-run:
 
 # PLACEMENT
 TILE_PLACE_INPUTS = $(TILE_STAMPS)/floorplan flow/tile/pins.tcl flow/common/scan_stitch.tcl \
-  flow/tile/place_repair.tcl flow/common/save_def.tcl flow/common/report_timing.tcl
+  flow/tile/place_repair.tcl flow/common/save_def.tcl flow/common/report_timing.tcl flow/common/report_bands.tcl
 tile-place: tile-floorplan
 	@if $(STAMP) check $(TILE_STAMPS)/place '$(TILE_DONT_USE)' $(TILE_PLACE_INPUTS); then \
 	  echo "tile-place: up to date"; \
@@ -63,6 +63,7 @@ tile-place-run:
 	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/placed)
 	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed)
 	$(call tile_session,flow/common/count_cells.tcl,odb $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed/counts.txt)
+	$(call tile_session,flow/common/report_bands.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed/bands.txt $(TILE_BANDS))
 
 # CHECKS AND VIEWS
 tile-check: tile-place

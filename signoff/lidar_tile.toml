@@ -55,6 +55,18 @@ input_pct = [0, 55]
 name = "busy"
 output_pct = [0, 55]
 
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 55]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 55]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 55]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -40,13 +40,25 @@ foreach entry $plain {
   incr swapped
 }
 
-# Clock gates that synthesis added get the scan enable on their test input too.
+# Clock gates that synthesis added, with the test input open or tied, get the scan enable too.
+proc tied_or_open {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match TIE* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  expr {[llength [$net getBTerms]] == 0}
+}
+
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set test [$inst findITerm SE]
   set net [$test getNet]
-  if {$net ne "NULL" && [$net getName] eq [$enable_net getName]} continue
+  if {![tied_or_open $net]} continue
   if {$net ne "NULL"} {
     $test disconnect
   }
