@@ -4,8 +4,7 @@ module lidar_column
 (
   input  logic                  clk,
   input  logic                  root_clk,
-  input  logic                  rst_n,
-  input  logic                  gate_reset,
+  input  logic                  reset,
   input  logic                  scan_en,
 
   // COLUMN INPUTS
@@ -59,14 +58,19 @@ module lidar_column
   logic                    row_event;
   logic                    row_collision;
   logic                    row_error;
-  logic [ROW_IDX_W-1:0]    row_index;
+  logic [2:0]              first_term;
+  logic [4:0]              second_term;
+  logic [5:0]              third_term;
 
   logic                    decode_valid_q;
   logic                    decode_event_q;
   logic                    decode_collision_q;
   logic                    decode_error_q;
   logic [TIME_W-1:0]       decode_time_q;
-  logic [ROW_IDX_W-1:0]    decode_row_q;
+  logic [2:0]              decode_first_q;
+  logic [4:0]              decode_second_q;
+  logic [5:0]              decode_third_q;
+  logic [ROW_IDX_W-1:0]    decode_row;
 
   logic                    slot_occupied_q;
   logic                    slot_event_q;
@@ -92,7 +96,7 @@ module lidar_column
   logic [BIN_W-1:0]        bin_index_q;
 
   // CAPTURE
-  assign capture_enable = (strobe & acq) | gate_reset;
+  assign capture_enable = (strobe & acq) | reset;
 
   clock_gate u_capture_gate (
     .clk         (clk),
@@ -109,7 +113,7 @@ module lidar_column
 
   // OVERRUN SPACING
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       guard_q <= '0;
     end else if (captured) begin
       guard_q <= 3'd7;
@@ -131,15 +135,17 @@ module lidar_column
   );
 
   lidar_row_decode u_row_decode (
-    .row        (capture_row_q),
-    .row_event  (row_event),
-    .collision  (row_collision),
-    .code_error (row_error),
-    .index      (row_index)
+    .row         (capture_row_q),
+    .row_event   (row_event),
+    .collision   (row_collision),
+    .code_error  (row_error),
+    .first_term  (first_term),
+    .second_term (second_term),
+    .third_term  (third_term)
   );
 
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       decode_valid_q <= 1'b0;
       decode_event_q <= 1'b0;
       decode_collision_q <= 1'b0;
@@ -155,9 +161,14 @@ module lidar_column
   always_ff @(posedge root_clk) begin
     if (accepted) begin
       decode_time_q <= {capture_coarse_q, fine_count};
-      decode_row_q <= row_index;
+      decode_first_q <= first_term;
+      decode_second_q <= second_term;
+      decode_third_q <= third_term;
     end
   end
+
+  // Row index of a valid event; a rank below 64 fits in six bits.
+  assign decode_row = ROW_IDX_W'(decode_first_q) + ROW_IDX_W'(decode_second_q) + decode_third_q;
 
   assign collision = decode_collision_q;
   assign code_error = decode_error_q;
@@ -168,7 +179,7 @@ module lidar_column
   assign hit = slot_hit_q | near_west | near_east;
 
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       slot_occupied_q <= 1'b0;
       slot_event_q <= 1'b0;
       slot_hit_q <= 1'b0;
@@ -188,7 +199,7 @@ module lidar_column
   always_ff @(posedge root_clk) begin
     if (decode_valid_q) begin
       slot_time_q <= decode_time_q;
-      slot_row_q <= decode_row_q;
+      slot_row_q <= decode_row;
     end
   end
 
@@ -202,7 +213,7 @@ module lidar_column
 
   // RANGE
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       range_valid_q <= 1'b0;
       filtered_q <= 1'b0;
     end else begin
@@ -228,7 +239,7 @@ module lidar_column
 
   // BIN
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       bin_valid_q <= 1'b0;
       out_of_range_q <= 1'b0;
     end else begin

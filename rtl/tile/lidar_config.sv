@@ -4,8 +4,7 @@ module lidar_config
 (
   input  logic                              clk,
   input  logic                              root_clk,
-  input  logic                              rst_n,
-  input  logic                              gate_reset,
+  input  logic                              reset,
   input  logic                              scan_en,
 
   // REQUEST PORT
@@ -41,6 +40,7 @@ module lidar_config
   logic                    request_enable;
   logic                    request_clk;
   logic                    request_valid_q;
+  logic                    request_taken;
   logic                    request_write_q;
   logic [CFG_ADDR_W-1:0]   request_addr_q;
   logic [TIME_W-1:0]       request_wdata_q;
@@ -65,7 +65,7 @@ module lidar_config
 
   // REQUEST CAPTURE
   // The request is captured on its own gate, since the root gate opens a cycle later.
-  assign request_enable = cfg_valid | gate_reset;
+  assign request_enable = cfg_valid | reset;
 
   clock_gate u_request_gate (
     .clk         (clk),
@@ -80,16 +80,19 @@ module lidar_config
     request_wdata_q <= cfg_wdata[TIME_W-1:0];
   end
 
-  // Free-running, so that the request lasts one cycle.
+  // Free-running, so that the request lasts one cycle. The reset register is one cycle behind
+  // rst_n, so a request in a reset cycle is refused here.
   always_ff @(posedge clk) begin
-    request_valid_q <= cfg_valid & rst_n;
+    request_valid_q <= cfg_valid;
   end
+
+  assign request_taken = request_valid_q & ~reset;
 
   assign request_pending = request_valid_q;
 
   // DECODE
-  assign write_enable = request_valid_q & request_write_q;
-  assign read_enable = request_valid_q & ~request_write_q;
+  assign write_enable = request_taken & request_write_q;
+  assign read_enable = request_taken & ~request_write_q;
 
   assign offset_index = request_addr_q - OFFSET_BASE;
   assign offset_hit = (request_addr_q >= OFFSET_BASE) && (offset_index < CFG_ADDR_W'(COLS_PER_TILE));
@@ -102,7 +105,7 @@ module lidar_config
 
   // SETTINGS
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       coinc_enable_q <= 1'b0;
       coinc_window_q <= '0;
       bin_shift_q <= '0;
@@ -169,7 +172,7 @@ module lidar_config
   // COUNTER HOLDING REGISTER
   // A low-half read keeps the high half, so the next high-half read gives a consistent value.
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       holding_q <= '0;
     end else if (read_enable && counter_hit && !counter_high) begin
       holding_q <= counter_value[COUNTER_W-1:HALF_W];
@@ -178,7 +181,7 @@ module lidar_config
 
   // RESPONSE
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       rvalid_q <= 1'b0;
       rdata_q <= '0;
     end else begin

@@ -5,7 +5,7 @@ module lidar_counters
   parameter int LANE_DROP_W = $clog2(COLS_PER_TILE / 2 + 1)
 ) (
   input  logic                     clk,
-  input  logic                     rst_n,
+  input  logic                     reset,
   input  logic                     clear,
 
   // EVENT FLAGS
@@ -52,7 +52,7 @@ module lidar_counters
 
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      if (!rst_n) begin
+      if (reset) begin
         increment_q[counter] <= '0;
       end else begin
         increment_q[counter] <= increment[counter];
@@ -70,7 +70,7 @@ module lidar_counters
 
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      if (!rst_n || clear) begin
+      if (reset || clear) begin
         count_q[counter] <= '0;
       end else if (sum[counter][COUNTER_W]) begin
         count_q[counter] <= '1;

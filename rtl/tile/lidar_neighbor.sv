@@ -3,8 +3,7 @@ module lidar_neighbor
   import lidar_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_n,
-  input  logic                gate_reset,
+  input  logic                reset,
   input  logic                scan_en,
 
   // NEIGHBOR COLUMN
@@ -20,13 +19,14 @@ module lidar_neighbor
 
   localparam int FINE_COUNT_W = TIME_W - COARSE_W;
 
-  logic                    taken;
+  logic                    strobe_acq;
   logic                    held_q;
   logic                    held_next;
   logic                    neighbor_enable;
   logic                    neighbor_clk;
 
-  logic                    captured_q;
+  logic                    strobe_q;
+  logic                    captured;
   logic [COARSE_W-1:0]     capture_coarse_q;
   logic [FINE_W-1:0]       capture_fine_q;
   logic [2:0]              guard_q;
@@ -43,9 +43,9 @@ module lidar_neighbor
 
   // GATE
   // Open for a strobe and while a stage or the spacing counter needs a clock next cycle.
-  assign taken = strobe & acq & rst_n;
+  assign strobe_acq = strobe & acq;
 
-  assign neighbor_enable = (strobe & acq) | held_q | gate_reset;
+  assign neighbor_enable = strobe_acq | held_q | reset;
 
   clock_gate u_neighbor_gate (
     .clk         (clk),
@@ -54,14 +54,14 @@ module lidar_neighbor
     .gated_clk   (neighbor_clk)
   );
 
-  assign held_next = taken
-                   | captured_q
+  assign held_next = strobe_acq
+                   | strobe_q
                    | decode_valid_q
                    | (slot_occupied_q & ~slot_last)
                    | (guard_q[2:1] != '0);
 
   always_ff @(posedge neighbor_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       held_q <= 1'b0;
     end else begin
       held_q <= held_next;
@@ -69,24 +69,27 @@ module lidar_neighbor
   end
 
   // CAPTURE
+  // The reset register is one cycle behind rst_n, so it refuses a strobe of a reset cycle here.
   always_ff @(posedge neighbor_clk) begin
-    captured_q <= taken;
+    strobe_q <= strobe_acq;
     capture_coarse_q <= coarse;
     capture_fine_q <= fine;
   end
 
   // OVERRUN SPACING
   always_ff @(posedge neighbor_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       guard_q <= '0;
-    end else if (captured_q) begin
+    end else if (captured) begin
       guard_q <= 3'd7;
     end else if (guard_q != '0) begin
       guard_q <= guard_q - 3'd1;
     end
   end
 
-  assign accepted = captured_q & (guard_q == '0);
+  assign captured = strobe_q & ~reset;
+
+  assign accepted = captured & (guard_q == '0);
 
   // DECODE
   lidar_fine_count u_fine_count (
@@ -95,7 +98,7 @@ module lidar_neighbor
   );
 
   always_ff @(posedge neighbor_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       decode_valid_q <= 1'b0;
     end else begin
       decode_valid_q <= accepted;
@@ -112,7 +115,7 @@ module lidar_neighbor
   assign slot_last = slot_occupied_q & (slot_age_q == 3'd7);
 
   always_ff @(posedge neighbor_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       slot_occupied_q <= 1'b0;
       slot_age_q <= '0;
     end else if (decode_valid_q) begin

@@ -49,8 +49,8 @@ module lidar_tile
   localparam int LANE_COLS = COLS_PER_TILE / 2;
   localparam int LANE_DROP_W = $clog2(LANE_COLS + 1);
 
-  logic                              gate_reset_q;
-  logic                              acq_q;
+  logic                              reset_q;
+  logic                              accepting_q;
   logic                              awake_q;
   logic                              awake_next;
   logic                              root_enable;
@@ -94,16 +94,18 @@ module lidar_tile
   assign scan_out = '0;
 
   // FREE-RUNNING CONTROL
-  // Registered reset term of every gate enable; the data paths reset on rst_n itself.
+  // The reset port goes straight into one register, which resets every other register and opens
+  // every gate. Registers clear from the second cycle of a reset on.
   always_ff @(posedge clk) begin
-    gate_reset_q <= ~rst_n;
-    acq_q <= acq;
+    reset_q <= ~rst_n;
+    accepting_q <= acq & rst_n;
   end
 
   // WAKE
   // Dropped events leave no stage valid, so their counter flags keep the root gate open
   // until the increments are added.
   assign awake_next = ~rst_n
+                    | reset_q
                     | (|(col_strobe & {COLS_PER_TILE{acq}}))
                     | cfg_valid
                     | request_pending
@@ -133,13 +135,12 @@ module lidar_tile
   );
 
   // A strobe is taken when acq was high and the tile was out of reset in its cycle.
-  assign captured = strobe_seen & {COLS_PER_TILE{acq_q & ~gate_reset_q}};
+  assign captured = strobe_seen & {COLS_PER_TILE{accepting_q}};
 
   // NEIGHBOR SLOTS
   lidar_neighbor u_west (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .gate_reset    (gate_reset_q),
+    .reset         (reset_q),
     .scan_en       (scan_en),
     .strobe        (nbw_strobe),
     .acq           (acq),
@@ -151,8 +152,7 @@ module lidar_tile
 
   lidar_neighbor u_east (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .gate_reset    (gate_reset_q),
+    .reset         (reset_q),
     .scan_en       (scan_en),
     .strobe        (nbe_strobe),
     .acq           (acq),
@@ -171,8 +171,7 @@ module lidar_tile
     lidar_column u_column (
       .clk            (clk),
       .root_clk       (root_clk),
-      .rst_n          (rst_n),
-      .gate_reset     (gate_reset_q),
+      .reset          (reset_q),
       .scan_en        (scan_en),
       .strobe         (col_strobe[column]),
       .acq            (acq),
@@ -221,7 +220,7 @@ module lidar_tile
     .INPUTS (LANE_COLS)
   ) u_lane0 (
     .clk           (root_clk),
-    .rst_n         (rst_n),
+    .reset         (reset_q),
     .in_valid_next (bin_valid_next[LANE_COLS-1:0]),
     .in_valid      (bin_valid[LANE_COLS-1:0]),
     .in_data       (bin_event[LANE_COLS*EVENT_W-1:0]),
@@ -236,7 +235,7 @@ module lidar_tile
     .INPUTS (LANE_COLS)
   ) u_lane1 (
     .clk           (root_clk),
-    .rst_n         (rst_n),
+    .reset         (reset_q),
     .in_valid_next (bin_valid_next[COLS_PER_TILE-1:LANE_COLS]),
     .in_valid      (bin_valid[COLS_PER_TILE-1:LANE_COLS]),
     .in_data       (bin_event[COLS_PER_TILE*EVENT_W-1:LANE_COLS*EVENT_W]),
@@ -252,7 +251,7 @@ module lidar_tile
     .LANE_DROP_W (LANE_DROP_W)
   ) u_counters (
     .clk           (root_clk),
-    .rst_n         (rst_n),
+    .reset         (reset_q),
     .clear         (counter_clear),
     .strobes       (captured),
     .collisions    (collision),
@@ -269,8 +268,7 @@ module lidar_tile
   lidar_config u_config (
     .clk             (clk),
     .root_clk        (root_clk),
-    .rst_n           (rst_n),
-    .gate_reset      (gate_reset_q),
+    .reset           (reset_q),
     .scan_en         (scan_en),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
@@ -291,7 +289,7 @@ module lidar_tile
   assign busy_next = (|holding) | lane0_occupied | lane1_occupied;
 
   always_ff @(posedge root_clk) begin
-    if (!rst_n) begin
+    if (reset_q) begin
       busy_q <= 1'b0;
     end else begin
       busy_q <= busy_next;
