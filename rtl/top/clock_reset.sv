@@ -25,10 +25,9 @@ module clock_reset
   logic                 ctrl_select_n;
   logic [NUM_TILES-1:0] tile_rst_q;
   logic                 core_rst_q;
-  logic                 ctrl_reset_q;
+  logic                 ctrl_reset_s;
   logic                 divider_q;
   logic                 divider_next;
-  logic                 phase_q;
   logic                 follow_q;
 
   // SYNCHRONIZERS
@@ -52,27 +51,30 @@ module clock_reset
   always_ff @(posedge clk) begin
     tile_rst_q <= {NUM_TILES{core_select_n}};
     core_rst_q <= core_select_n;
-    ctrl_reset_q <= !ctrl_select_n;
   end
+
+  // The control reset comes straight from its synchronizer, so that the slave's
+  // outputs fall within three core cycles of the pin.
+  assign ctrl_reset_s = !ctrl_select_n;
 
   assign tile_rst_n = tile_rst_q;
   assign core_rst_n = core_rst_q;
-  assign ctrl_reset = ctrl_reset_q;
+  assign ctrl_reset = ctrl_reset_s;
 
   // DIVIDER
   // The control reset holds the gate open and parks the divider at 0, so the first
   // control edge after release comes two core edges after the last held-open edge.
-  assign divider_next = ctrl_reset_q ? 1'b0 : !divider_q;
+  assign divider_next = ctrl_reset_s ? 1'b0 : !divider_q;
 
   always_ff @(posedge clk) begin
     divider_q <= divider_next;
-    phase_q <= ctrl_select_n & divider_next;
-    follow_q <= phase_q;
+    follow_q <= divider_q & ctrl_select_n;
   end
 
-  assign ctrl_gate_enable = divider_q | ctrl_reset_q;
-  assign ctrl_phase = phase_q;
+  // The divider can be high in the first held-open cycle, which must not show as a phase.
+  assign ctrl_gate_enable = divider_q | ctrl_reset_s;
+  assign ctrl_phase = divider_q & ctrl_select_n;
   assign ctrl_follow = follow_q;
-  assign ctrl_post = follow_q | ctrl_reset_q;
+  assign ctrl_post = follow_q | ctrl_reset_s;
 
 endmodule

@@ -152,6 +152,7 @@ module lidar_top
     .scan_en         (scan_en),
     .ctrl_follow     (ctrl_follow),
     .ctrl_post       (ctrl_post),
+    .write_claim     (axil_awready),
     .req_valid       (req_valid),
     .req_write       (req_write),
     .req_tile        (req_tile),

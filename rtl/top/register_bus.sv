@@ -9,6 +9,7 @@ module register_bus
   // CONTROL DOMAIN
   input  logic                             ctrl_follow,
   input  logic                             ctrl_post,
+  input  logic                             write_claim,       // slave raises its write ready
   input  logic                             req_valid,
   input  logic                             req_write,
   input  logic                             req_tile,
@@ -56,6 +57,8 @@ module register_bus
   logic        gated_clk;
   logic        take;
   logic        reject;
+  logic        claim_q;
+  logic        reserved_q;
   logic        write_q;
   logic        tile_q;
   logic [2:0]  tile_index_q;
@@ -91,11 +94,13 @@ module register_bus
   logic                            spine_busy;
 
   // ACCEPT
-  // Writes are checked against the frame state in the cycle they are accepted, which is
-  // the cycle the frame controller sees as write_accept.
+  // A write is accepted in the cycle of its AXI handshake, the second core cycle of the
+  // control cycle in which the slave raises its write ready. The frame state is checked
+  // there and the bus is reserved; the request itself follows one cycle later, and the
+  // reservation lapses if the slave answers the write on its own.
+  assign write_accept = claim_q && frame_state == FRAME_IDLE;
   assign take = ctrl_follow && req_valid && state_q == BUS_IDLE;
-  assign reject = frame_state == FRAME_SWEEP || (req_write && frame_state != FRAME_IDLE);
-  assign write_accept = take && req_write && !reject;
+  assign reject = frame_state == FRAME_SWEEP || (req_write && !reserved_q);
 
   // TOP REGISTERS
   always_comb begin
@@ -145,12 +150,13 @@ module register_bus
 
   // CLOCK GATE
   always_ff @(posedge clk) begin
-    enable_q <= !rst_n || state_next != BUS_IDLE || resp_valid_next || spine_busy;
+    enable_q <= !rst_n || state_next != BUS_IDLE || resp_valid_next || spine_busy
+             || (ctrl_follow && write_claim) || write_accept;
   end
 
   clock_gate u_bus_clock_gate (
     .clk         (clk),
-    .enable      (enable_q | (ctrl_follow & req_valid)),
+    .enable      (enable_q | (ctrl_follow & (req_valid | write_claim))),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -159,6 +165,8 @@ module register_bus
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       state_q <= BUS_IDLE;
+      claim_q <= 1'b0;
+      reserved_q <= 1'b0;
       write_in_flight_q <= 1'b0;
       resp_valid_q <= 1'b0;
       idle_q <= 1'b1;
@@ -170,7 +178,10 @@ module register_bus
       if (ctrl_post)
         idle_q <= state_next == BUS_IDLE;
 
-      if (write_accept)
+      claim_q <= ctrl_follow && write_claim;
+      reserved_q <= write_accept;
+
+      if (take && req_write && !reject)
         write_in_flight_q <= 1'b1;
       else if (state_next == BUS_RESPOND)
         write_in_flight_q <= 1'b0;
@@ -274,6 +285,6 @@ module register_bus
   assign resp_rdata = rdata_q;
   assign idle = idle_q;
   assign acq_cycles = acq_cycles_q;
-  assign write_in_flight = write_in_flight_q;
+  assign write_in_flight = write_in_flight_q || reserved_q;
 
 endmodule
