@@ -1,0 +1,147 @@
+// Column stimulus patterns, kept as a schedule of strobes by cycle.
+package lidar_stimulus_pkg;
+
+  import lidar_pkg::*;
+  import lidar_model_pkg::*;
+
+  typedef struct {
+    int col;
+    logic [COARSE_W-1:0] coarse;
+    logic [FINE_W-1:0] fine;
+    logic [ROW_W-1:0] row;
+  } strobe_item_t;
+
+  class column_stimulus;
+
+    strobe_item_t schedule[longint][$];
+    longint last_cycle[NUM_COLS];
+    logic [ROW_W-1:0] row_codes[84];
+    lidar_model model;
+
+    function new(lidar_model model_handle);
+      model = model_handle;
+      row_code_table(row_codes);
+      foreach (last_cycle[c])
+        last_cycle[c] = -1000;
+    endfunction
+
+    function void add(longint at, int col, logic [COARSE_W-1:0] coarse, logic [FINE_W-1:0] fine,
+                      logic [ROW_W-1:0] row);
+      strobe_item_t item;
+      item.col = col;
+      item.coarse = coarse;
+      item.fine = fine;
+      item.row = row;
+      schedule[at].push_back(item);
+      if (at > last_cycle[col])
+        last_cycle[col] = at;
+    endfunction
+
+    function logic [FINE_W-1:0] fine_code(int value, bit bubbles);
+      logic [FINE_W-1:0] code;
+      code = '0;
+      if (!bubbles) begin
+        for (int i = 0; i < value; i++)
+          code[i] = 1'b1;
+        return code;
+      end
+      while ($countones(code) < value)
+        code[$urandom_range(FINE_W - 1)] = 1'b1;
+      return code;
+    endfunction
+
+    // 0 a valid row, 1 a collision, 2 weight two or less, 3 a rank above 63
+    function logic [ROW_W-1:0] random_row_code(int kind);
+      logic [ROW_W-1:0] code;
+      case (kind)
+        0: return row_codes[$urandom_range(63)];
+        1: begin
+          do code = ROW_W'($urandom); while ($countones(code) < 4);
+          return code;
+        end
+        2: begin
+          do code = ROW_W'($urandom); while ($countones(code) > 2);
+          return code;
+        end
+        default: return row_codes[$urandom_range(83, 64)];
+      endcase
+    endfunction
+
+    function void add_event(longint at, int col, int t, logic [ROW_W-1:0] row, bit bubbles = 0);
+      add(at, col, COARSE_W'(t >> 4), fine_code(t & 15, bubbles), row);
+    endfunction
+
+    // Every column of [first, last] strobes every 8 cycles through the whole window,
+    // aligned in the first half and at a random phase per column in the second
+    function void workload(longint frame_at, longint acq, int first, int last, int spread = 245);
+      longint w0;
+      longint w1;
+      w0 = frame_at + ACQ_DELAY;
+      w1 = w0 + acq - 1;
+      for (int c = first; c <= last; c++) begin
+        int phase;
+        phase = $urandom_range(7);
+        for (longint s = w0; s <= w1; s += 8) begin
+          longint at;
+          at = (s - w0 < acq / 2) ? s : s + phase;
+          if (at > w1)
+            break;
+          add_event(at, c, model.offset[c] + $urandom_range(spread), row_codes[$urandom_range(63)]);
+        end
+      end
+    endfunction
+
+    // Random traffic: overruns, collisions, code errors, filter and range misses, fine bubbles
+    function void random_traffic(longint from, longint to, int first, int last,
+                                 int overrun_percent, int error_percent, int spread);
+      for (int c = first; c <= last; c++) begin
+        longint at;
+        at = from + $urandom_range(12);
+        while (at <= to) begin
+          int kind;
+          int draw;
+          int t;
+          draw = $urandom_range(99);
+          kind = 0;
+          if (draw < error_percent)
+            kind = 1 + $urandom_range(2);
+          t = model.offset[c] + $urandom_range(spread) - spread / 8;
+          if (t < 0)
+            t = 0;
+          if (t > 16383)
+            t = 16383;
+          add_event(at, c, t, random_row_code(kind), $urandom_range(3) == 0);
+          draw = $urandom_range(99);
+          if (draw < overrun_percent)
+            at += $urandom_range(7, 1);
+          else if (draw < overrun_percent + 15)
+            at += 8;
+          else if (draw < overrun_percent + 25)
+            at += 9;
+          else
+            at += $urandom_range(30, 10);
+        end
+      end
+    endfunction
+
+    // Ambient light: strobes at random columns, at least 8 cycles apart on a column
+    function void ambient(longint from, longint to, int every);
+      for (longint at = from; at <= to; at += $urandom_range(2 * every - 1, 1)) begin
+        int c;
+        c = $urandom_range(NUM_COLS - 1);
+        if (at - last_cycle[c] >= 8)
+          add_event(at, c, $urandom_range(16383), ROW_W'($urandom));
+      end
+    endfunction
+
+    // strobes in every cycle of [from, to] on eight spread columns, for grants
+    function void every_cycle(longint from, longint to);
+      for (longint s = from; s <= to; s++)
+        for (int c = 0; c < 8; c++)
+          if (last_cycle[c * 17] < s)
+            add_event(s, c * 17, $urandom_range(16383), ROW_W'($urandom));
+    endfunction
+
+  endclass
+
+endpackage
