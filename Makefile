@@ -1,12 +1,22 @@
 include tools/common.mk
 include tools/tile.mk
 
-.PHONY: help tile tile-synth tile-floorplan tile-place tile-early tile-check tile-abstract tile-picture clean-tile
+# A run from the RTL of one commit, exported under build/, leaves edits in the working tree out.
+ifdef TILE_RTL_COMMIT
+TILE_RTL_ROOT := $(TILE_BUILD)/rtl/$(TILE_RTL_COMMIT)
+TILE_RTL_FILES := $(shell git ls-tree -r --name-only $(TILE_RTL_COMMIT) rtl/common rtl/tile)
+$(shell mkdir -p $(TILE_RTL_ROOT) && git archive $(TILE_RTL_COMMIT) rtl/common rtl/tile | tar -x -C $(TILE_RTL_ROOT))
+TILE_RTL := $(addprefix $(TILE_RTL_ROOT)/,rtl/common/lidar_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_2ff.sv \
+  $(filter-out rtl/tile/lidar_tile.sv,$(filter rtl/tile/%.sv,$(TILE_RTL_FILES))) rtl/tile/lidar_tile.sv)
+endif
+
+.PHONY: help tile tile-synth tile-floorplan tile-place tile-cts tile-early tile-check tile-abstract tile-picture clean-tile
 
 help:
 	@echo "tile-synth      synthesize the column tile"
 	@echo "tile-floorplan  outline, scan swap, power grid and a first LEF of the tile"
 	@echo "tile-place      pins, scan chains, global and detailed placement with repair"
+	@echo "tile-cts        clock tree with setup and hold repair"
 	@echo "tile-check      hold the placed tile to its floorplan and scan targets"
 	@echo "tile-early      early sign-off run on the placed tile"
 	@echo "tile-abstract   LEF and slow and fast Liberty views of the placed tile"
@@ -64,6 +74,21 @@ tile-place-run:
 	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed)
 	$(call tile_session,flow/common/count_cells.tcl,odb $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed/counts.txt)
 	$(call tile_session,flow/common/report_bands.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed/bands.txt $(TILE_BANDS))
+
+# CLOCK TREE
+TILE_CTS_INPUTS = $(TILE_STAMPS)/place flow/tile/cts_repair.tcl flow/common/save_def.tcl flow/common/report_timing.tcl
+tile-cts: tile-place
+	@if $(STAMP) check $(TILE_STAMPS)/cts '$(TILE_DONT_USE)' $(TILE_CTS_INPUTS); then \
+	  echo "tile-cts: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-cts-run && $(STAMP) save $(TILE_STAMPS)/cts; \
+	fi
+
+tile-cts-run:
+	$(call tile_flow,do-cts)
+	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/cts)
+	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts tree)
+	$(call tile_session,flow/common/count_cells.tcl,odb $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts/counts.txt)
 
 # CHECKS AND VIEWS
 tile-check: tile-place

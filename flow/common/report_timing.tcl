@@ -1,9 +1,17 @@
 # Timing of a placed or routed database at each corner: worst and total slack and the worst paths.
 source [file dirname [info script]]/load.tcl
-lassign [session_args 2] odb folder
+# A third argument "tree" times a database with its clock tree: port budgets then count from the
+# mean clock arrival, and clocks are propagated.
+lassign [session_args 2] odb folder tree
 
 file mkdir $folder
+if {$tree eq "tree"} {
+  set ::clock_tree_built 1
+}
 load_tile_database $odb $::env(TILE_SDC_FILE)
+if {$tree eq "tree"} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set summary [open $folder/summary.txt w]

@@ -22,7 +22,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 # The outline follows the synthesized area; see floorplan.tcl.
-export TILE_GROWTH = 1.16
+export TILE_GROWTH = 1.24
 export TILE_UTILIZATION = 0.68
 export TILE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
@@ -55,3 +55,7 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_DIR)/cts_repair.tcl

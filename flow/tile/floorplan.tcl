@@ -1,9 +1,11 @@
 # OUTLINE
 # The tile is a 2:1 rectangle, long side north, sized for 68% utilization of the final
-# routed cell area. Scan flops, the clock tree, repair and hold buffers add about 16% to
-# the synthesized cell area (8 to 24% in this kit), so the core must hold
-#   core area = synthesized area x 1.16 / 0.68 = synthesized area x 1.71.
-# At the planned 32,000 cells (3,700 um2) that is 6,300 um2, about 112 x 56 um.
+# routed cell area. Scan flops, port buffers, the clock tree, repair and hold buffers add to
+# the synthesized cell area: the plan assumed 16% (8 to 24% in this kit), and the first tile
+# through its clock tree and hold repair measured 21%. With 3% kept for repair after routing,
+#   core area = synthesized area x 1.24 / 0.68 = synthesized area x 1.82.
+# At the planned 32,000 cells (3,700 um2) that would be 6,750 um2, about 116 x 58 um; the tile
+# RTL synthesizes to 2,279 um2, which gives about 93 x 46 um.
 # The die adds a margin of two rows around the core, and its height is rounded to the nearest
 # multiple of four rows (1.08 um), which keeps the width a multiple of the M5 pitch and the site.
 set block [ord::get_db_block]
