@@ -28,6 +28,7 @@ module clock_reset
   logic                 ctrl_reset_s;
   logic                 divider_q;
   logic                 divider_next;
+  logic                 phase_q;
   logic                 follow_q;
 
   // SYNCHRONIZERS
@@ -68,12 +69,14 @@ module clock_reset
 
   always_ff @(posedge clk) begin
     divider_q <= divider_next;
-    follow_q <= divider_q & ctrl_select_n;
+    phase_q <= divider_next & ctrl_select_n;
+    follow_q <= phase_q;
   end
 
-  // The divider can be high in the first held-open cycle, which must not show as a phase.
+  // The phase register sees the reset one cycle late. It can be high in the first
+  // held-open cycle only when that cycle ends on a regular control edge anyway.
   assign ctrl_gate_enable = divider_q | ctrl_reset_s;
-  assign ctrl_phase = divider_q & ctrl_select_n;
+  assign ctrl_phase = phase_q;
   assign ctrl_follow = follow_q;
   assign ctrl_post = follow_q | ctrl_reset_s;
 
