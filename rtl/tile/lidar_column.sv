@@ -167,7 +167,7 @@ module lidar_column
     end
   end
 
-  // Row index of a valid event; a rank below 64 fits in six bits.
+  // Row index of a valid event, whose rank fits in six bits.
   assign decode_row = ROW_IDX_W'(decode_first_q) + ROW_IDX_W'(decode_second_q) + decode_third_q;
 
   assign collision = decode_collision_q;

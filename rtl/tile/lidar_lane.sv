@@ -80,7 +80,7 @@ module lidar_lane
   end
 
   // LEVEL
-  // Room is counted at the start of the cycle; a read in the same cycle frees none of it.
+  // Room is counted at the start of the cycle, so a read in the same cycle frees none of it.
   assign room = LEVEL_W'(DEPTH) - level_q;
 
   assign fill = FILL_W'(level_q) + FILL_W'(total_q);

@@ -53,7 +53,7 @@ module lidar_row_decode
   end
 
   // RANK TERMS C(p1,1), C(p2,2), C(p3,3)
-  // The widths hold every term of a rank below 64; the sum is taken in the next stage.
+  // The widths hold every term of a rank below 64. The sum is taken in the next stage.
   always_comb begin
     first_term = '0;
     second_term = '0;

@@ -102,8 +102,8 @@ module lidar_tile
   end
 
   // WAKE
-  // Dropped events leave no stage valid, so their counter flags keep the root gate open
-  // until the increments are added.
+  // Besides busy, the spacing counters and the counter flags of dropped events keep the root
+  // gate open, so that every such register is clocked until it is idle.
   assign awake_next = ~rst_n
                     | reset_q
                     | (|(col_strobe & {COLS_PER_TILE{acq}}))
