@@ -1,0 +1,6 @@
+run,level,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,die_um,note
+tile-01,lidar_tile,b6a76f0,placed,19.9,0.0,2.7,,,2585.4,17844,90.72x45.36,outline from 16% growth; placed cells and taps at 65.6% of the core
+tile-02,lidar_tile,b6a76f0,cts,-97.2,,,,,2968.2,,90.72x45.36,stock tree repair with port delays from before the tree: 1622 hold ends padded; 75.2% of the core
+tile-03,lidar_tile,b6a76f0,cts,-14.6,-42.3,9.1,,,2763.8,19839,90.72x45.36,budgets read again after the tree; 21% growth over synthesis; misses only on scan_en and test_mode into clock gates
+tile-04,lidar_tile,b6a76f0,placed,19.7,0.0,3.0,,,2615.0,18038,92.88x46.44,outline from 24% growth; setup-only false path on scan_en and test_mode in the flow
+tile-04,lidar_tile,b6a76f0,cts,5.1,0.0,9.4,,,2789.3,19885,92.88x46.44,67.4% of the core after the tree; trial beyond placement
