@@ -81,7 +81,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/lidar_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "lidar_tile"
   ],
   "platform": "asap7",
   "flow": {

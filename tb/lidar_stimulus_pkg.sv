@@ -134,6 +134,50 @@ package lidar_stimulus_pkg;
       end
     endfunction
 
+    // Coincidence and binning edges: in each group of four columns the first two
+    // strobe in rounds, at cycle distances of 0, 1, 7 and 8 and timestamp
+    // distances of the window and one either side; the other two stay quiet.
+    function void coincidence_edges(longint from, longint to);
+      int distances[7] = '{-8, -7, -1, 0, 1, 7, 8};
+      for (int a = 0; a < NUM_COLS; a += 4) begin
+        for (longint base = from + 8 + $urandom_range(7); base + 8 <= to; base += 40) begin
+          int tile;
+          int window;
+          int range;
+          int t;
+          int t_neighbor;
+          int distance;
+          int boundary;
+          tile = a / COLS_PER_TILE;
+          window = model.coinc_window[tile];
+          range = 32 << model.bin_shift[tile];
+          boundary = $urandom_range(5);
+          case (boundary)
+            0: t = model.offset[a] - 1;
+            1: t = model.offset[a];
+            2: t = model.offset[a] + range - 1;
+            3: t = model.offset[a] + range;
+            default: t = model.offset[a] + $urandom_range(range - 1);
+          endcase
+          t_neighbor = t + ($urandom_range(1) ? 1 : -1) * (window - 1 + $urandom_range(2));
+          if (t < 0)
+            t = 0;
+          if (t_neighbor < 0)
+            t_neighbor = 0;
+          if (t > 16383)
+            t = 16383;
+          if (t_neighbor > 16383)
+            t_neighbor = 16383;
+          distance = distances[$urandom_range(6)];
+          add_event(base, a, t, row_codes[$urandom_range(63)], $urandom_range(1));
+          // now and then the matching strobe is an overrun of a first one that does not match
+          if ($urandom_range(5) == 0)
+            add_event(base + distance - 3, a + 1, t_neighbor + 2 * window + 5, random_row_code($urandom_range(3)));
+          add_event(base + distance, a + 1, t_neighbor, random_row_code($urandom_range(3) == 0 ? 1 : 0));
+        end
+      end
+    endfunction
+
     // strobes in every cycle of [from, to] on eight spread columns, for grants
     function void every_cycle(longint from, longint to);
       for (longint s = from; s <= to; s++)

@@ -200,7 +200,7 @@ module lidar_tb;
   bit phase_d1 = 0;
   bit phase_d2 = 0;
   longint grant_checks = 0;
-  longint counter_history[NUM_COUNTERS][1024];
+  longint counter_history[NT][2][1024];
 
   // FRAME START
   always @(negedge clk) begin
@@ -268,9 +268,11 @@ module lidar_tb;
       words_read = 0;
     end
 
-    // counts of tile 0 by cycle, for reads while counting
-    for (int n = 0; n < NUM_COUNTERS; n++)
-      counter_history[n][cycle & 1023] = model.counters[0][n];
+    // strobe and overrun counts by cycle, for reads while counting
+    for (int k = 0; k < NT; k++) begin
+      counter_history[k][0][cycle & 1023] = model.counters[k][CNT_STROBES];
+      counter_history[k][1][cycle & 1023] = model.counters[k][CNT_OVERRUNS];
+    end
 
     // readout words
     while (u_sink.words.size() > 0) begin

@@ -106,6 +106,21 @@ task automatic random_frame(input longint acq);
   check_frame_counters();
 endtask
 
+task automatic edges_frame();
+  longint at;
+  longint acq;
+  acq = 1000;
+  for (int k = 0; k < NT; k++) begin
+    configure_tile(k, 1, $urandom_range(60), $urandom_range(2));
+    for (int c = k * C; c < (k + 1) * C; c++)
+      set_offset(c, 300 + $urandom_range(2000));
+  end
+  start_frame(acq, at);
+  stimulus.coincidence_edges(at + ACQ_DELAY, at + ACQ_DELAY + acq - 1);
+  wait_frame_done();
+  check_frame_counters();
+endtask
+
 task automatic test_random();
   u_driver.noise_percent = 5;
   u_master.ready_percent = 60;
@@ -119,6 +134,7 @@ task automatic test_random();
     clear_counters(k);
   check_all_counters();
   random_frame(800 + $urandom_range(400));
+  edges_frame();
 endtask
 
 // REGISTERS
@@ -228,44 +244,57 @@ task automatic back_to_back(input bit late);
   u_master.phase_late = 0;
 endtask
 
-// Counter low half read near 0xFFFF while it counts: the pair must match one value
+// Counter low half read near 0xFFFF while it counts: the pair must give one value.
+// Every tile strobes on all columns in every cycle from its own start, so each
+// passes 0xFFFF at its own cycle, and the low half of each is read at another
+// distance before that.
 task automatic torn_read_frame();
   longint at;
   longint acq;
   longint w0;
-  int pairs;
-  acq = 4500;
-  configure_tile(0, 0, 0, 3);
-  for (int c = 0; c < C; c++)
-    set_offset(c, 1000);
+  longint start[NT];
+  int torn;
+  acq = 5100;
+  for (int k = 0; k < NT; k++) begin
+    configure_tile(k, 0, 0, 3);
+    for (int c = k * C; c < (k + 1) * C; c++)
+      set_offset(c, 1000);
+  end
   start_frame(acq, at);
   w0 = at + ACQ_DELAY;
-  for (int c = 0; c < C; c++)
-    for (longint s = w0; s < w0 + acq; s++)
-      add_event(s, c, 1000 + $urandom_range(200), row_codes[$urandom_range(63)]);
-  wait_until(w0 + 3900);
-  pairs = 0;
-  while (cycle < w0 + 4350) begin
-    for (int n = 0; n < 4; n += 3) begin
-      logic [31:0] low;
-      logic [31:0] high;
-      logic [1:0] resp;
-      longint value;
-      longint lower;
-      longint upper;
-      raw_read(tile_address(0, TR_COUNTER + 2 * n), low, resp);
-      lower = counter_history[n][(u_master.r_accept_cycle - 40) & 1023];
-      upper = counter_history[n][u_master.r_response_cycle & 1023];
-      raw_read(tile_address(0, TR_COUNTER + 2 * n + 1), high, resp);
-      value = {high[15:0], low[15:0]};
-      if (value < lower || value > upper)
-        fail($sformatf("counter %0d read as %08h, between %08h and %08h expected", n, value, lower, upper));
-      pairs++;
-    end
+  for (int k = 0; k < NT; k++) begin
+    start[k] = w0 + 100 * k;
+    for (int c = k * C; c < (k + 1) * C; c++)
+      for (longint s = start[k]; s < w0 + acq; s++)
+        add_event(s, c, 1000 + $urandom_range(200), row_codes[$urandom_range(63)]);
   end
-  if (counter_history[0][cycle & 1023] < 65536 + 1000)
-    fail("bench: counter did not pass 0xFFFF");
-  $display("counter pairs read while counting %0d", pairs);
+  torn = 0;
+  for (int k = 0; k < NT; k++) begin
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] resp;
+    longint value;
+    longint lower;
+    longint upper;
+    int counter;
+    int n;
+    // strobes pass 65536 after 4096 cycles, overruns one cycle later
+    n = k % 2;
+    counter = (n == 0) ? CNT_STROBES : CNT_OVERRUNS;
+    wait_until(start[k] + 4096 + n - 6 - 5 * k);
+    raw_read(tile_address(k, TR_COUNTER + 2 * counter), low, resp);
+    lower = counter_history[k][n][(u_master.r_accept_cycle - 40) & 1023];
+    upper = model.counters[k][counter];
+    raw_read(tile_address(k, TR_COUNTER + 2 * counter + 1), high, resp);
+    value = {high[15:0], low[15:0]};
+    if (value < 65536 && model.counters[k][counter] >= 65536)
+      torn++;
+    if (value < lower || value > upper)
+      fail($sformatf("tile %0d counter %0d read as %08h, between %08h and %08h expected", k, counter, value, lower, upper));
+  end
+  $display("counter pairs read with the low half below 0x10000 and the count above: %0d", torn);
+  if (torn == 0)
+    fail("bench: no counter read straddled 0x10000");
   wait_frame_done();
   check_frame_counters();
 endtask
