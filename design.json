@@ -61,7 +61,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 28,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

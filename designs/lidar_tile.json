@@ -54,7 +54,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 28,
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [

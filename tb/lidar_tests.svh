@@ -385,6 +385,10 @@ task automatic frame_with_busy_accesses();
   reg_write(ADDR_ACQ_CYCLES, 32'h55, 0);
   check_read(tile_address(2, TR_OFFSET + 5));
   check_read(ADDR_ACQ_CYCLES);
+  // a write just after the window falls in DRAIN or READOUT
+  wait_until(at + ACQ_DELAY + 800);
+  reg_write(tile_address(3, TR_SHIFT), 32'h2, 0);
+  check_read(tile_address(3, TR_SHIFT));
   while (!readout_expected || words_read < 100)
     @(posedge sample);
   read_status(status);
