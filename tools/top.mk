@@ -1,0 +1,144 @@
+# TOP LEVEL
+TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+TOP_BUILD := $(BUILD_ROOT)/top
+TOP_CONFIG := $(PROJECT_ROOT)/flow/top/config.mk
+TOP_WORK := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/lidar_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/lidar_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/lidar_top/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_NETLIST := $(TOP_BUILD)/synth/lidar_top.v
+TOP_SYNTH_REPORTS := $(TOP_BUILD)/synth/reports
+
+TOP_RTL ?= rtl/common/lidar_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_2ff.sv rtl/common/hist_ram.sv \
+  $(filter-out rtl/top/lidar_top.sv,$(sort $(wildcard rtl/top/*.sv))) rtl/top/lidar_top.sv
+
+# A run from the RTL of one commit, exported under build/, leaves edits in the working tree out.
+ifdef TOP_RTL_COMMIT
+TOP_RTL_ROOT := $(TOP_BUILD)/rtl/$(TOP_RTL_COMMIT)
+TOP_RTL_FILES := $(shell git -C $(PROJECT_ROOT) ls-tree -r --name-only $(TOP_RTL_COMMIT) rtl/common rtl/top)
+$(shell mkdir -p $(TOP_RTL_ROOT) && git -C $(PROJECT_ROOT) archive $(TOP_RTL_COMMIT) rtl/common rtl/top | tar -x -C $(TOP_RTL_ROOT))
+TOP_RTL := $(addprefix $(TOP_RTL_ROOT)/,rtl/common/lidar_pkg.sv rtl/common/clock_gate.sv rtl/common/sync_2ff.sv \
+  rtl/common/hist_ram.sv $(filter-out rtl/top/lidar_top.sv,$(filter rtl/top/%.sv,$(TOP_RTL_FILES))) rtl/top/lidar_top.sv)
+endif
+
+TOP_SDC := flow/top/constraints/func.sdc
+TOP_CONSTRAINTS := $(sort $(wildcard $(PROJECT_ROOT)/flow/top/constraints/*.sdc))
+
+# TILE AND BANK VIEWS
+# The tile is a hardened block: its abstract comes from the tile level, and
+# TILE_ABSTRACT may name another folder with the same three files.
+TILE_ABSTRACT ?= $(BUILD_ROOT)/tile/abstract
+TILE_LEF ?= $(TILE_ABSTRACT)/lidar_tile.lef
+TILE_SLOW_LIB ?= $(TILE_ABSTRACT)/lidar_tile_slow.lib
+TILE_FAST_LIB ?= $(TILE_ABSTRACT)/lidar_tile_fast.lib
+BANK_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+TOP_VIEWS = $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+export TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB
+
+# The platform overwrites DONT_USE_CELLS, so the flow gets it on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
+top_flow = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' $(1))
+
+# One session of the layout tool on one of the project's scripts, in the flow's environment.
+top_session = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  RUN_SCRIPT=$(PROJECT_ROOT)/$(1) SESSION_ARGS='$(2)' RUN_LOG_NAME_STEM=$(notdir $(basename $(1))) run)
+
+# Pictures come from the open layout viewer; the top's own script leaves the supply out.
+top_picture = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/picture.tcl SESSION_ARGS='$(1) $(2) $(3)' \
+  RUN_LOG_NAME_STEM=picture run)
+
+.PHONY: top top-synth top-synth-run top-floorplan top-floorplan-run top-place top-place-run \
+  top-early top-picture top-floorplan-picture top-power-sources top-power-sources-fails clean-top \
+  top-check top-check-fails
+
+top: top-place top-power-sources
+
+# SYNTHESIS
+# The tile and the bank register file enter as cells of their Liberty views.
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_VIEWS) tools/synth.tcl tools/common.mk tools/top.mk
+top-synth:
+	@if $(STAMP) check $(TOP_STAMPS)/synth '$(SYNTH_DONT_USE) $(VT_LIST)' $(TOP_SYNTH_INPUTS); then \
+	  echo "top-synth: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-synth-run && $(STAMP) save $(TOP_STAMPS)/synth; \
+	fi
+
+top-synth-run: SYNTH_LIBS = $(slow_libs) $(TILE_SLOW_LIB) $(BANK_LIB)
+top-synth-run: SYNTH_LEFS += $(TILE_LEF) $(BANK_LEF)
+top-synth-run:
+	$(call synthesize,lidar_top,$(TOP_RTL),$(TOP_SDC),$(TOP_NETLIST),$(TOP_SYNTH_REPORTS))
+	$(call top_session,flow/common/count_cells.tcl,netlist $(TOP_NETLIST) $(TOP_SYNTH_REPORTS)/counts.txt)
+	cat $(TOP_SYNTH_REPORTS)/counts.txt
+
+# FLOORPLAN
+# Die, tiles, banks, rows and taps, power grid and pins; then the scan swap.
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(TOP_NETLIST) $(TOP_VIEWS) flow/top/config.mk \
+  flow/top/floorplan.tcl flow/top/macros.tcl flow/top/tapcell.tcl flow/top/pdn.tcl flow/top/pins.tcl \
+  flow/common/scan_swap.tcl flow/common/save_def.tcl
+top-floorplan: top-synth
+	@if $(STAMP) check $(TOP_STAMPS)/floorplan '$(TOP_DONT_USE)' $(TOP_FLOORPLAN_INPUTS); then \
+	  echo "top-floorplan: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-floorplan-run && $(STAMP) save $(TOP_STAMPS)/floorplan; \
+	fi
+
+top-floorplan-run:
+	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT_ROOT)/$(TOP_SDC)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call top_flow,do-1_synth do-floorplan)
+	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan)
+
+# PLACEMENT
+# Scan stitch after a first global placement, port buffers, global and detailed
+# placement, then setup repair at the slow corner.
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan flow/top/config.mk flow/top/scan_stitch.tcl \
+  flow/top/port_buffers.tcl flow/top/hold_room.tcl flow/top/place_repair.tcl flow/common/save_def.tcl flow/common/report_timing.tcl
+top-place: top-floorplan
+	@if $(STAMP) check $(TOP_STAMPS)/place '$(TOP_DONT_USE)' $(TOP_PLACE_INPUTS); then \
+	  echo "top-place: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-place-run && $(STAMP) save $(TOP_STAMPS)/place; \
+	fi
+
+top-place-run:
+	$(call top_flow,do-place)
+	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed)
+	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/reports/placed)
+	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/reports/placed/counts.txt)
+
+# SIGN-OFF CONFIGURATION AND CHECKS
+# The bump feed points follow the floorplan's M9 straps.
+top-power-sources: top-floorplan
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/power_sources.py $(TOP_BUILD)/floorplan.def signoff/lidar_top.toml
+
+# The check must fail when the configuration's feed points are stale.
+top-power-sources-fails: top-floorplan
+	sed 's/"M9", \([0-9]*\)\./"M9", 1\1./' signoff/lidar_top.toml > $(TOP_BUILD)/stale.toml
+	! $(PYTHON_EXE) scripts/power_sources.py $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/stale.toml --check
+
+top-early: top-place
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_top.toml --early $(TOP_BUILD)/placed.def
+
+top-floorplan-picture: top-floorplan
+	$(call top_picture,$(TOP_BUILD)/floorplan.def,$(TOP_BUILD)/floorplan.png,)
+
+top-picture: top-place
+	$(call top_picture,$(TOP_BUILD)/placed.def,$(PROJECT_ROOT)/runs/lidar_top_placed.png,)
+	convert $(PROJECT_ROOT)/runs/lidar_top_placed.png -resize 1600x -colors 32 PNG8:$(PROJECT_ROOT)/runs/lidar_top_placed.png
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+# FLOORPLAN CHECK
+# Holds the placed top to its floorplan and scan targets; the second target
+# must fail on a top whose bank and pins were disturbed.
+top-check: top-place
+	$(call top_session,scripts/check_floorplan.tcl,$(TOP_BUILD)/placed.odb flow/top/checks.tcl)
+
+top-check-fails: top-place
+	! $(call top_session,scripts/check_floorplan.tcl,$(TOP_BUILD)/placed.odb flow/top/checks.tcl tests/cases/top_floorplan_disturbed.tcl)
