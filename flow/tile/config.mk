@@ -48,7 +48,7 @@ export IO_PLACER_V = M5
 # PLACEMENT
 export PLACE_DENSITY = 0.72
 export SCAN_CHAIN_PATTERN = scan_in
-export SCAN_SYNC_PATTERN = *stage1*
+export SCAN_SYNC_PATTERN = *.stage1$$*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
