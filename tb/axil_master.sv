@@ -36,6 +36,10 @@ module axil_master
   // WRITE CHANNEL
   bit w_request = 0;
   bit w_on_bus = 0;
+  bit aw_sent = 0;                // address taken, data still offered
+  bit data_sent = 0;              // data taken, address still offered
+  int write_skew = 0;             // control edges by which wvalid lags awvalid (negative: leads)
+  int skew_left = 0;
   bit w_wait = 0;
   bit w_done = 0;
   bit w_aborted = 0;
@@ -128,13 +132,24 @@ module axil_master
 
       // write address and data
       if (w_on_bus) begin
-        if (axil_awready && axil_wready) begin
+        bit address_offered;
+        bit data_offered;
+        address_offered = drive_awvalid && !aw_sent;
+        data_offered = drive_wvalid && !data_sent;
+        if (checks_on && address_offered && data_offered && axil_awready != axil_wready)
+          fail($sformatf("awready %0d and wready %0d differ with both valids high", axil_awready, axil_wready));
+        if (checks_on && ((address_offered && !drive_wvalid && axil_awready) ||
+                          (data_offered && !drive_awvalid && axil_wready)))
+          fail("write channel accepted before both valids were high");
+        if (address_offered && axil_awready)
+          aw_sent = 1;
+        if (data_offered && axil_wready)
+          data_sent = 1;
+        if (aw_sent && data_sent) begin
           w_on_bus = 0;
           w_wait = 1;
           w_accept_cycle = cycle;
         end
-        else if (axil_awready != axil_wready && checks_on)
-          fail($sformatf("awready %0d and wready %0d differ with both valids high", axil_awready, axil_wready));
       end
 
       // write response
@@ -200,6 +215,9 @@ module axil_master
       if (w_request && !w_on_bus && !w_wait) begin
         w_request = 0;
         w_on_bus = 1;
+        aw_sent = 0;
+        data_sent = 0;
+        skew_left = write_skew;
         w_bus_cycle = cycle;
       end
       if (r_request && !r_on_bus && !r_wait) begin
@@ -208,8 +226,12 @@ module axil_master
         r_bus_cycle = cycle;
       end
 
-      next_awvalid = w_on_bus;
-      next_wvalid = w_on_bus;
+      next_awvalid = w_on_bus && !aw_sent && skew_left >= 0;
+      next_wvalid = w_on_bus && !data_sent && skew_left <= 0;
+      if (skew_left > 0)
+        skew_left--;
+      else if (skew_left < 0)
+        skew_left++;
       next_bready = ready_draw();
       next_arvalid = r_on_bus;
       next_rready = ready_draw();

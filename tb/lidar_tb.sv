@@ -549,6 +549,8 @@ module lidar_tb;
   endtask
 
   // strobes = collisions + code errors + overruns + filtered + out of range + overflows + delivered
+  // Counters against the model, and strobes = collisions + code errors + overruns
+  // + filtered + out of range + overflows + delivered, from the values read
   task automatic do_check_conservation(input int tile, input longint delivered);
     logic [31:0] low;
     logic [31:0] high;
@@ -557,8 +559,11 @@ module lidar_tb;
     longint sum;
     for (int n = 0; n < NUM_COUNTERS; n++) begin
       do_raw_read(tile_address(tile, TR_COUNTER + 2 * n), low, resp);
+      model.holding[tile] = model.counters[tile][n] >> 16;
       do_raw_read(tile_address(tile, TR_COUNTER + 2 * n + 1), high, resp);
       value[n] = {high[15:0], low[15:0]};
+      if (resp !== OKAY || low[31:16] !== 0 || high[31:16] !== 0 || value[n] != model.counters[tile][n])
+        fail($sformatf("tile %0d counter %0d: %08h, expected %08h", tile, n, value[n], model.counters[tile][n]));
     end
     sum = delivered;
     for (int n = 1; n < NUM_COUNTERS; n++)
@@ -631,10 +636,8 @@ module lidar_tb;
   endtask
 
   task automatic do_check_frame_counters();
-    for (int k = 0; k < NT; k++) begin
-      do_check_counters(k);
+    for (int k = 0; k < NT; k++)
       do_check_conservation(k, delivered_total[k] + model.saturated[k]);
-    end
     do_check_read(ADDR_FRAME_COUNT);
     do_check_read(ADDR_MISSED);
   endtask

@@ -109,11 +109,12 @@ endtask
 task automatic edges_frame();
   longint at;
   longint acq;
+  int shifts[7] = '{0, 1, 2, 5, 9, 14, 15};
   acq = 1000;
   for (int k = 0; k < NT; k++) begin
-    configure_tile(k, 1, $urandom_range(60), $urandom_range(2));
+    configure_tile(k, 1, (k % 3 == 0) ? $urandom_range(255) : $urandom_range(60), shifts[$urandom_range(6)]);
     for (int c = k * C; c < (k + 1) * C; c++)
-      set_offset(c, 300 + $urandom_range(2000));
+      set_offset(c, (k % 2 == 0) ? 300 + $urandom_range(2000) : $urandom_range(16383 - 64));
   end
   start_frame(acq, at);
   stimulus.coincidence_edges(at + ACQ_DELAY, at + ACQ_DELAY + acq - 1);
@@ -424,6 +425,12 @@ task automatic test_registers();
 
   back_to_back(0);
   back_to_back(1);
+  for (int skew = -2; skew <= 2; skew++) begin
+    u_master.write_skew = skew;
+    reg_write(tile_address(7, TR_OFFSET + 2 + skew), 32'h0100 + skew);
+    check_read(tile_address(7, TR_OFFSET + 2 + skew));
+  end
+  u_master.write_skew = 0;
   u_master.ready_percent = 40;
   back_to_back(0);
   u_master.ready_percent = 100;
@@ -516,8 +523,13 @@ task automatic after_core_reset();
   if (u_master.r_response_cycle < core_rise_cycle + 128 && (resp !== SLVERR || data !== 0))
     fail($sformatf("core read in reset or sweep: %08h %b", data, resp));
   check_read(ADDR_ID);
+  reg_write(tile_address(5, TR_OFFSET + 3), 32'h0777);
+  reg_write(ADDR_ACQ_CYCLES, 32'h0055);
   schedule_start(cycle + 10, 2);
+  if (cycle > core_rise_cycle + 120)
+    fail("bench: accesses after the reset too slow to fall in the sweep");
   wait_core_ready();
+  check_read(ADDR_ACQ_CYCLES);
   check_read(tile_address(5, TR_OFFSET + 3));
   check_read(tile_address(1, TR_OFFSET + 7));
   check_read(ADDR_MISSED);
@@ -536,8 +548,8 @@ task automatic test_core_reset();
   stimulus.workload(at, 1500, 0, NC - 1);
   schedule_start(at + 20, 2);
   wait_until(at + 700);
+  schedule_start(cycle + 5, 3);
   core_reset(8);
-  schedule_start(cycle + 2, 3);
   after_core_reset();
   configure_workload(0, NT - 1);
   start_frame(800, at);
