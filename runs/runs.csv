@@ -4,3 +4,5 @@ tile-02,lidar_tile,b6a76f0,cts,-97.2,,,,,2968.2,,90.72x45.36,stock tree repair w
 tile-03,lidar_tile,b6a76f0,cts,-14.6,-42.3,9.1,,,2763.8,19839,90.72x45.36,budgets read again after the tree; 21% growth over synthesis; misses only on scan_en and test_mode into clock gates
 tile-04,lidar_tile,b6a76f0,placed,19.7,0.0,3.0,,,2615.0,18038,92.88x46.44,outline from 24% growth; setup-only false path on scan_en and test_mode in the flow
 tile-04,lidar_tile,b6a76f0,cts,5.1,0.0,9.4,,,2789.3,19885,92.88x46.44,67.4% of the core after the tree; trial beyond placement
+tile-05,lidar_tile,4cc3796,placed,34.9,0.0,3.3,,,2699.2,18284,95.04x47.52,registered reset port and ring lanes; 62.3% of the core; early sign-off PARTIAL with five groups passing
+tile-05,lidar_tile,4cc3796,cts,13.8,0.0,10.1,,,2848.5,19925,95.04x47.52,trial beyond placement; 65.3% of the core by cell area

@@ -4,8 +4,8 @@
 # the synthesized cell area: the plan assumed 16% (8 to 24% in this kit), and the first tile
 # through its clock tree and hold repair measured 21%. With 3% kept for repair after routing,
 #   core area = synthesized area x 1.24 / 0.68 = synthesized area x 1.82.
-# At the planned 32,000 cells (3,700 um2) that would be 6,750 um2, about 116 x 58 um; the tile
-# RTL synthesizes to 2,279 um2, which gives about 93 x 46 um.
+# At the planned 32,000 cells (3,700 um2) that would be 6,750 um2, about 116 x 58 um. The tile
+# RTL of 16 columns synthesizes to about 2,360 um2, which gives 95.04 x 47.52 um.
 # The die adds a margin of two rows around the core, and its height is rounded to the nearest
 # multiple of four rows (1.08 um), which keeps the width a multiple of the M5 pitch and the site.
 set block [ord::get_db_block]
