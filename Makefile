@@ -10,13 +10,14 @@ TILE_RTL := $(addprefix $(TILE_RTL_ROOT)/,rtl/common/lidar_pkg.sv rtl/common/clo
   $(filter-out rtl/tile/lidar_tile.sv,$(filter rtl/tile/%.sv,$(TILE_RTL_FILES))) rtl/tile/lidar_tile.sv)
 endif
 
-.PHONY: help tile tile-synth tile-floorplan tile-place tile-cts tile-early tile-check tile-abstract tile-picture clean-tile
+.PHONY: help tile tile-synth tile-floorplan tile-place tile-cts tile-ir tile-early tile-check tile-abstract tile-picture clean-tile
 
 help:
 	@echo "tile-synth      synthesize the column tile"
 	@echo "tile-floorplan  outline, scan swap, power grid and a first LEF of the tile"
 	@echo "tile-place      pins, scan chains, global and detailed placement with repair"
 	@echo "tile-cts        clock tree with setup and hold repair"
+	@echo "tile-ir         estimate of the static drop after the tree"
 	@echo "tile-check      hold the placed tile to its floorplan and scan targets"
 	@echo "tile-early      early sign-off run on the placed tile"
 	@echo "tile-abstract   LEF and slow and fast Liberty views of the placed tile"
@@ -89,6 +90,10 @@ tile-cts-run:
 	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/cts)
 	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts tree)
 	$(call tile_session,flow/common/count_cells.tcl,odb $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts/counts.txt)
+
+# Own estimate of the grid's static drop after the tree, at an input activity of 0.1.
+tile-ir: tile-cts
+	$(call tile_session,flow/common/report_ir.tcl,$(TILE_BUILD)/cts.odb $(TILE_BUILD)/reports/cts/ir.txt 0.1)
 
 # CHECKS AND VIEWS
 tile-check: tile-place

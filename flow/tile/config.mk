@@ -30,8 +30,9 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 
 # POWER GRID
-# Share of the core height, from the north edge, that holds the column front ends and slots.
-export TILE_NORTH_BAND = 0.40
+# Share of the core height, from the north edge, over which the column bus runs on M5 down
+# to the capture registers.
+export TILE_NORTH_BAND = 0.20
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TILE_DIR)/pdn_band.tcl
 
