@@ -6,3 +6,5 @@ tile-04,lidar_tile,b6a76f0,placed,19.7,0.0,3.0,,,2615.0,18038,92.88x46.44,outlin
 tile-04,lidar_tile,b6a76f0,cts,5.1,0.0,9.4,,,2789.3,19885,92.88x46.44,67.4% of the core after the tree; trial beyond placement
 tile-05,lidar_tile,4cc3796,placed,34.9,0.0,3.3,,,2699.2,18284,95.04x47.52,registered reset port and ring lanes; 62.3% of the core; early sign-off PARTIAL with five groups passing
 tile-05,lidar_tile,4cc3796,cts,13.8,0.0,10.1,,,2848.5,19925,95.04x47.52,trial beyond placement; 65.3% of the core by cell area
+tile-06,lidar_tile,4cc3796,placed,33.5,0.0,3.3,,,2703.2,18322,95.04x47.52,M5 pairs every 2.7 um thinned over the top 20%; own drop estimate 0.36% at input activity 0.1
+tile-06,lidar_tile,4cc3796,cts,6.2,0.0,9.2,,,2854.6,20012,95.04x47.52,trial beyond placement; acq into 18 clock gate enables within 10 to 16 ps
