@@ -1,5 +1,8 @@
 include tools/common.mk
 include tools/tile.mk
+include tools/top.mk
+
+.DEFAULT_GOAL := help
 
 # A run from the RTL of one commit, exported under build/, leaves edits in the working tree out.
 ifdef TILE_RTL_COMMIT
