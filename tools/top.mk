@@ -118,8 +118,8 @@ top-power-sources: top-floorplan
 
 # The check must fail when the configuration's feed points are stale.
 top-power-sources-fails: top-floorplan
-	sed 's/"M9", \([0-9]*\)\./"M9", 1\1./' signoff/lidar_top.toml > $(TOP_BUILD)/stale.toml
-	! $(PYTHON_EXE) scripts/power_sources.py $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/stale.toml --check
+	sed 's/"M9", \([0-9]*\)\./"M9", 1\1./' $(PROJECT_ROOT)/signoff/lidar_top.toml > $(TOP_BUILD)/stale.toml
+	! $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/power_sources.py $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/stale.toml --check
 
 top-early: top-place
 	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_top.toml --early $(TOP_BUILD)/placed.def
@@ -141,4 +141,4 @@ top-check: top-place
 	$(call top_session,scripts/check_floorplan.tcl,$(TOP_BUILD)/placed.odb flow/top/checks.tcl)
 
 top-check-fails: top-place
-	! $(call top_session,scripts/check_floorplan.tcl,$(TOP_BUILD)/placed.odb flow/top/checks.tcl tests/cases/top_floorplan_disturbed.tcl)
+	! ( $(call top_session,scripts/check_floorplan.tcl,$(TOP_BUILD)/placed.odb flow/top/checks.tcl tests/cases/top_floorplan_disturbed.tcl) )
