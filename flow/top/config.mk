@@ -1,0 +1,68 @@
+# DESIGN
+export DESIGN_NAME = lidar_top
+export DESIGN_NICKNAME = lidar_top
+export PLATFORM = asap7
+TOP_DIR := $(PROJECT_ROOT)/flow/top
+COMMON_DIR := $(PROJECT_ROOT)/flow/common
+export TOP_BUILD := $(PROJECT_ROOT)/build/top
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/lidar_top.v
+export SDC_FILE = $(TOP_DIR)/constraints/func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+export TILE_SDC_FILE = $(SDC_FILE)
+
+# VIEWS AND CORNERS
+# The tile enters as a hardened block, the banks as the kit's register file;
+# the register file has a typical view only, which serves both corners.
+BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(TILE_LEF) $(BANK_LEF)
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(BANK_LIB)
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(BANK_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The die follows the tile outline (floorplan.tcl), not a utilization.
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.08 0.27
+export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
+
+# POWER GRID AND PINS
+# Pins follow the grid, so that they keep off the M5 straps.
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# A chain may not end on a synchronizer's first stage.
+export SCAN_CHAIN_PATTERN = scan_in
+export SCAN_SYNC_PATTERN = *.stage1$$*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# Port buffers in RVT: there are nearly 4,900 of them, and the fastest flavour
+# would take a large share of the 32% SLVT allowance.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export PRE_RESIZE_TCL = $(TOP_DIR)/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/hold_room.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,41 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 feed M5 and M6 straps in the rows. M7 runs over the whole
+# die, tiles included, and M8 and M9 carry power only, wide and close, since the
+# bumps feed M9 and the top's drop budget is 2.1%.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Default V6 cuts stand 34 nm apart where the deck wants 45, and default V8
+# arrays break the layout rules: both get a wider cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The tile's supply pins are M6 straps; the core grid's M7 straps cross them.
+define_pdn_grid -name tile -macro -cells {lidar_tile} -voltage_domains CORE
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+# BANKS
+# The bank macro's supply pins are M4 straps along its width. Close M5 straps
+# over it pick them up and reach the core grid's M6.
+define_pdn_grid -name bank -macro -cells {fakeregfile_128x64} -voltage_domains CORE \
+  -halo {1.08 0 1.08 0}
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
