@@ -8,3 +8,8 @@ tile-05,lidar_tile,4cc3796,placed,34.9,0.0,3.3,,,2699.2,18284,95.04x47.52,regist
 tile-05,lidar_tile,4cc3796,cts,13.8,0.0,10.1,,,2848.5,19925,95.04x47.52,trial beyond placement; 65.3% of the core by cell area
 tile-06,lidar_tile,4cc3796,placed,33.5,0.0,3.3,,,2703.2,18322,95.04x47.52,M5 pairs every 2.7 um thinned over the top 20%; own drop estimate 0.36% at input activity 0.1
 tile-06,lidar_tile,4cc3796,cts,6.2,0.0,9.2,,,2854.6,20012,95.04x47.52,trial beyond placement; acq into 18 clock gate enables within 10 to 16 ps
+top-01,lidar_top,656091f,global_place,,,,,,,,798.34x103.68,detailed placement stopped: partial blockages beside the bank pins took 5008 taps off their rows (DPL-0033); provisional tile Liberty
+top-02,lidar_top,656091f,placed,-205.2,-4389.2,-7.5,,,43456.5,21921,798.34x103.68,every miss on a scan port under the core clock; provisional tile Liberty
+top-03,lidar_top,656091f,placed,33.0,0.0,-7.6,,,45016.8,21927,798.34x103.68,4512 port buffers sized down to HB1xp67 by a repair session without the flow's dont-use list
+top-04,lidar_top,d8fda68,placed,36.9,0.0,-9.5,,,48376.3,22260,832.90x105.84,29 ports left on inverter pairs by timing-driven placement; provisional tile Liberty
+top-05,lidar_top,d8fda68,placed,53.8,0.0,2.7,,,48935.4,27504,832.90x105.84,the tile's own views (95.04x47.52); cell area counts tiles and banks; early sign-off PARTIAL
