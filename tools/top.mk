@@ -52,7 +52,7 @@ top_picture = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENRO
 
 .PHONY: top top-synth top-synth-run top-floorplan top-floorplan-run top-place top-place-run \
   top-early top-picture top-floorplan-picture top-power-sources top-power-sources-fails clean-top \
-  top-check top-check-fails
+  top-check top-check-fails top-ir
 
 top: top-place top-power-sources
 
@@ -120,6 +120,20 @@ top-power-sources: top-floorplan
 top-power-sources-fails: top-floorplan
 	sed 's/"M9", \([0-9]*\)\./"M9", 1\1./' $(PROJECT_ROOT)/signoff/lidar_top.toml > $(TOP_BUILD)/stale.toml
 	! $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/power_sources.py $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/stale.toml --check
+
+# A drop estimate of the top grid with stand-in powers for the tiles and banks,
+# to compare grids before sign-off measures the workload's drop.
+TOP_IR_TILE_MW ?= 26.3
+TOP_IR_BANK_MW ?= 2.0
+TOP_IR_ACTIVITY ?= 0.1
+top-ir: export IR_TILE_MW = $(TOP_IR_TILE_MW)
+top-ir: export IR_BANK_MW = $(TOP_IR_BANK_MW)
+top-ir: export IR_ACTIVITY = $(TOP_IR_ACTIVITY)
+top-ir: top-place
+	mkdir -p $(TOP_BUILD)/ir
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/power_sources.py $(TOP_BUILD)/floorplan.def signoff/lidar_top.toml \
+	  --check --vsrc $(TOP_BUILD)/ir
+	$(call top_session,flow/top/ir_estimate.tcl,$(TOP_BUILD)/placed.odb $(TOP_BUILD)/ir)
 
 top-early: top-place
 	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_top.toml --early $(TOP_BUILD)/placed.def
