@@ -99,11 +99,21 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("config")
     parser.add_argument("--check", action="store_true", help="fail if the configuration is out of date")
+    parser.add_argument("--vsrc", metavar="FOLDER", help="also write each net's bumps as a source file of the drop estimate")
+    parser.add_argument("--volts", type=float, default=0.63, help="supply in the source files")
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file)
     points, pads = feed_points(die, straps)
     new_block = block_text(points, pads)
+
+    if args.vsrc:
+        for net in NETS:
+            with open(f"{args.vsrc}/{net}.vsrc", "w") as out:
+                for name, cx, cy in bumps(die):
+                    if name == net:
+                        volts = args.volts if net == "VDD" else 0.0
+                        out.write(f"{cx:.3f}, {cy:.3f}, {PAD_UM:g}, {volts:g}\n")
 
     config = open(args.config).read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)

@@ -58,41 +58,41 @@ macro_mw.fakeregfile_128x64 = 2.0
 # BUMP FEED POINTS: written by scripts/power_sources.py from the floorplan DEF; do not edit
 # 17 VDD and 17 VSS bumps, 16 um pads on a 50 um grid
 sources.VDD = [
-  ["M9", 20.796, 19.920], ["M9", 20.796, 21.920], ["M9", 20.796, 23.920], ["M9", 20.796, 25.920], ["M9", 20.796, 27.920], ["M9", 20.796, 29.920], ["M9", 20.796, 31.920], ["M9", 20.796, 33.920], ["M9", 20.796, 35.920], ["M9", 15.596, 19.920], ["M9", 15.596, 21.920], ["M9", 15.596, 23.920], ["M9", 15.596, 25.920], ["M9", 15.596, 27.920], ["M9", 15.596, 29.920], ["M9", 15.596, 31.920], ["M9", 15.596, 33.920], ["M9", 15.596, 35.920], ["M9", 10.396, 19.920], ["M9", 10.396, 21.920], ["M9", 10.396, 23.920], ["M9", 10.396, 25.920], ["M9", 10.396, 27.920], ["M9", 10.396, 29.920], ["M9", 10.396, 31.920], ["M9", 10.396, 33.920], ["M9", 10.396, 35.920],
-  ["M9", 119.596, 19.920], ["M9", 119.596, 21.920], ["M9", 119.596, 23.920], ["M9", 119.596, 25.920], ["M9", 119.596, 27.920], ["M9", 119.596, 29.920], ["M9", 119.596, 31.920], ["M9", 119.596, 33.920], ["M9", 119.596, 35.920], ["M9", 114.396, 19.920], ["M9", 114.396, 21.920], ["M9", 114.396, 23.920], ["M9", 114.396, 25.920], ["M9", 114.396, 27.920], ["M9", 114.396, 29.920], ["M9", 114.396, 31.920], ["M9", 114.396, 33.920], ["M9", 114.396, 35.920], ["M9", 109.196, 19.920], ["M9", 109.196, 21.920], ["M9", 109.196, 23.920], ["M9", 109.196, 25.920], ["M9", 109.196, 27.920], ["M9", 109.196, 29.920], ["M9", 109.196, 31.920], ["M9", 109.196, 33.920], ["M9", 109.196, 35.920],
-  ["M9", 223.596, 19.920], ["M9", 223.596, 21.920], ["M9", 223.596, 23.920], ["M9", 223.596, 25.920], ["M9", 223.596, 27.920], ["M9", 223.596, 29.920], ["M9", 223.596, 31.920], ["M9", 223.596, 33.920], ["M9", 223.596, 35.920], ["M9", 218.396, 19.920], ["M9", 218.396, 21.920], ["M9", 218.396, 23.920], ["M9", 218.396, 25.920], ["M9", 218.396, 27.920], ["M9", 218.396, 29.920], ["M9", 218.396, 31.920], ["M9", 218.396, 33.920], ["M9", 218.396, 35.920], ["M9", 213.196, 19.920], ["M9", 213.196, 21.920], ["M9", 213.196, 23.920], ["M9", 213.196, 25.920], ["M9", 213.196, 27.920], ["M9", 213.196, 29.920], ["M9", 213.196, 31.920], ["M9", 213.196, 33.920], ["M9", 213.196, 35.920],
-  ["M9", 322.396, 19.920], ["M9", 322.396, 21.920], ["M9", 322.396, 23.920], ["M9", 322.396, 25.920], ["M9", 322.396, 27.920], ["M9", 322.396, 29.920], ["M9", 322.396, 31.920], ["M9", 322.396, 33.920], ["M9", 322.396, 35.920], ["M9", 317.196, 19.920], ["M9", 317.196, 21.920], ["M9", 317.196, 23.920], ["M9", 317.196, 25.920], ["M9", 317.196, 27.920], ["M9", 317.196, 29.920], ["M9", 317.196, 31.920], ["M9", 317.196, 33.920], ["M9", 317.196, 35.920], ["M9", 311.996, 19.920], ["M9", 311.996, 21.920], ["M9", 311.996, 23.920], ["M9", 311.996, 25.920], ["M9", 311.996, 27.920], ["M9", 311.996, 29.920], ["M9", 311.996, 31.920], ["M9", 311.996, 33.920], ["M9", 311.996, 35.920],
-  ["M9", 421.196, 19.920], ["M9", 421.196, 21.920], ["M9", 421.196, 23.920], ["M9", 421.196, 25.920], ["M9", 421.196, 27.920], ["M9", 421.196, 29.920], ["M9", 421.196, 31.920], ["M9", 421.196, 33.920], ["M9", 421.196, 35.920], ["M9", 415.996, 19.920], ["M9", 415.996, 21.920], ["M9", 415.996, 23.920], ["M9", 415.996, 25.920], ["M9", 415.996, 27.920], ["M9", 415.996, 29.920], ["M9", 415.996, 31.920], ["M9", 415.996, 33.920], ["M9", 415.996, 35.920], ["M9", 410.796, 19.920], ["M9", 410.796, 21.920], ["M9", 410.796, 23.920], ["M9", 410.796, 25.920], ["M9", 410.796, 27.920], ["M9", 410.796, 29.920], ["M9", 410.796, 31.920], ["M9", 410.796, 33.920], ["M9", 410.796, 35.920],
-  ["M9", 519.996, 19.920], ["M9", 519.996, 21.920], ["M9", 519.996, 23.920], ["M9", 519.996, 25.920], ["M9", 519.996, 27.920], ["M9", 519.996, 29.920], ["M9", 519.996, 31.920], ["M9", 519.996, 33.920], ["M9", 519.996, 35.920], ["M9", 514.796, 19.920], ["M9", 514.796, 21.920], ["M9", 514.796, 23.920], ["M9", 514.796, 25.920], ["M9", 514.796, 27.920], ["M9", 514.796, 29.920], ["M9", 514.796, 31.920], ["M9", 514.796, 33.920], ["M9", 514.796, 35.920], ["M9", 509.596, 19.920], ["M9", 509.596, 21.920], ["M9", 509.596, 23.920], ["M9", 509.596, 25.920], ["M9", 509.596, 27.920], ["M9", 509.596, 29.920], ["M9", 509.596, 31.920], ["M9", 509.596, 33.920], ["M9", 509.596, 35.920],
-  ["M9", 623.996, 19.920], ["M9", 623.996, 21.920], ["M9", 623.996, 23.920], ["M9", 623.996, 25.920], ["M9", 623.996, 27.920], ["M9", 623.996, 29.920], ["M9", 623.996, 31.920], ["M9", 623.996, 33.920], ["M9", 623.996, 35.920], ["M9", 618.796, 19.920], ["M9", 618.796, 21.920], ["M9", 618.796, 23.920], ["M9", 618.796, 25.920], ["M9", 618.796, 27.920], ["M9", 618.796, 29.920], ["M9", 618.796, 31.920], ["M9", 618.796, 33.920], ["M9", 618.796, 35.920], ["M9", 613.596, 19.920], ["M9", 613.596, 21.920], ["M9", 613.596, 23.920], ["M9", 613.596, 25.920], ["M9", 613.596, 27.920], ["M9", 613.596, 29.920], ["M9", 613.596, 31.920], ["M9", 613.596, 33.920], ["M9", 613.596, 35.920],
-  ["M9", 722.796, 19.920], ["M9", 722.796, 21.920], ["M9", 722.796, 23.920], ["M9", 722.796, 25.920], ["M9", 722.796, 27.920], ["M9", 722.796, 29.920], ["M9", 722.796, 31.920], ["M9", 722.796, 33.920], ["M9", 722.796, 35.920], ["M9", 717.596, 19.920], ["M9", 717.596, 21.920], ["M9", 717.596, 23.920], ["M9", 717.596, 25.920], ["M9", 717.596, 27.920], ["M9", 717.596, 29.920], ["M9", 717.596, 31.920], ["M9", 717.596, 33.920], ["M9", 717.596, 35.920], ["M9", 712.396, 19.920], ["M9", 712.396, 21.920], ["M9", 712.396, 23.920], ["M9", 712.396, 25.920], ["M9", 712.396, 27.920], ["M9", 712.396, 29.920], ["M9", 712.396, 31.920], ["M9", 712.396, 33.920], ["M9", 712.396, 35.920],
-  ["M9", 821.596, 19.920], ["M9", 821.596, 21.920], ["M9", 821.596, 23.920], ["M9", 821.596, 25.920], ["M9", 821.596, 27.920], ["M9", 821.596, 29.920], ["M9", 821.596, 31.920], ["M9", 821.596, 33.920], ["M9", 821.596, 35.920], ["M9", 816.396, 19.920], ["M9", 816.396, 21.920], ["M9", 816.396, 23.920], ["M9", 816.396, 25.920], ["M9", 816.396, 27.920], ["M9", 816.396, 29.920], ["M9", 816.396, 31.920], ["M9", 816.396, 33.920], ["M9", 816.396, 35.920], ["M9", 811.196, 19.920], ["M9", 811.196, 21.920], ["M9", 811.196, 23.920], ["M9", 811.196, 25.920], ["M9", 811.196, 27.920], ["M9", 811.196, 29.920], ["M9", 811.196, 31.920], ["M9", 811.196, 33.920], ["M9", 811.196, 35.920],
-  ["M9", 72.796, 69.920], ["M9", 72.796, 71.920], ["M9", 72.796, 73.920], ["M9", 72.796, 75.920], ["M9", 72.796, 77.920], ["M9", 72.796, 79.920], ["M9", 72.796, 81.920], ["M9", 72.796, 83.920], ["M9", 72.796, 85.920], ["M9", 67.596, 69.920], ["M9", 67.596, 71.920], ["M9", 67.596, 73.920], ["M9", 67.596, 75.920], ["M9", 67.596, 77.920], ["M9", 67.596, 79.920], ["M9", 67.596, 81.920], ["M9", 67.596, 83.920], ["M9", 67.596, 85.920], ["M9", 62.396, 69.920], ["M9", 62.396, 71.920], ["M9", 62.396, 73.920], ["M9", 62.396, 75.920], ["M9", 62.396, 77.920], ["M9", 62.396, 79.920], ["M9", 62.396, 81.920], ["M9", 62.396, 83.920], ["M9", 62.396, 85.920],
-  ["M9", 171.596, 69.920], ["M9", 171.596, 71.920], ["M9", 171.596, 73.920], ["M9", 171.596, 75.920], ["M9", 171.596, 77.920], ["M9", 171.596, 79.920], ["M9", 171.596, 81.920], ["M9", 171.596, 83.920], ["M9", 171.596, 85.920], ["M9", 166.396, 69.920], ["M9", 166.396, 71.920], ["M9", 166.396, 73.920], ["M9", 166.396, 75.920], ["M9", 166.396, 77.920], ["M9", 166.396, 79.920], ["M9", 166.396, 81.920], ["M9", 166.396, 83.920], ["M9", 166.396, 85.920], ["M9", 161.196, 69.920], ["M9", 161.196, 71.920], ["M9", 161.196, 73.920], ["M9", 161.196, 75.920], ["M9", 161.196, 77.920], ["M9", 161.196, 79.920], ["M9", 161.196, 81.920], ["M9", 161.196, 83.920], ["M9", 161.196, 85.920],
-  ["M9", 270.396, 69.920], ["M9", 270.396, 71.920], ["M9", 270.396, 73.920], ["M9", 270.396, 75.920], ["M9", 270.396, 77.920], ["M9", 270.396, 79.920], ["M9", 270.396, 81.920], ["M9", 270.396, 83.920], ["M9", 270.396, 85.920], ["M9", 265.196, 69.920], ["M9", 265.196, 71.920], ["M9", 265.196, 73.920], ["M9", 265.196, 75.920], ["M9", 265.196, 77.920], ["M9", 265.196, 79.920], ["M9", 265.196, 81.920], ["M9", 265.196, 83.920], ["M9", 265.196, 85.920], ["M9", 259.996, 69.920], ["M9", 259.996, 71.920], ["M9", 259.996, 73.920], ["M9", 259.996, 75.920], ["M9", 259.996, 77.920], ["M9", 259.996, 79.920], ["M9", 259.996, 81.920], ["M9", 259.996, 83.920], ["M9", 259.996, 85.920],
-  ["M9", 374.396, 69.920], ["M9", 374.396, 71.920], ["M9", 374.396, 73.920], ["M9", 374.396, 75.920], ["M9", 374.396, 77.920], ["M9", 374.396, 79.920], ["M9", 374.396, 81.920], ["M9", 374.396, 83.920], ["M9", 374.396, 85.920], ["M9", 369.196, 69.920], ["M9", 369.196, 71.920], ["M9", 369.196, 73.920], ["M9", 369.196, 75.920], ["M9", 369.196, 77.920], ["M9", 369.196, 79.920], ["M9", 369.196, 81.920], ["M9", 369.196, 83.920], ["M9", 369.196, 85.920], ["M9", 363.996, 69.920], ["M9", 363.996, 71.920], ["M9", 363.996, 73.920], ["M9", 363.996, 75.920], ["M9", 363.996, 77.920], ["M9", 363.996, 79.920], ["M9", 363.996, 81.920], ["M9", 363.996, 83.920], ["M9", 363.996, 85.920], ["M9", 358.796, 69.920], ["M9", 358.796, 71.920], ["M9", 358.796, 73.920], ["M9", 358.796, 75.920], ["M9", 358.796, 77.920], ["M9", 358.796, 79.920], ["M9", 358.796, 81.920], ["M9", 358.796, 83.920], ["M9", 358.796, 85.920],
-  ["M9", 473.196, 69.920], ["M9", 473.196, 71.920], ["M9", 473.196, 73.920], ["M9", 473.196, 75.920], ["M9", 473.196, 77.920], ["M9", 473.196, 79.920], ["M9", 473.196, 81.920], ["M9", 473.196, 83.920], ["M9", 473.196, 85.920], ["M9", 467.996, 69.920], ["M9", 467.996, 71.920], ["M9", 467.996, 73.920], ["M9", 467.996, 75.920], ["M9", 467.996, 77.920], ["M9", 467.996, 79.920], ["M9", 467.996, 81.920], ["M9", 467.996, 83.920], ["M9", 467.996, 85.920], ["M9", 462.796, 69.920], ["M9", 462.796, 71.920], ["M9", 462.796, 73.920], ["M9", 462.796, 75.920], ["M9", 462.796, 77.920], ["M9", 462.796, 79.920], ["M9", 462.796, 81.920], ["M9", 462.796, 83.920], ["M9", 462.796, 85.920],
-  ["M9", 571.996, 69.920], ["M9", 571.996, 71.920], ["M9", 571.996, 73.920], ["M9", 571.996, 75.920], ["M9", 571.996, 77.920], ["M9", 571.996, 79.920], ["M9", 571.996, 81.920], ["M9", 571.996, 83.920], ["M9", 571.996, 85.920], ["M9", 566.796, 69.920], ["M9", 566.796, 71.920], ["M9", 566.796, 73.920], ["M9", 566.796, 75.920], ["M9", 566.796, 77.920], ["M9", 566.796, 79.920], ["M9", 566.796, 81.920], ["M9", 566.796, 83.920], ["M9", 566.796, 85.920], ["M9", 561.596, 69.920], ["M9", 561.596, 71.920], ["M9", 561.596, 73.920], ["M9", 561.596, 75.920], ["M9", 561.596, 77.920], ["M9", 561.596, 79.920], ["M9", 561.596, 81.920], ["M9", 561.596, 83.920], ["M9", 561.596, 85.920],
-  ["M9", 670.796, 69.920], ["M9", 670.796, 71.920], ["M9", 670.796, 73.920], ["M9", 670.796, 75.920], ["M9", 670.796, 77.920], ["M9", 670.796, 79.920], ["M9", 670.796, 81.920], ["M9", 670.796, 83.920], ["M9", 670.796, 85.920], ["M9", 665.596, 69.920], ["M9", 665.596, 71.920], ["M9", 665.596, 73.920], ["M9", 665.596, 75.920], ["M9", 665.596, 77.920], ["M9", 665.596, 79.920], ["M9", 665.596, 81.920], ["M9", 665.596, 83.920], ["M9", 665.596, 85.920], ["M9", 660.396, 69.920], ["M9", 660.396, 71.920], ["M9", 660.396, 73.920], ["M9", 660.396, 75.920], ["M9", 660.396, 77.920], ["M9", 660.396, 79.920], ["M9", 660.396, 81.920], ["M9", 660.396, 83.920], ["M9", 660.396, 85.920],
-  ["M9", 769.596, 69.920], ["M9", 769.596, 71.920], ["M9", 769.596, 73.920], ["M9", 769.596, 75.920], ["M9", 769.596, 77.920], ["M9", 769.596, 79.920], ["M9", 769.596, 81.920], ["M9", 769.596, 83.920], ["M9", 769.596, 85.920], ["M9", 764.396, 69.920], ["M9", 764.396, 71.920], ["M9", 764.396, 73.920], ["M9", 764.396, 75.920], ["M9", 764.396, 77.920], ["M9", 764.396, 79.920], ["M9", 764.396, 81.920], ["M9", 764.396, 83.920], ["M9", 764.396, 85.920], ["M9", 759.196, 69.920], ["M9", 759.196, 71.920], ["M9", 759.196, 73.920], ["M9", 759.196, 75.920], ["M9", 759.196, 77.920], ["M9", 759.196, 79.920], ["M9", 759.196, 81.920], ["M9", 759.196, 83.920], ["M9", 759.196, 85.920],
+  ["M9", 23.596, 19.920], ["M9", 23.596, 21.920], ["M9", 23.596, 23.920], ["M9", 23.596, 25.920], ["M9", 23.596, 27.920], ["M9", 23.596, 29.920], ["M9", 23.596, 31.920], ["M9", 23.596, 33.920], ["M9", 23.596, 35.920], ["M9", 17.596, 19.920], ["M9", 17.596, 21.920], ["M9", 17.596, 23.920], ["M9", 17.596, 25.920], ["M9", 17.596, 27.920], ["M9", 17.596, 29.920], ["M9", 17.596, 31.920], ["M9", 17.596, 33.920], ["M9", 17.596, 35.920], ["M9", 11.596, 19.920], ["M9", 11.596, 21.920], ["M9", 11.596, 23.920], ["M9", 11.596, 25.920], ["M9", 11.596, 27.920], ["M9", 11.596, 29.920], ["M9", 11.596, 31.920], ["M9", 11.596, 33.920], ["M9", 11.596, 35.920],
+  ["M9", 119.596, 19.920], ["M9", 119.596, 21.920], ["M9", 119.596, 23.920], ["M9", 119.596, 25.920], ["M9", 119.596, 27.920], ["M9", 119.596, 29.920], ["M9", 119.596, 31.920], ["M9", 119.596, 33.920], ["M9", 119.596, 35.920], ["M9", 113.596, 19.920], ["M9", 113.596, 21.920], ["M9", 113.596, 23.920], ["M9", 113.596, 25.920], ["M9", 113.596, 27.920], ["M9", 113.596, 29.920], ["M9", 113.596, 31.920], ["M9", 113.596, 33.920], ["M9", 113.596, 35.920],
+  ["M9", 221.596, 19.920], ["M9", 221.596, 21.920], ["M9", 221.596, 23.920], ["M9", 221.596, 25.920], ["M9", 221.596, 27.920], ["M9", 221.596, 29.920], ["M9", 221.596, 31.920], ["M9", 221.596, 33.920], ["M9", 221.596, 35.920], ["M9", 215.596, 19.920], ["M9", 215.596, 21.920], ["M9", 215.596, 23.920], ["M9", 215.596, 25.920], ["M9", 215.596, 27.920], ["M9", 215.596, 29.920], ["M9", 215.596, 31.920], ["M9", 215.596, 33.920], ["M9", 215.596, 35.920], ["M9", 209.596, 19.920], ["M9", 209.596, 21.920], ["M9", 209.596, 23.920], ["M9", 209.596, 25.920], ["M9", 209.596, 27.920], ["M9", 209.596, 29.920], ["M9", 209.596, 31.920], ["M9", 209.596, 33.920], ["M9", 209.596, 35.920],
+  ["M9", 323.596, 19.920], ["M9", 323.596, 21.920], ["M9", 323.596, 23.920], ["M9", 323.596, 25.920], ["M9", 323.596, 27.920], ["M9", 323.596, 29.920], ["M9", 323.596, 31.920], ["M9", 323.596, 33.920], ["M9", 323.596, 35.920], ["M9", 317.596, 19.920], ["M9", 317.596, 21.920], ["M9", 317.596, 23.920], ["M9", 317.596, 25.920], ["M9", 317.596, 27.920], ["M9", 317.596, 29.920], ["M9", 317.596, 31.920], ["M9", 317.596, 33.920], ["M9", 317.596, 35.920], ["M9", 311.596, 19.920], ["M9", 311.596, 21.920], ["M9", 311.596, 23.920], ["M9", 311.596, 25.920], ["M9", 311.596, 27.920], ["M9", 311.596, 29.920], ["M9", 311.596, 31.920], ["M9", 311.596, 33.920], ["M9", 311.596, 35.920],
+  ["M9", 419.596, 19.920], ["M9", 419.596, 21.920], ["M9", 419.596, 23.920], ["M9", 419.596, 25.920], ["M9", 419.596, 27.920], ["M9", 419.596, 29.920], ["M9", 419.596, 31.920], ["M9", 419.596, 33.920], ["M9", 419.596, 35.920], ["M9", 413.596, 19.920], ["M9", 413.596, 21.920], ["M9", 413.596, 23.920], ["M9", 413.596, 25.920], ["M9", 413.596, 27.920], ["M9", 413.596, 29.920], ["M9", 413.596, 31.920], ["M9", 413.596, 33.920], ["M9", 413.596, 35.920],
+  ["M9", 521.596, 19.920], ["M9", 521.596, 21.920], ["M9", 521.596, 23.920], ["M9", 521.596, 25.920], ["M9", 521.596, 27.920], ["M9", 521.596, 29.920], ["M9", 521.596, 31.920], ["M9", 521.596, 33.920], ["M9", 521.596, 35.920], ["M9", 515.596, 19.920], ["M9", 515.596, 21.920], ["M9", 515.596, 23.920], ["M9", 515.596, 25.920], ["M9", 515.596, 27.920], ["M9", 515.596, 29.920], ["M9", 515.596, 31.920], ["M9", 515.596, 33.920], ["M9", 515.596, 35.920], ["M9", 509.596, 19.920], ["M9", 509.596, 21.920], ["M9", 509.596, 23.920], ["M9", 509.596, 25.920], ["M9", 509.596, 27.920], ["M9", 509.596, 29.920], ["M9", 509.596, 31.920], ["M9", 509.596, 33.920], ["M9", 509.596, 35.920],
+  ["M9", 623.596, 19.920], ["M9", 623.596, 21.920], ["M9", 623.596, 23.920], ["M9", 623.596, 25.920], ["M9", 623.596, 27.920], ["M9", 623.596, 29.920], ["M9", 623.596, 31.920], ["M9", 623.596, 33.920], ["M9", 623.596, 35.920], ["M9", 617.596, 19.920], ["M9", 617.596, 21.920], ["M9", 617.596, 23.920], ["M9", 617.596, 25.920], ["M9", 617.596, 27.920], ["M9", 617.596, 29.920], ["M9", 617.596, 31.920], ["M9", 617.596, 33.920], ["M9", 617.596, 35.920], ["M9", 611.596, 19.920], ["M9", 611.596, 21.920], ["M9", 611.596, 23.920], ["M9", 611.596, 25.920], ["M9", 611.596, 27.920], ["M9", 611.596, 29.920], ["M9", 611.596, 31.920], ["M9", 611.596, 33.920], ["M9", 611.596, 35.920],
+  ["M9", 719.596, 19.920], ["M9", 719.596, 21.920], ["M9", 719.596, 23.920], ["M9", 719.596, 25.920], ["M9", 719.596, 27.920], ["M9", 719.596, 29.920], ["M9", 719.596, 31.920], ["M9", 719.596, 33.920], ["M9", 719.596, 35.920], ["M9", 713.596, 19.920], ["M9", 713.596, 21.920], ["M9", 713.596, 23.920], ["M9", 713.596, 25.920], ["M9", 713.596, 27.920], ["M9", 713.596, 29.920], ["M9", 713.596, 31.920], ["M9", 713.596, 33.920], ["M9", 713.596, 35.920],
+  ["M9", 821.596, 19.920], ["M9", 821.596, 21.920], ["M9", 821.596, 23.920], ["M9", 821.596, 25.920], ["M9", 821.596, 27.920], ["M9", 821.596, 29.920], ["M9", 821.596, 31.920], ["M9", 821.596, 33.920], ["M9", 821.596, 35.920], ["M9", 815.596, 19.920], ["M9", 815.596, 21.920], ["M9", 815.596, 23.920], ["M9", 815.596, 25.920], ["M9", 815.596, 27.920], ["M9", 815.596, 29.920], ["M9", 815.596, 31.920], ["M9", 815.596, 33.920], ["M9", 815.596, 35.920], ["M9", 809.596, 19.920], ["M9", 809.596, 21.920], ["M9", 809.596, 23.920], ["M9", 809.596, 25.920], ["M9", 809.596, 27.920], ["M9", 809.596, 29.920], ["M9", 809.596, 31.920], ["M9", 809.596, 33.920], ["M9", 809.596, 35.920],
+  ["M9", 71.596, 69.920], ["M9", 71.596, 71.920], ["M9", 71.596, 73.920], ["M9", 71.596, 75.920], ["M9", 71.596, 77.920], ["M9", 71.596, 79.920], ["M9", 71.596, 81.920], ["M9", 71.596, 83.920], ["M9", 71.596, 85.920], ["M9", 65.596, 69.920], ["M9", 65.596, 71.920], ["M9", 65.596, 73.920], ["M9", 65.596, 75.920], ["M9", 65.596, 77.920], ["M9", 65.596, 79.920], ["M9", 65.596, 81.920], ["M9", 65.596, 83.920], ["M9", 65.596, 85.920], ["M9", 59.596, 69.920], ["M9", 59.596, 71.920], ["M9", 59.596, 73.920], ["M9", 59.596, 75.920], ["M9", 59.596, 77.920], ["M9", 59.596, 79.920], ["M9", 59.596, 81.920], ["M9", 59.596, 83.920], ["M9", 59.596, 85.920],
+  ["M9", 173.596, 69.920], ["M9", 173.596, 71.920], ["M9", 173.596, 73.920], ["M9", 173.596, 75.920], ["M9", 173.596, 77.920], ["M9", 173.596, 79.920], ["M9", 173.596, 81.920], ["M9", 173.596, 83.920], ["M9", 173.596, 85.920], ["M9", 167.596, 69.920], ["M9", 167.596, 71.920], ["M9", 167.596, 73.920], ["M9", 167.596, 75.920], ["M9", 167.596, 77.920], ["M9", 167.596, 79.920], ["M9", 167.596, 81.920], ["M9", 167.596, 83.920], ["M9", 167.596, 85.920], ["M9", 161.596, 69.920], ["M9", 161.596, 71.920], ["M9", 161.596, 73.920], ["M9", 161.596, 75.920], ["M9", 161.596, 77.920], ["M9", 161.596, 79.920], ["M9", 161.596, 81.920], ["M9", 161.596, 83.920], ["M9", 161.596, 85.920],
+  ["M9", 269.596, 69.920], ["M9", 269.596, 71.920], ["M9", 269.596, 73.920], ["M9", 269.596, 75.920], ["M9", 269.596, 77.920], ["M9", 269.596, 79.920], ["M9", 269.596, 81.920], ["M9", 269.596, 83.920], ["M9", 269.596, 85.920], ["M9", 263.596, 69.920], ["M9", 263.596, 71.920], ["M9", 263.596, 73.920], ["M9", 263.596, 75.920], ["M9", 263.596, 77.920], ["M9", 263.596, 79.920], ["M9", 263.596, 81.920], ["M9", 263.596, 83.920], ["M9", 263.596, 85.920],
+  ["M9", 371.596, 69.920], ["M9", 371.596, 71.920], ["M9", 371.596, 73.920], ["M9", 371.596, 75.920], ["M9", 371.596, 77.920], ["M9", 371.596, 79.920], ["M9", 371.596, 81.920], ["M9", 371.596, 83.920], ["M9", 371.596, 85.920], ["M9", 365.596, 69.920], ["M9", 365.596, 71.920], ["M9", 365.596, 73.920], ["M9", 365.596, 75.920], ["M9", 365.596, 77.920], ["M9", 365.596, 79.920], ["M9", 365.596, 81.920], ["M9", 365.596, 83.920], ["M9", 365.596, 85.920], ["M9", 359.596, 69.920], ["M9", 359.596, 71.920], ["M9", 359.596, 73.920], ["M9", 359.596, 75.920], ["M9", 359.596, 77.920], ["M9", 359.596, 79.920], ["M9", 359.596, 81.920], ["M9", 359.596, 83.920], ["M9", 359.596, 85.920],
+  ["M9", 473.596, 69.920], ["M9", 473.596, 71.920], ["M9", 473.596, 73.920], ["M9", 473.596, 75.920], ["M9", 473.596, 77.920], ["M9", 473.596, 79.920], ["M9", 473.596, 81.920], ["M9", 473.596, 83.920], ["M9", 473.596, 85.920], ["M9", 467.596, 69.920], ["M9", 467.596, 71.920], ["M9", 467.596, 73.920], ["M9", 467.596, 75.920], ["M9", 467.596, 77.920], ["M9", 467.596, 79.920], ["M9", 467.596, 81.920], ["M9", 467.596, 83.920], ["M9", 467.596, 85.920], ["M9", 461.596, 69.920], ["M9", 461.596, 71.920], ["M9", 461.596, 73.920], ["M9", 461.596, 75.920], ["M9", 461.596, 77.920], ["M9", 461.596, 79.920], ["M9", 461.596, 81.920], ["M9", 461.596, 83.920], ["M9", 461.596, 85.920],
+  ["M9", 569.596, 69.920], ["M9", 569.596, 71.920], ["M9", 569.596, 73.920], ["M9", 569.596, 75.920], ["M9", 569.596, 77.920], ["M9", 569.596, 79.920], ["M9", 569.596, 81.920], ["M9", 569.596, 83.920], ["M9", 569.596, 85.920], ["M9", 563.596, 69.920], ["M9", 563.596, 71.920], ["M9", 563.596, 73.920], ["M9", 563.596, 75.920], ["M9", 563.596, 77.920], ["M9", 563.596, 79.920], ["M9", 563.596, 81.920], ["M9", 563.596, 83.920], ["M9", 563.596, 85.920],
+  ["M9", 671.596, 69.920], ["M9", 671.596, 71.920], ["M9", 671.596, 73.920], ["M9", 671.596, 75.920], ["M9", 671.596, 77.920], ["M9", 671.596, 79.920], ["M9", 671.596, 81.920], ["M9", 671.596, 83.920], ["M9", 671.596, 85.920], ["M9", 665.596, 69.920], ["M9", 665.596, 71.920], ["M9", 665.596, 73.920], ["M9", 665.596, 75.920], ["M9", 665.596, 77.920], ["M9", 665.596, 79.920], ["M9", 665.596, 81.920], ["M9", 665.596, 83.920], ["M9", 665.596, 85.920], ["M9", 659.596, 69.920], ["M9", 659.596, 71.920], ["M9", 659.596, 73.920], ["M9", 659.596, 75.920], ["M9", 659.596, 77.920], ["M9", 659.596, 79.920], ["M9", 659.596, 81.920], ["M9", 659.596, 83.920], ["M9", 659.596, 85.920],
+  ["M9", 773.596, 69.920], ["M9", 773.596, 71.920], ["M9", 773.596, 73.920], ["M9", 773.596, 75.920], ["M9", 773.596, 77.920], ["M9", 773.596, 79.920], ["M9", 773.596, 81.920], ["M9", 773.596, 83.920], ["M9", 773.596, 85.920], ["M9", 767.596, 69.920], ["M9", 767.596, 71.920], ["M9", 767.596, 73.920], ["M9", 767.596, 75.920], ["M9", 767.596, 77.920], ["M9", 767.596, 79.920], ["M9", 767.596, 81.920], ["M9", 767.596, 83.920], ["M9", 767.596, 85.920], ["M9", 761.596, 69.920], ["M9", 761.596, 71.920], ["M9", 761.596, 73.920], ["M9", 761.596, 75.920], ["M9", 761.596, 77.920], ["M9", 761.596, 79.920], ["M9", 761.596, 81.920], ["M9", 761.596, 83.920], ["M9", 761.596, 85.920],
 ]
 sources.VSS = [
-  ["M9", 70.196, 19.920], ["M9", 70.196, 21.920], ["M9", 70.196, 23.920], ["M9", 70.196, 25.920], ["M9", 70.196, 27.920], ["M9", 70.196, 29.920], ["M9", 70.196, 31.920], ["M9", 70.196, 33.920], ["M9", 70.196, 35.920], ["M9", 64.996, 19.920], ["M9", 64.996, 21.920], ["M9", 64.996, 23.920], ["M9", 64.996, 25.920], ["M9", 64.996, 27.920], ["M9", 64.996, 29.920], ["M9", 64.996, 31.920], ["M9", 64.996, 33.920], ["M9", 64.996, 35.920], ["M9", 59.796, 19.920], ["M9", 59.796, 21.920], ["M9", 59.796, 23.920], ["M9", 59.796, 25.920], ["M9", 59.796, 27.920], ["M9", 59.796, 29.920], ["M9", 59.796, 31.920], ["M9", 59.796, 33.920], ["M9", 59.796, 35.920],
-  ["M9", 174.196, 19.920], ["M9", 174.196, 21.920], ["M9", 174.196, 23.920], ["M9", 174.196, 25.920], ["M9", 174.196, 27.920], ["M9", 174.196, 29.920], ["M9", 174.196, 31.920], ["M9", 174.196, 33.920], ["M9", 174.196, 35.920], ["M9", 168.996, 19.920], ["M9", 168.996, 21.920], ["M9", 168.996, 23.920], ["M9", 168.996, 25.920], ["M9", 168.996, 27.920], ["M9", 168.996, 29.920], ["M9", 168.996, 31.920], ["M9", 168.996, 33.920], ["M9", 168.996, 35.920], ["M9", 163.796, 19.920], ["M9", 163.796, 21.920], ["M9", 163.796, 23.920], ["M9", 163.796, 25.920], ["M9", 163.796, 27.920], ["M9", 163.796, 29.920], ["M9", 163.796, 31.920], ["M9", 163.796, 33.920], ["M9", 163.796, 35.920], ["M9", 158.596, 19.920], ["M9", 158.596, 21.920], ["M9", 158.596, 23.920], ["M9", 158.596, 25.920], ["M9", 158.596, 27.920], ["M9", 158.596, 29.920], ["M9", 158.596, 31.920], ["M9", 158.596, 33.920], ["M9", 158.596, 35.920],
-  ["M9", 272.996, 19.920], ["M9", 272.996, 21.920], ["M9", 272.996, 23.920], ["M9", 272.996, 25.920], ["M9", 272.996, 27.920], ["M9", 272.996, 29.920], ["M9", 272.996, 31.920], ["M9", 272.996, 33.920], ["M9", 272.996, 35.920], ["M9", 267.796, 19.920], ["M9", 267.796, 21.920], ["M9", 267.796, 23.920], ["M9", 267.796, 25.920], ["M9", 267.796, 27.920], ["M9", 267.796, 29.920], ["M9", 267.796, 31.920], ["M9", 267.796, 33.920], ["M9", 267.796, 35.920], ["M9", 262.596, 19.920], ["M9", 262.596, 21.920], ["M9", 262.596, 23.920], ["M9", 262.596, 25.920], ["M9", 262.596, 27.920], ["M9", 262.596, 29.920], ["M9", 262.596, 31.920], ["M9", 262.596, 33.920], ["M9", 262.596, 35.920],
-  ["M9", 371.796, 19.920], ["M9", 371.796, 21.920], ["M9", 371.796, 23.920], ["M9", 371.796, 25.920], ["M9", 371.796, 27.920], ["M9", 371.796, 29.920], ["M9", 371.796, 31.920], ["M9", 371.796, 33.920], ["M9", 371.796, 35.920], ["M9", 366.596, 19.920], ["M9", 366.596, 21.920], ["M9", 366.596, 23.920], ["M9", 366.596, 25.920], ["M9", 366.596, 27.920], ["M9", 366.596, 29.920], ["M9", 366.596, 31.920], ["M9", 366.596, 33.920], ["M9", 366.596, 35.920], ["M9", 361.396, 19.920], ["M9", 361.396, 21.920], ["M9", 361.396, 23.920], ["M9", 361.396, 25.920], ["M9", 361.396, 27.920], ["M9", 361.396, 29.920], ["M9", 361.396, 31.920], ["M9", 361.396, 33.920], ["M9", 361.396, 35.920],
-  ["M9", 470.596, 19.920], ["M9", 470.596, 21.920], ["M9", 470.596, 23.920], ["M9", 470.596, 25.920], ["M9", 470.596, 27.920], ["M9", 470.596, 29.920], ["M9", 470.596, 31.920], ["M9", 470.596, 33.920], ["M9", 470.596, 35.920], ["M9", 465.396, 19.920], ["M9", 465.396, 21.920], ["M9", 465.396, 23.920], ["M9", 465.396, 25.920], ["M9", 465.396, 27.920], ["M9", 465.396, 29.920], ["M9", 465.396, 31.920], ["M9", 465.396, 33.920], ["M9", 465.396, 35.920], ["M9", 460.196, 19.920], ["M9", 460.196, 21.920], ["M9", 460.196, 23.920], ["M9", 460.196, 25.920], ["M9", 460.196, 27.920], ["M9", 460.196, 29.920], ["M9", 460.196, 31.920], ["M9", 460.196, 33.920], ["M9", 460.196, 35.920],
-  ["M9", 569.396, 19.920], ["M9", 569.396, 21.920], ["M9", 569.396, 23.920], ["M9", 569.396, 25.920], ["M9", 569.396, 27.920], ["M9", 569.396, 29.920], ["M9", 569.396, 31.920], ["M9", 569.396, 33.920], ["M9", 569.396, 35.920], ["M9", 564.196, 19.920], ["M9", 564.196, 21.920], ["M9", 564.196, 23.920], ["M9", 564.196, 25.920], ["M9", 564.196, 27.920], ["M9", 564.196, 29.920], ["M9", 564.196, 31.920], ["M9", 564.196, 33.920], ["M9", 564.196, 35.920], ["M9", 558.996, 19.920], ["M9", 558.996, 21.920], ["M9", 558.996, 23.920], ["M9", 558.996, 25.920], ["M9", 558.996, 27.920], ["M9", 558.996, 29.920], ["M9", 558.996, 31.920], ["M9", 558.996, 33.920], ["M9", 558.996, 35.920],
-  ["M9", 673.396, 19.920], ["M9", 673.396, 21.920], ["M9", 673.396, 23.920], ["M9", 673.396, 25.920], ["M9", 673.396, 27.920], ["M9", 673.396, 29.920], ["M9", 673.396, 31.920], ["M9", 673.396, 33.920], ["M9", 673.396, 35.920], ["M9", 668.196, 19.920], ["M9", 668.196, 21.920], ["M9", 668.196, 23.920], ["M9", 668.196, 25.920], ["M9", 668.196, 27.920], ["M9", 668.196, 29.920], ["M9", 668.196, 31.920], ["M9", 668.196, 33.920], ["M9", 668.196, 35.920], ["M9", 662.996, 19.920], ["M9", 662.996, 21.920], ["M9", 662.996, 23.920], ["M9", 662.996, 25.920], ["M9", 662.996, 27.920], ["M9", 662.996, 29.920], ["M9", 662.996, 31.920], ["M9", 662.996, 33.920], ["M9", 662.996, 35.920],
-  ["M9", 772.196, 19.920], ["M9", 772.196, 21.920], ["M9", 772.196, 23.920], ["M9", 772.196, 25.920], ["M9", 772.196, 27.920], ["M9", 772.196, 29.920], ["M9", 772.196, 31.920], ["M9", 772.196, 33.920], ["M9", 772.196, 35.920], ["M9", 766.996, 19.920], ["M9", 766.996, 21.920], ["M9", 766.996, 23.920], ["M9", 766.996, 25.920], ["M9", 766.996, 27.920], ["M9", 766.996, 29.920], ["M9", 766.996, 31.920], ["M9", 766.996, 33.920], ["M9", 766.996, 35.920], ["M9", 761.796, 19.920], ["M9", 761.796, 21.920], ["M9", 761.796, 23.920], ["M9", 761.796, 25.920], ["M9", 761.796, 27.920], ["M9", 761.796, 29.920], ["M9", 761.796, 31.920], ["M9", 761.796, 33.920], ["M9", 761.796, 35.920],
-  ["M9", 23.396, 69.920], ["M9", 23.396, 71.920], ["M9", 23.396, 73.920], ["M9", 23.396, 75.920], ["M9", 23.396, 77.920], ["M9", 23.396, 79.920], ["M9", 23.396, 81.920], ["M9", 23.396, 83.920], ["M9", 23.396, 85.920], ["M9", 18.196, 69.920], ["M9", 18.196, 71.920], ["M9", 18.196, 73.920], ["M9", 18.196, 75.920], ["M9", 18.196, 77.920], ["M9", 18.196, 79.920], ["M9", 18.196, 81.920], ["M9", 18.196, 83.920], ["M9", 18.196, 85.920], ["M9", 12.996, 69.920], ["M9", 12.996, 71.920], ["M9", 12.996, 73.920], ["M9", 12.996, 75.920], ["M9", 12.996, 77.920], ["M9", 12.996, 79.920], ["M9", 12.996, 81.920], ["M9", 12.996, 83.920], ["M9", 12.996, 85.920],
-  ["M9", 122.196, 69.920], ["M9", 122.196, 71.920], ["M9", 122.196, 73.920], ["M9", 122.196, 75.920], ["M9", 122.196, 77.920], ["M9", 122.196, 79.920], ["M9", 122.196, 81.920], ["M9", 122.196, 83.920], ["M9", 122.196, 85.920], ["M9", 116.996, 69.920], ["M9", 116.996, 71.920], ["M9", 116.996, 73.920], ["M9", 116.996, 75.920], ["M9", 116.996, 77.920], ["M9", 116.996, 79.920], ["M9", 116.996, 81.920], ["M9", 116.996, 83.920], ["M9", 116.996, 85.920], ["M9", 111.796, 69.920], ["M9", 111.796, 71.920], ["M9", 111.796, 73.920], ["M9", 111.796, 75.920], ["M9", 111.796, 77.920], ["M9", 111.796, 79.920], ["M9", 111.796, 81.920], ["M9", 111.796, 83.920], ["M9", 111.796, 85.920],
-  ["M9", 220.996, 69.920], ["M9", 220.996, 71.920], ["M9", 220.996, 73.920], ["M9", 220.996, 75.920], ["M9", 220.996, 77.920], ["M9", 220.996, 79.920], ["M9", 220.996, 81.920], ["M9", 220.996, 83.920], ["M9", 220.996, 85.920], ["M9", 215.796, 69.920], ["M9", 215.796, 71.920], ["M9", 215.796, 73.920], ["M9", 215.796, 75.920], ["M9", 215.796, 77.920], ["M9", 215.796, 79.920], ["M9", 215.796, 81.920], ["M9", 215.796, 83.920], ["M9", 215.796, 85.920], ["M9", 210.596, 69.920], ["M9", 210.596, 71.920], ["M9", 210.596, 73.920], ["M9", 210.596, 75.920], ["M9", 210.596, 77.920], ["M9", 210.596, 79.920], ["M9", 210.596, 81.920], ["M9", 210.596, 83.920], ["M9", 210.596, 85.920],
-  ["M9", 319.796, 69.920], ["M9", 319.796, 71.920], ["M9", 319.796, 73.920], ["M9", 319.796, 75.920], ["M9", 319.796, 77.920], ["M9", 319.796, 79.920], ["M9", 319.796, 81.920], ["M9", 319.796, 83.920], ["M9", 319.796, 85.920], ["M9", 314.596, 69.920], ["M9", 314.596, 71.920], ["M9", 314.596, 73.920], ["M9", 314.596, 75.920], ["M9", 314.596, 77.920], ["M9", 314.596, 79.920], ["M9", 314.596, 81.920], ["M9", 314.596, 83.920], ["M9", 314.596, 85.920], ["M9", 309.396, 69.920], ["M9", 309.396, 71.920], ["M9", 309.396, 73.920], ["M9", 309.396, 75.920], ["M9", 309.396, 77.920], ["M9", 309.396, 79.920], ["M9", 309.396, 81.920], ["M9", 309.396, 83.920], ["M9", 309.396, 85.920],
-  ["M9", 423.796, 69.920], ["M9", 423.796, 71.920], ["M9", 423.796, 73.920], ["M9", 423.796, 75.920], ["M9", 423.796, 77.920], ["M9", 423.796, 79.920], ["M9", 423.796, 81.920], ["M9", 423.796, 83.920], ["M9", 423.796, 85.920], ["M9", 418.596, 69.920], ["M9", 418.596, 71.920], ["M9", 418.596, 73.920], ["M9", 418.596, 75.920], ["M9", 418.596, 77.920], ["M9", 418.596, 79.920], ["M9", 418.596, 81.920], ["M9", 418.596, 83.920], ["M9", 418.596, 85.920], ["M9", 413.396, 69.920], ["M9", 413.396, 71.920], ["M9", 413.396, 73.920], ["M9", 413.396, 75.920], ["M9", 413.396, 77.920], ["M9", 413.396, 79.920], ["M9", 413.396, 81.920], ["M9", 413.396, 83.920], ["M9", 413.396, 85.920],
-  ["M9", 522.596, 69.920], ["M9", 522.596, 71.920], ["M9", 522.596, 73.920], ["M9", 522.596, 75.920], ["M9", 522.596, 77.920], ["M9", 522.596, 79.920], ["M9", 522.596, 81.920], ["M9", 522.596, 83.920], ["M9", 522.596, 85.920], ["M9", 517.396, 69.920], ["M9", 517.396, 71.920], ["M9", 517.396, 73.920], ["M9", 517.396, 75.920], ["M9", 517.396, 77.920], ["M9", 517.396, 79.920], ["M9", 517.396, 81.920], ["M9", 517.396, 83.920], ["M9", 517.396, 85.920], ["M9", 512.196, 69.920], ["M9", 512.196, 71.920], ["M9", 512.196, 73.920], ["M9", 512.196, 75.920], ["M9", 512.196, 77.920], ["M9", 512.196, 79.920], ["M9", 512.196, 81.920], ["M9", 512.196, 83.920], ["M9", 512.196, 85.920],
-  ["M9", 621.396, 69.920], ["M9", 621.396, 71.920], ["M9", 621.396, 73.920], ["M9", 621.396, 75.920], ["M9", 621.396, 77.920], ["M9", 621.396, 79.920], ["M9", 621.396, 81.920], ["M9", 621.396, 83.920], ["M9", 621.396, 85.920], ["M9", 616.196, 69.920], ["M9", 616.196, 71.920], ["M9", 616.196, 73.920], ["M9", 616.196, 75.920], ["M9", 616.196, 77.920], ["M9", 616.196, 79.920], ["M9", 616.196, 81.920], ["M9", 616.196, 83.920], ["M9", 616.196, 85.920], ["M9", 610.996, 69.920], ["M9", 610.996, 71.920], ["M9", 610.996, 73.920], ["M9", 610.996, 75.920], ["M9", 610.996, 77.920], ["M9", 610.996, 79.920], ["M9", 610.996, 81.920], ["M9", 610.996, 83.920], ["M9", 610.996, 85.920],
-  ["M9", 720.196, 69.920], ["M9", 720.196, 71.920], ["M9", 720.196, 73.920], ["M9", 720.196, 75.920], ["M9", 720.196, 77.920], ["M9", 720.196, 79.920], ["M9", 720.196, 81.920], ["M9", 720.196, 83.920], ["M9", 720.196, 85.920], ["M9", 714.996, 69.920], ["M9", 714.996, 71.920], ["M9", 714.996, 73.920], ["M9", 714.996, 75.920], ["M9", 714.996, 77.920], ["M9", 714.996, 79.920], ["M9", 714.996, 81.920], ["M9", 714.996, 83.920], ["M9", 714.996, 85.920], ["M9", 709.796, 69.920], ["M9", 709.796, 71.920], ["M9", 709.796, 73.920], ["M9", 709.796, 75.920], ["M9", 709.796, 77.920], ["M9", 709.796, 79.920], ["M9", 709.796, 81.920], ["M9", 709.796, 83.920], ["M9", 709.796, 85.920],
-  ["M9", 824.196, 69.920], ["M9", 824.196, 71.920], ["M9", 824.196, 73.920], ["M9", 824.196, 75.920], ["M9", 824.196, 77.920], ["M9", 824.196, 79.920], ["M9", 824.196, 81.920], ["M9", 824.196, 83.920], ["M9", 824.196, 85.920], ["M9", 818.996, 69.920], ["M9", 818.996, 71.920], ["M9", 818.996, 73.920], ["M9", 818.996, 75.920], ["M9", 818.996, 77.920], ["M9", 818.996, 79.920], ["M9", 818.996, 81.920], ["M9", 818.996, 83.920], ["M9", 818.996, 85.920], ["M9", 813.796, 69.920], ["M9", 813.796, 71.920], ["M9", 813.796, 73.920], ["M9", 813.796, 75.920], ["M9", 813.796, 77.920], ["M9", 813.796, 79.920], ["M9", 813.796, 81.920], ["M9", 813.796, 83.920], ["M9", 813.796, 85.920], ["M9", 808.596, 69.920], ["M9", 808.596, 71.920], ["M9", 808.596, 73.920], ["M9", 808.596, 75.920], ["M9", 808.596, 77.920], ["M9", 808.596, 79.920], ["M9", 808.596, 81.920], ["M9", 808.596, 83.920], ["M9", 808.596, 85.920],
+  ["M9", 68.596, 19.920], ["M9", 68.596, 21.920], ["M9", 68.596, 23.920], ["M9", 68.596, 25.920], ["M9", 68.596, 27.920], ["M9", 68.596, 29.920], ["M9", 68.596, 31.920], ["M9", 68.596, 33.920], ["M9", 68.596, 35.920], ["M9", 62.596, 19.920], ["M9", 62.596, 21.920], ["M9", 62.596, 23.920], ["M9", 62.596, 25.920], ["M9", 62.596, 27.920], ["M9", 62.596, 29.920], ["M9", 62.596, 31.920], ["M9", 62.596, 33.920], ["M9", 62.596, 35.920],
+  ["M9", 170.596, 19.920], ["M9", 170.596, 21.920], ["M9", 170.596, 23.920], ["M9", 170.596, 25.920], ["M9", 170.596, 27.920], ["M9", 170.596, 29.920], ["M9", 170.596, 31.920], ["M9", 170.596, 33.920], ["M9", 170.596, 35.920], ["M9", 164.596, 19.920], ["M9", 164.596, 21.920], ["M9", 164.596, 23.920], ["M9", 164.596, 25.920], ["M9", 164.596, 27.920], ["M9", 164.596, 29.920], ["M9", 164.596, 31.920], ["M9", 164.596, 33.920], ["M9", 164.596, 35.920], ["M9", 158.596, 19.920], ["M9", 158.596, 21.920], ["M9", 158.596, 23.920], ["M9", 158.596, 25.920], ["M9", 158.596, 27.920], ["M9", 158.596, 29.920], ["M9", 158.596, 31.920], ["M9", 158.596, 33.920], ["M9", 158.596, 35.920],
+  ["M9", 272.596, 19.920], ["M9", 272.596, 21.920], ["M9", 272.596, 23.920], ["M9", 272.596, 25.920], ["M9", 272.596, 27.920], ["M9", 272.596, 29.920], ["M9", 272.596, 31.920], ["M9", 272.596, 33.920], ["M9", 272.596, 35.920], ["M9", 266.596, 19.920], ["M9", 266.596, 21.920], ["M9", 266.596, 23.920], ["M9", 266.596, 25.920], ["M9", 266.596, 27.920], ["M9", 266.596, 29.920], ["M9", 266.596, 31.920], ["M9", 266.596, 33.920], ["M9", 266.596, 35.920], ["M9", 260.596, 19.920], ["M9", 260.596, 21.920], ["M9", 260.596, 23.920], ["M9", 260.596, 25.920], ["M9", 260.596, 27.920], ["M9", 260.596, 29.920], ["M9", 260.596, 31.920], ["M9", 260.596, 33.920], ["M9", 260.596, 35.920],
+  ["M9", 368.596, 19.920], ["M9", 368.596, 21.920], ["M9", 368.596, 23.920], ["M9", 368.596, 25.920], ["M9", 368.596, 27.920], ["M9", 368.596, 29.920], ["M9", 368.596, 31.920], ["M9", 368.596, 33.920], ["M9", 368.596, 35.920], ["M9", 362.596, 19.920], ["M9", 362.596, 21.920], ["M9", 362.596, 23.920], ["M9", 362.596, 25.920], ["M9", 362.596, 27.920], ["M9", 362.596, 29.920], ["M9", 362.596, 31.920], ["M9", 362.596, 33.920], ["M9", 362.596, 35.920],
+  ["M9", 470.596, 19.920], ["M9", 470.596, 21.920], ["M9", 470.596, 23.920], ["M9", 470.596, 25.920], ["M9", 470.596, 27.920], ["M9", 470.596, 29.920], ["M9", 470.596, 31.920], ["M9", 470.596, 33.920], ["M9", 470.596, 35.920], ["M9", 464.596, 19.920], ["M9", 464.596, 21.920], ["M9", 464.596, 23.920], ["M9", 464.596, 25.920], ["M9", 464.596, 27.920], ["M9", 464.596, 29.920], ["M9", 464.596, 31.920], ["M9", 464.596, 33.920], ["M9", 464.596, 35.920], ["M9", 458.596, 19.920], ["M9", 458.596, 21.920], ["M9", 458.596, 23.920], ["M9", 458.596, 25.920], ["M9", 458.596, 27.920], ["M9", 458.596, 29.920], ["M9", 458.596, 31.920], ["M9", 458.596, 33.920], ["M9", 458.596, 35.920],
+  ["M9", 572.596, 19.920], ["M9", 572.596, 21.920], ["M9", 572.596, 23.920], ["M9", 572.596, 25.920], ["M9", 572.596, 27.920], ["M9", 572.596, 29.920], ["M9", 572.596, 31.920], ["M9", 572.596, 33.920], ["M9", 572.596, 35.920], ["M9", 566.596, 19.920], ["M9", 566.596, 21.920], ["M9", 566.596, 23.920], ["M9", 566.596, 25.920], ["M9", 566.596, 27.920], ["M9", 566.596, 29.920], ["M9", 566.596, 31.920], ["M9", 566.596, 33.920], ["M9", 566.596, 35.920], ["M9", 560.596, 19.920], ["M9", 560.596, 21.920], ["M9", 560.596, 23.920], ["M9", 560.596, 25.920], ["M9", 560.596, 27.920], ["M9", 560.596, 29.920], ["M9", 560.596, 31.920], ["M9", 560.596, 33.920], ["M9", 560.596, 35.920],
+  ["M9", 668.596, 19.920], ["M9", 668.596, 21.920], ["M9", 668.596, 23.920], ["M9", 668.596, 25.920], ["M9", 668.596, 27.920], ["M9", 668.596, 29.920], ["M9", 668.596, 31.920], ["M9", 668.596, 33.920], ["M9", 668.596, 35.920], ["M9", 662.596, 19.920], ["M9", 662.596, 21.920], ["M9", 662.596, 23.920], ["M9", 662.596, 25.920], ["M9", 662.596, 27.920], ["M9", 662.596, 29.920], ["M9", 662.596, 31.920], ["M9", 662.596, 33.920], ["M9", 662.596, 35.920],
+  ["M9", 770.596, 19.920], ["M9", 770.596, 21.920], ["M9", 770.596, 23.920], ["M9", 770.596, 25.920], ["M9", 770.596, 27.920], ["M9", 770.596, 29.920], ["M9", 770.596, 31.920], ["M9", 770.596, 33.920], ["M9", 770.596, 35.920], ["M9", 764.596, 19.920], ["M9", 764.596, 21.920], ["M9", 764.596, 23.920], ["M9", 764.596, 25.920], ["M9", 764.596, 27.920], ["M9", 764.596, 29.920], ["M9", 764.596, 31.920], ["M9", 764.596, 33.920], ["M9", 764.596, 35.920], ["M9", 758.596, 19.920], ["M9", 758.596, 21.920], ["M9", 758.596, 23.920], ["M9", 758.596, 25.920], ["M9", 758.596, 27.920], ["M9", 758.596, 29.920], ["M9", 758.596, 31.920], ["M9", 758.596, 33.920], ["M9", 758.596, 35.920],
+  ["M9", 20.596, 69.920], ["M9", 20.596, 71.920], ["M9", 20.596, 73.920], ["M9", 20.596, 75.920], ["M9", 20.596, 77.920], ["M9", 20.596, 79.920], ["M9", 20.596, 81.920], ["M9", 20.596, 83.920], ["M9", 20.596, 85.920], ["M9", 14.596, 69.920], ["M9", 14.596, 71.920], ["M9", 14.596, 73.920], ["M9", 14.596, 75.920], ["M9", 14.596, 77.920], ["M9", 14.596, 79.920], ["M9", 14.596, 81.920], ["M9", 14.596, 83.920], ["M9", 14.596, 85.920], ["M9", 8.596, 69.920], ["M9", 8.596, 71.920], ["M9", 8.596, 73.920], ["M9", 8.596, 75.920], ["M9", 8.596, 77.920], ["M9", 8.596, 79.920], ["M9", 8.596, 81.920], ["M9", 8.596, 83.920], ["M9", 8.596, 85.920],
+  ["M9", 122.596, 69.920], ["M9", 122.596, 71.920], ["M9", 122.596, 73.920], ["M9", 122.596, 75.920], ["M9", 122.596, 77.920], ["M9", 122.596, 79.920], ["M9", 122.596, 81.920], ["M9", 122.596, 83.920], ["M9", 122.596, 85.920], ["M9", 116.596, 69.920], ["M9", 116.596, 71.920], ["M9", 116.596, 73.920], ["M9", 116.596, 75.920], ["M9", 116.596, 77.920], ["M9", 116.596, 79.920], ["M9", 116.596, 81.920], ["M9", 116.596, 83.920], ["M9", 116.596, 85.920], ["M9", 110.596, 69.920], ["M9", 110.596, 71.920], ["M9", 110.596, 73.920], ["M9", 110.596, 75.920], ["M9", 110.596, 77.920], ["M9", 110.596, 79.920], ["M9", 110.596, 81.920], ["M9", 110.596, 83.920], ["M9", 110.596, 85.920],
+  ["M9", 218.596, 69.920], ["M9", 218.596, 71.920], ["M9", 218.596, 73.920], ["M9", 218.596, 75.920], ["M9", 218.596, 77.920], ["M9", 218.596, 79.920], ["M9", 218.596, 81.920], ["M9", 218.596, 83.920], ["M9", 218.596, 85.920], ["M9", 212.596, 69.920], ["M9", 212.596, 71.920], ["M9", 212.596, 73.920], ["M9", 212.596, 75.920], ["M9", 212.596, 77.920], ["M9", 212.596, 79.920], ["M9", 212.596, 81.920], ["M9", 212.596, 83.920], ["M9", 212.596, 85.920],
+  ["M9", 320.596, 69.920], ["M9", 320.596, 71.920], ["M9", 320.596, 73.920], ["M9", 320.596, 75.920], ["M9", 320.596, 77.920], ["M9", 320.596, 79.920], ["M9", 320.596, 81.920], ["M9", 320.596, 83.920], ["M9", 320.596, 85.920], ["M9", 314.596, 69.920], ["M9", 314.596, 71.920], ["M9", 314.596, 73.920], ["M9", 314.596, 75.920], ["M9", 314.596, 77.920], ["M9", 314.596, 79.920], ["M9", 314.596, 81.920], ["M9", 314.596, 83.920], ["M9", 314.596, 85.920], ["M9", 308.596, 69.920], ["M9", 308.596, 71.920], ["M9", 308.596, 73.920], ["M9", 308.596, 75.920], ["M9", 308.596, 77.920], ["M9", 308.596, 79.920], ["M9", 308.596, 81.920], ["M9", 308.596, 83.920], ["M9", 308.596, 85.920],
+  ["M9", 422.596, 69.920], ["M9", 422.596, 71.920], ["M9", 422.596, 73.920], ["M9", 422.596, 75.920], ["M9", 422.596, 77.920], ["M9", 422.596, 79.920], ["M9", 422.596, 81.920], ["M9", 422.596, 83.920], ["M9", 422.596, 85.920], ["M9", 416.596, 69.920], ["M9", 416.596, 71.920], ["M9", 416.596, 73.920], ["M9", 416.596, 75.920], ["M9", 416.596, 77.920], ["M9", 416.596, 79.920], ["M9", 416.596, 81.920], ["M9", 416.596, 83.920], ["M9", 416.596, 85.920], ["M9", 410.596, 69.920], ["M9", 410.596, 71.920], ["M9", 410.596, 73.920], ["M9", 410.596, 75.920], ["M9", 410.596, 77.920], ["M9", 410.596, 79.920], ["M9", 410.596, 81.920], ["M9", 410.596, 83.920], ["M9", 410.596, 85.920],
+  ["M9", 518.596, 69.920], ["M9", 518.596, 71.920], ["M9", 518.596, 73.920], ["M9", 518.596, 75.920], ["M9", 518.596, 77.920], ["M9", 518.596, 79.920], ["M9", 518.596, 81.920], ["M9", 518.596, 83.920], ["M9", 518.596, 85.920], ["M9", 512.596, 69.920], ["M9", 512.596, 71.920], ["M9", 512.596, 73.920], ["M9", 512.596, 75.920], ["M9", 512.596, 77.920], ["M9", 512.596, 79.920], ["M9", 512.596, 81.920], ["M9", 512.596, 83.920], ["M9", 512.596, 85.920],
+  ["M9", 620.596, 69.920], ["M9", 620.596, 71.920], ["M9", 620.596, 73.920], ["M9", 620.596, 75.920], ["M9", 620.596, 77.920], ["M9", 620.596, 79.920], ["M9", 620.596, 81.920], ["M9", 620.596, 83.920], ["M9", 620.596, 85.920], ["M9", 614.596, 69.920], ["M9", 614.596, 71.920], ["M9", 614.596, 73.920], ["M9", 614.596, 75.920], ["M9", 614.596, 77.920], ["M9", 614.596, 79.920], ["M9", 614.596, 81.920], ["M9", 614.596, 83.920], ["M9", 614.596, 85.920], ["M9", 608.596, 69.920], ["M9", 608.596, 71.920], ["M9", 608.596, 73.920], ["M9", 608.596, 75.920], ["M9", 608.596, 77.920], ["M9", 608.596, 79.920], ["M9", 608.596, 81.920], ["M9", 608.596, 83.920], ["M9", 608.596, 85.920],
+  ["M9", 722.596, 69.920], ["M9", 722.596, 71.920], ["M9", 722.596, 73.920], ["M9", 722.596, 75.920], ["M9", 722.596, 77.920], ["M9", 722.596, 79.920], ["M9", 722.596, 81.920], ["M9", 722.596, 83.920], ["M9", 722.596, 85.920], ["M9", 716.596, 69.920], ["M9", 716.596, 71.920], ["M9", 716.596, 73.920], ["M9", 716.596, 75.920], ["M9", 716.596, 77.920], ["M9", 716.596, 79.920], ["M9", 716.596, 81.920], ["M9", 716.596, 83.920], ["M9", 716.596, 85.920], ["M9", 710.596, 69.920], ["M9", 710.596, 71.920], ["M9", 710.596, 73.920], ["M9", 710.596, 75.920], ["M9", 710.596, 77.920], ["M9", 710.596, 79.920], ["M9", 710.596, 81.920], ["M9", 710.596, 83.920], ["M9", 710.596, 85.920],
+  ["M9", 818.596, 69.920], ["M9", 818.596, 71.920], ["M9", 818.596, 73.920], ["M9", 818.596, 75.920], ["M9", 818.596, 77.920], ["M9", 818.596, 79.920], ["M9", 818.596, 81.920], ["M9", 818.596, 83.920], ["M9", 818.596, 85.920], ["M9", 812.596, 69.920], ["M9", 812.596, 71.920], ["M9", 812.596, 73.920], ["M9", 812.596, 75.920], ["M9", 812.596, 77.920], ["M9", 812.596, 79.920], ["M9", 812.596, 81.920], ["M9", 812.596, 83.920], ["M9", 812.596, 85.920],
 ]
 # END OF BUMP FEED POINTS

@@ -6,15 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 feed M5 and M6 straps in the rows. M7 runs over the whole
 # die, tiles included, and M8 and M9 carry power only, wide and close, since the
-# bumps feed M9 and the top's drop budget is 2.1%.
+# bumps feed M9 and the top's drop budget is 2.1%. The estimate on the first
+# placement put most of the drop in the rails between M5 pairs 5.4 um apart and
+# in the M6 that feeds the banks' M5 straps, so both run at half that pitch.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.3
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.3
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
