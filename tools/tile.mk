@@ -16,7 +16,12 @@ TILE_CONSTRAINTS := $(sort $(wildcard $(PROJECT_ROOT)/flow/tile/constraints/*.sd
 
 # The platform overwrites DONT_USE_CELLS, so the flow gets it on the command line.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
-tile_flow = cd $(PROJECT_ROOT) && $(call orfs,$(TILE_CONFIG),$(TILE_WORK),DONT_USE_CELLS='$(TILE_DONT_USE)' $(1))
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. 25 ps keeps the
+# port registers inside sign-off's window of 5% of the period around the mean arrival.
+TILE_CTS_ARGS := -max_skew 25
+
+tile_flow = cd $(PROJECT_ROOT) && $(call orfs,$(TILE_CONFIG),$(TILE_WORK),DONT_USE_CELLS='$(TILE_DONT_USE)' CTS_ARGS='$(TILE_CTS_ARGS)' $(1))
 
 # One session of the layout tool on one of the project's scripts, in the flow's environment.
 tile_session = cd $(PROJECT_ROOT) && $(call orfs,$(TILE_CONFIG),$(TILE_WORK),DONT_USE_CELLS='$(TILE_DONT_USE)' \
