@@ -13,7 +13,8 @@ TILE_RTL := $(addprefix $(TILE_RTL_ROOT)/,rtl/common/lidar_pkg.sv rtl/common/clo
   $(filter-out rtl/tile/lidar_tile.sv,$(filter rtl/tile/%.sv,$(TILE_RTL_FILES))) rtl/tile/lidar_tile.sv)
 endif
 
-.PHONY: help tile tile-synth tile-floorplan tile-place tile-cts tile-ir tile-early tile-check tile-abstract tile-picture clean-tile
+.PHONY: help tile tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-gds tile-views tile-signoff \
+  tile-ir tile-early tile-check tile-check-routed tile-abstract tile-picture tile-picture-routed clean-tile
 
 help:
 	@echo "tile-synth      synthesize the column tile"
@@ -21,12 +22,17 @@ help:
 	@echo "tile-place      pins, scan chains, global and detailed placement with repair"
 	@echo "tile-cts        clock tree with setup and hold repair"
 	@echo "tile-ir         estimate of the static drop after the tree"
-	@echo "tile-check      hold the placed tile to its floorplan and scan targets"
+	@echo "tile-check      hold the placed tile to its floorplan and scan targets (tile-check-routed: the routed one)"
 	@echo "tile-early      early sign-off run on the placed tile"
-	@echo "tile-abstract   LEF and slow and fast Liberty views of the placed tile"
-	@echo "tile-picture    picture of the placed tile"
+	@echo "tile-grt        global route with repair, congestion of the north band"
+	@echo "tile-route      detailed route and filler cells"
+	@echo "tile-gds        final database, DEF and GDS merged with the kit's cells"
+	@echo "tile-views      LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode"
+	@echo "tile-abstract   the same views, for the top"
+	@echo "tile-signoff    whole sign-off run of the routed tile"
+	@echo "tile-picture    picture of the placed tile (tile-picture-routed: of the routed tile)"
 
-tile: tile-place tile-check tile-abstract
+tile: tile-place tile-check tile-views
 
 # SYNTHESIS
 TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_CONSTRAINTS) tools/synth.tcl tools/common.mk tools/tile.mk
@@ -80,9 +86,10 @@ tile-place-run:
 	$(call tile_session,flow/common/report_bands.tcl,$(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/reports/placed/bands.txt $(TILE_BANDS))
 
 # CLOCK TREE
-TILE_CTS_INPUTS = $(TILE_STAMPS)/place flow/tile/cts_repair.tcl flow/common/save_def.tcl flow/common/report_timing.tcl
+TILE_CTS_INPUTS = $(TILE_STAMPS)/place flow/tile/cts_setup.tcl flow/tile/cts_repair.tcl flow/common/save_def.tcl \
+  flow/common/report_timing.tcl flow/common/report_clock.tcl
 tile-cts: tile-place
-	@if $(STAMP) check $(TILE_STAMPS)/cts '$(TILE_DONT_USE)' $(TILE_CTS_INPUTS); then \
+	@if $(STAMP) check $(TILE_STAMPS)/cts '$(TILE_DONT_USE) $(TILE_CTS_ARGS)' $(TILE_CTS_INPUTS); then \
 	  echo "tile-cts: up to date"; \
 	else \
 	  $(MAKE) --no-print-directory tile-cts-run && $(STAMP) save $(TILE_STAMPS)/cts; \
@@ -93,6 +100,59 @@ tile-cts-run:
 	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/cts)
 	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts tree)
 	$(call tile_session,flow/common/count_cells.tcl,odb $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts/counts.txt)
+	$(call tile_session,flow/common/report_clock.tcl,$(TILE_RESULTS)/4_cts.odb slow $(TILE_BUILD)/reports/cts/clock_slow.txt)
+	$(call tile_session,flow/common/report_clock.tcl,$(TILE_RESULTS)/4_cts.odb fast $(TILE_BUILD)/reports/cts/clock_fast.txt)
+
+# GLOBAL ROUTE
+# Judged before detailed routing: overflow, the north band's use of each layer, and timing on
+# the global routes after the repair there.
+TILE_GRT_INPUTS = $(TILE_STAMPS)/cts flow/common/save_def.tcl flow/common/report_timing.tcl \
+  flow/common/report_congestion.tcl
+tile-grt: tile-cts
+	@if $(STAMP) check $(TILE_STAMPS)/grt '$(TILE_DONT_USE)' $(TILE_GRT_INPUTS); then \
+	  echo "tile-grt: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-grt-run && $(STAMP) save $(TILE_STAMPS)/grt; \
+	fi
+
+tile-grt-run:
+	$(call tile_flow,do-grt)
+	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/5_1_grt.odb $(TILE_BUILD)/grt)
+	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/5_1_grt.odb $(TILE_BUILD)/reports/grt tree global)
+	$(call tile_session,flow/common/report_congestion.tcl,$(TILE_RESULTS)/5_1_grt.odb $(TILE_BUILD)/reports/grt/congestion.txt)
+	grep -E "GRT-0(096|101|103|115)|overflow" $(TILE_LOGS)/5_1_grt.log | tail -8 > $(TILE_BUILD)/reports/grt/overflow.txt || true
+
+# DETAILED ROUTE AND FILL
+TILE_ROUTE_INPUTS = $(TILE_STAMPS)/grt flow/common/save_def.tcl flow/common/report_timing.tcl flow/common/count_cells.tcl
+tile-route: tile-grt
+	@if $(STAMP) check $(TILE_STAMPS)/route '$(TILE_DONT_USE)' $(TILE_ROUTE_INPUTS); then \
+	  echo "tile-route: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-route-run && $(STAMP) save $(TILE_STAMPS)/route; \
+	fi
+
+tile-route-run:
+	$(call tile_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/5_route.odb $(TILE_BUILD)/routed)
+	$(call tile_session,flow/common/report_timing.tcl,$(TILE_RESULTS)/5_route.odb $(TILE_BUILD)/reports/routed tree extracted)
+	$(call tile_session,flow/common/count_cells.tcl,odb $(TILE_RESULTS)/5_route.odb $(TILE_BUILD)/reports/routed/counts.txt)
+
+# FINAL DATABASE AND GDS
+# The layout streams with the kit's cell layouts merged in; the top names the copy beside the views.
+TILE_GDS_INPUTS = $(TILE_STAMPS)/route flow/common/save_def.tcl
+tile-gds: tile-route
+	@if $(STAMP) check $(TILE_STAMPS)/gds '$(TILE_DONT_USE)' $(TILE_GDS_INPUTS); then \
+	  echo "tile-gds: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-gds-run && $(STAMP) save $(TILE_STAMPS)/gds; \
+	fi
+
+tile-gds-run:
+	$(call tile_flow,do-finish do-gds)
+	$(call tile_session,flow/common/save_def.tcl,$(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/final)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	mkdir -p $(TILE_BUILD)/abstract
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/abstract/lidar_tile.gds
 
 # Own estimate of the grid's static drop after the tree, at an input activity of 0.1.
 tile-ir: tile-cts
@@ -102,18 +162,45 @@ tile-ir: tile-cts
 tile-check: tile-place
 	$(call tile_session,scripts/check_floorplan.tcl,$(TILE_BUILD)/placed.odb flow/tile/checks.tcl)
 
+tile-check-routed: tile-gds
+	$(call tile_session,scripts/check_floorplan.tcl,$(TILE_BUILD)/final.odb flow/tile/checks.tcl)
+
 tile-early: tile-place
 	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_tile.toml --early $(TILE_BUILD)/placed.def
 
-tile-abstract: tile-place
-	mkdir -p $(TILE_BUILD)/abstract
-	$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/placed.odb $(TILE_BUILD)/abstract lef)
-	$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/placed.odb $(TILE_BUILD)/abstract slow)
-	$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/placed.odb $(TILE_BUILD)/abstract fast)
+# VIEWS AND HAND-OFF
+# LEF and one Liberty model a corner, each in its own session, from the routed tile with
+# extracted wires; then the netlist, the parasitics of each corner and the constraints of each mode.
+TILE_VIEWS_INPUTS = $(TILE_STAMPS)/gds flow/common/write_abstract.tcl flow/common/write_handoff.tcl $(TILE_CONSTRAINTS)
+tile-views: tile-gds
+	@if $(STAMP) check $(TILE_STAMPS)/views '$(TILE_DONT_USE)' $(TILE_VIEWS_INPUTS); then \
+	  echo "tile-views: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory tile-views-run && $(STAMP) save $(TILE_STAMPS)/views; \
+	fi
+
+tile-views-run:
+	mkdir -p $(TILE_BUILD)/abstract $(TILE_BUILD)/handoff
+	$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/final.odb $(TILE_BUILD)/abstract lef)
+	$(foreach corner,slow typical fast,$(call tile_session,flow/common/write_abstract.tcl,$(TILE_BUILD)/final.odb $(TILE_BUILD)/abstract $(corner) extracted) &&) true
+	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/handoff/lidar_tile.v
+	$(foreach corner,slow fast,$(call tile_session,flow/common/write_handoff.tcl,$(TILE_BUILD)/final.odb $(TILE_BUILD)/handoff spef $(corner)) &&) true
+	$(foreach mode,func shift,$(call tile_session,flow/common/write_handoff.tcl,$(TILE_BUILD)/final.odb $(TILE_BUILD)/handoff sdc $(mode)) &&) true
+
+tile-abstract: tile-views
+
+# SIGN-OFF
+# Every check of the tile's configuration on the final layout; it empties build/signoff/lidar_tile.
+tile-signoff: tile-gds
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_tile.toml
 
 tile-picture: tile-place
 	$(call tile_picture,$(TILE_BUILD)/placed.def,runs/lidar_tile_placed.png)
 	convert runs/lidar_tile_placed.png -colors 16 PNG8:runs/lidar_tile_placed.png
+
+tile-picture-routed: tile-gds
+	$(call tile_picture,$(TILE_BUILD)/final.def,runs/lidar_tile_routed.png)
+	convert runs/lidar_tile_routed.png -colors 16 PNG8:runs/lidar_tile_routed.png
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

@@ -1,18 +1,39 @@
 # Timing of a placed or routed database at each corner: worst and total slack and the worst paths.
 source [file dirname [info script]]/load.tcl
 # A third argument "tree" times a database with its clock tree: port budgets then count from the
-# mean clock arrival, and clocks are propagated.
-lassign [session_args 2] odb folder tree
+# mean clock arrival, and clocks are propagated. A fourth gives the wires: "placement" (default),
+# "global" for the global routes, or "extracted" for a routed database.
+lassign [session_args 2] odb folder tree wires
+if {$wires eq ""} {
+  set wires placement
+}
 
 file mkdir $folder
 if {$tree eq "tree"} {
   set ::clock_tree_built 1
 }
-load_tile_database $odb $::env(TILE_SDC_FILE)
+# Extracted wires come before the constraints, as in sign-off, so that the register standing for
+# the mean clock arrival is picked on the real wires.
+# The parasitics reach the timer through a SPEF file.
+if {$wires eq "extracted"} {
+  load_tile_database $odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $folder/extracted.spef
+  read_spef $folder/extracted.spef
+  read_sdc $::env(TILE_SDC_FILE)
+} else {
+  load_tile_database $odb $::env(TILE_SDC_FILE)
+}
 if {$tree eq "tree"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+switch $wires {
+  placement { estimate_parasitics -placement }
+  global { estimate_parasitics -global_routing }
+  extracted {}
+  default { error "unknown wires '$wires'" }
+}
 
 set summary [open $folder/summary.txt w]
 foreach corner $::env(CORNERS) {

@@ -58,5 +58,22 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
+# Wire values and tree cells are set in the hook; the skew bound keeps every port register
+# within the sign-off window of 5% of the period around the mean arrival.
+export PRE_CTS_TCL = $(TILE_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_DIR)/cts_repair.tcl
+
+# GLOBAL ROUTE
+# Repair of setup, hold and slew runs again on the global routes before detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# DETAILED ROUTE
+export OR_SEED = 11
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FILL
+# Plain fillers of one and two sites close every row; decaps are left out, since added after
+# routing they can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
