@@ -14,3 +14,6 @@ top-03,lidar_top,656091f,placed,33.0,0.0,-7.6,,,45016.8,21927,798.34x103.68,4512
 top-04,lidar_top,d8fda68,placed,36.9,0.0,-9.5,,,48376.3,22260,832.90x105.84,29 ports left on inverter pairs by timing-driven placement; provisional tile Liberty
 top-05,lidar_top,d8fda68,placed,53.8,0.0,2.7,,,48935.4,27504,832.90x105.84,the tile's own views (95.04x47.52); cell area counts tiles and banks; early sign-off PARTIAL
 top-06,lidar_top,d8fda68,placed,52.1,0.0,3.7,,,48845.2,27175,832.90x105.84,grid with M5 pairs every 2.7 um and M6 every 2.16 um; own drop estimate 1.45% VDD and 1.39% VSS at 456 mW of stand-in power
+tile-07,lidar_tile,4cc3796,cts,15.0,0.0,8.9,,,2849.8,19860,95.04x47.52,tree on M5 wires with low-Vt buffers and a 25 ps skew bound; root gate enable loses 169 ps (was 206)
+tile-07,lidar_tile,4cc3796,grt,12.6,0.0,10.1,0,,2867.9,20044,95.04x47.52,no overflow; north band no fuller than the rest on any layer; 184 hold buffers at repair
+tile-07,lidar_tile,4cc3796,routed,14.4,0.0,9.3,0,0,2867.9,20044,95.04x47.52,extracted wires; 66.1% of the core with taps; fillers in every row; GDS merged

@@ -67,6 +67,12 @@ input_pct = [0, 55]
 name = "scan_out*"
 output_pct = [0, 55]
 
+# REGISTER WRITES
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the widest tile register (a column offset) has 14 bits; the register bus carries a 16-bit word and the tile ignores its top two bits, as the interface specification's tile register map gives"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
