@@ -171,7 +171,7 @@ package lidar_model_pkg;
     int t;
   } neighbor_record_t;
 
-  typedef enum int {READY_STEADY, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  typedef enum int {READY_STEADY, READY_RANDOM, READY_BURSTS, READY_LATE} ready_mode_t;
 
   typedef struct {
     logic [63:0] data;

@@ -137,14 +137,15 @@ package lidar_stimulus_pkg;
     // Coincidence and binning edges: in each group of four columns the first two
     // strobe in rounds, at cycle distances of 0, 1, 7 and 8 and timestamp
     // distances of the window and one either side; the other two stay quiet.
-    // Every other round the groups move by three columns, so pairs straddle the
-    // tile edges, and a column left without a partner strobes alone.
+    // From round to round the groups move by one column, so every column boundary,
+    // tile edges included, gets pairs, and a column left without a partner
+    // strobes alone.
     function void coincidence_edges(longint from, longint to);
       int distances[7] = '{-8, -7, -1, 0, 1, 7, 8};
       int round;
       round = 0;
       for (longint base = from + 8 + $urandom_range(7); base + 8 <= to; base += 40) begin
-        for (int a = (round % 2) * 3; a < NUM_COLS; a += 4) begin
+        for (int a = round % 4; a < NUM_COLS; a += 4) begin
           int tile;
           int window;
           int range;
@@ -181,7 +182,7 @@ package lidar_stimulus_pkg;
             add_event(base + distance - 3, a + 1, t_neighbor + 2 * window + 5, random_row_code($urandom_range(3)));
           add_event(base + distance, a + 1, t_neighbor, random_row_code($urandom_range(3) == 0 ? 1 : 0));
         end
-        if (round % 2 == 1)
+        if (round % 4 >= 2)
           add_event(base, 0, model.offset[0] + 1, row_codes[$urandom_range(63)]);
         round++;
       end

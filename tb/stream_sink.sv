@@ -1,5 +1,6 @@
 // Readout stream sink: drives ro_ready, checks the hold rule and collects the words taken.
 module stream_sink
+  import lidar_pkg::*;
   import lidar_model_pkg::*;
 (
   input  logic        clk,
@@ -36,6 +37,9 @@ module stream_sink
         ro_ready = 1'b1;
       READY_RANDOM:
         ro_ready = ($urandom_range(99) < ready_percent);
+      READY_LATE:
+        // the last words of a frame wait, after steady ready before them
+        ro_ready = (taken_count % FRAME_WORDS < FRAME_WORDS - 12) || ($urandom_range(99) < 2);
       default: begin
         if (burst_left == 0) begin
           burst_state = !burst_state;
