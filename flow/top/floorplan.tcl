@@ -11,9 +11,10 @@
 # Tile pitch is the tile width plus a channel of 7.5 um or more, rounded up to
 # 0.432 um, the common step of the sites (0.054) and the M5 tracks (0.048).
 # With the first tile on that step too, every tile pin lies on a top M5 track.
-# At 112.1 um a tile that gives a channel of 7.99 um, inside the 10 um limit.
-# The side margins equal a channel less the core margin, so the outer banks
-# sit as far from the die edge as from their neighbours.
+# The 95.04 um tile gives a pitch of 102.816 um and a channel of 7.776 um,
+# inside the 10 um limit.
+# The first tile stands one channel inside the core edge, so the outer banks
+# sit as far from the edge as from their neighbours.
 #
 # South band: 44 rows (11.88 um) for the readout chain, register bus, frame
 # controller and AXI slave, under the banks and beside the south pins.
