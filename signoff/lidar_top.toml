@@ -39,7 +39,7 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[macro]]
 name = "lidar_tile"
 lef = "$tile_views/lidar_tile.lef"
-gds = "build/tile/final.gds"
+gds = "build/tile/abstract/lidar_tile.gds"
 lib = { slow = "$tile_views/lidar_tile_slow.lib", typical = "$tile_views/lidar_tile_typical.lib", fast = "$tile_views/lidar_tile_fast.lib" }
 
 # SCAN
