@@ -69,3 +69,19 @@ chain, register bus) run on M6.
 
 Not run: routing, and the drop at the workload's power with the tiles' own figures, which
 sign-off measures.
+
+Run 07 placed the top again once the tile level wrote its routed views, a typical one among
+them (``make top-place top-ir top-early``)::
+
+    slow setup_wns_ps 34.4 setup_tns_ps 0.0 hold_wns_ps 25.9
+    fast setup_wns_ps 177.9 setup_tns_ps 0.0 hold_wns_ps -2.9
+    VDD worst_drop_pct 1.49 at g_tile\[4\].g_bank\[2\].u_bank.u_ram.u_macro (472.5760, 29.9040)
+    VSS worst_drop_pct 1.37 at g_tile\[7\].g_bank\[3\].u_bank.u_ram.u_macro (819.6340, 29.5200)
+
+The worst path is the bank increment from
+``g_tile[5].g_bank[2].u_bank.u_ram.u_macro/rdata_out[40]`` to its ``wdata_in[49]`` (+34.4 ps),
+then ``u_frame_control.frame_count_q[1]`` to ``frame_count_q[31]`` (+35.6 ps) and
+``u_readout_control.read_pointer_q[2]`` to ``u_readout_control.ro_data_q[25]`` (+39.9 ps).
+The early sign-off run on this placement, with the configuration as committed, gave SIGNOFF
+PARTIAL: lock, placement, exceptions, constrained and sdc passed (37,816 timed endpoints,
+10 exceptions).
