@@ -34,12 +34,18 @@ TILE_SLOW_LIB ?= $(TILE_ABSTRACT)/lidar_tile_slow.lib
 TILE_FAST_LIB ?= $(TILE_ABSTRACT)/lidar_tile_fast.lib
 BANK_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 BANK_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+TILE_GDS ?= $(TILE_ABSTRACT)/lidar_tile.gds
 TOP_VIEWS = $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
-export TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB
+export TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB TILE_GDS
 
 # The platform overwrites DONT_USE_CELLS, so the flow gets it on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
-top_flow = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' $(1))
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. 25 ps keeps the
+# port registers inside sign-off's window of 5% of the period around the mean arrival.
+TOP_CTS_ARGS := -max_skew 25
+
+top_flow = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  CTS_ARGS='$(TOP_CTS_ARGS)' $(1))
 
 # One session of the layout tool on one of the project's scripts, in the flow's environment.
 top_session = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' \
@@ -52,7 +58,8 @@ top_picture = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENRO
 
 .PHONY: top top-synth top-synth-run top-floorplan top-floorplan-run top-place top-place-run \
   top-early top-picture top-floorplan-picture top-power-sources top-power-sources-fails clean-top \
-  top-check top-check-fails top-ir
+  top-check top-check-fails top-ir top-cts top-cts-run top-grt top-grt-run top-route top-route-run \
+  top-gds top-gds-run top-views top-views-run top-signoff top-picture-routed top-check-routed
 
 top: top-place top-power-sources
 
@@ -110,6 +117,110 @@ top-place-run:
 	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed)
 	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/reports/placed)
 	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/reports/placed/counts.txt)
+
+# CLOCK TREE
+# Tree from the clock pin at the south middle, bank gates hung ahead of their registers, port
+# budgets read again, setup and hold repaired at both corners; insertion and skew per corner.
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/config.mk flow/top/cts_setup.tcl flow/top/cts_repair.tcl \
+  flow/top/report_clock.tcl flow/common/save_def.tcl flow/common/report_timing.tcl
+top-cts: top-place
+	@if $(STAMP) check $(TOP_STAMPS)/cts '$(TOP_DONT_USE) $(TOP_CTS_ARGS)' $(TOP_CTS_INPUTS); then \
+	  echo "top-cts: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-cts-run && $(STAMP) save $(TOP_STAMPS)/cts; \
+	fi
+
+top-cts-run:
+	$(call top_flow,do-cts)
+	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts)
+	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts tree)
+	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts/counts.txt)
+	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/4_cts.odb slow $(TOP_BUILD)/reports/cts/clock_slow.txt)
+	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/4_cts.odb fast $(TOP_BUILD)/reports/cts/clock_fast.txt)
+
+# GLOBAL ROUTE
+# Judged before detailed routing: overflow, the spine's use of each layer, and timing on the
+# global routes after the repair there.
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/top/config.mk flow/top/report_congestion.tcl flow/common/save_def.tcl \
+  flow/common/report_timing.tcl
+top-grt: top-cts
+	@if $(STAMP) check $(TOP_STAMPS)/grt '$(TOP_DONT_USE)' $(TOP_GRT_INPUTS); then \
+	  echo "top-grt: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-grt-run && $(STAMP) save $(TOP_STAMPS)/grt; \
+	fi
+
+top-grt-run:
+	$(call top_flow,do-grt)
+	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/grt)
+	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/reports/grt tree global)
+	$(call top_session,flow/top/report_congestion.tcl,$(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/reports/grt/congestion.txt)
+	grep -E "GRT-0(096|101|103|115)|overflow" $(TOP_LOGS)/5_1_grt.log | tail -8 > $(TOP_BUILD)/reports/grt/overflow.txt || true
+
+# DETAILED ROUTE AND FILL
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/top/config.mk flow/common/save_def.tcl flow/common/report_timing.tcl \
+  flow/common/count_cells.tcl
+top-route: top-grt
+	@if $(STAMP) check $(TOP_STAMPS)/route '$(TOP_DONT_USE)' $(TOP_ROUTE_INPUTS); then \
+	  echo "top-route: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-route-run && $(STAMP) save $(TOP_STAMPS)/route; \
+	fi
+
+top-route-run:
+	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed)
+	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/reports/routed tree extracted)
+	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/reports/routed/counts.txt)
+	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb slow $(TOP_BUILD)/reports/routed/clock_slow.txt extracted)
+	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb fast $(TOP_BUILD)/reports/routed/clock_fast.txt extracted)
+
+# FINAL DATABASE AND GDS
+# The layout streams with the kit's cell layouts and the tile's layout merged in.
+TOP_GDS_INPUTS = $(TOP_STAMPS)/route $(TILE_GDS) flow/common/save_def.tcl
+top-gds: top-route
+	@if $(STAMP) check $(TOP_STAMPS)/gds '$(TOP_DONT_USE)' $(TOP_GDS_INPUTS); then \
+	  echo "top-gds: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-gds-run && $(STAMP) save $(TOP_STAMPS)/gds; \
+	fi
+
+top-gds-run:
+	rm -f $(TOP_RESULTS)/6_*.gds $(TOP_RESULTS)/6_final.odb
+	$(call top_flow,do-finish do-gds)
+	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# Netlist, parasitics of each corner and constraints of each mode of the routed top, beside its
+# GDS; and a LEF of the outline and pins.
+TOP_VIEWS_INPUTS = $(TOP_STAMPS)/gds flow/common/write_abstract.tcl flow/common/write_handoff.tcl $(TOP_CONSTRAINTS)
+top-views: top-gds
+	@if $(STAMP) check $(TOP_STAMPS)/views '$(TOP_DONT_USE)' $(TOP_VIEWS_INPUTS); then \
+	  echo "top-views: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-views-run && $(STAMP) save $(TOP_STAMPS)/views; \
+	fi
+
+top-views-run:
+	mkdir -p $(TOP_BUILD)/handoff
+	$(call top_session,flow/common/write_abstract.tcl,$(TOP_BUILD)/final.odb $(TOP_BUILD)/handoff lef)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/handoff/lidar_top.v
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/handoff/lidar_top.gds
+	$(foreach corner,slow fast,$(call top_session,flow/common/write_handoff.tcl,$(TOP_BUILD)/final.odb $(TOP_BUILD)/handoff spef $(corner)) &&) true
+	$(foreach mode,func shift,$(call top_session,flow/common/write_handoff.tcl,$(TOP_BUILD)/final.odb $(TOP_BUILD)/handoff sdc $(mode)) &&) true
+
+# SIGN-OFF
+# Every check of the top's configuration on the final layout; it empties build/signoff/lidar_top.
+top-signoff: top-gds
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_top.toml -j $(THREADS)
+
+top-check-routed: top-gds
+	$(call top_session,scripts/check_floorplan.tcl,$(TOP_BUILD)/final.odb flow/top/checks.tcl)
+
+top-picture-routed: top-gds
+	$(call top_picture,$(TOP_BUILD)/final.def,$(PROJECT_ROOT)/runs/lidar_top_routed.png,)
+	convert $(PROJECT_ROOT)/runs/lidar_top_routed.png -resize 1600x -colors 32 PNG8:$(PROJECT_ROOT)/runs/lidar_top_routed.png
 
 # SIGN-OFF CONFIGURATION AND CHECKS
 # The bump feed points follow the floorplan's M9 straps.
