@@ -66,3 +66,31 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Wire values, tree cells and the control clock gate are set in the first hook, which also takes
+# the bank clock pins off their gates; the second puts them back, moves each bank's gates up the
+# tree until rclk and wclk lead the bank registers, reads the port budgets again and repairs.
+# The lead covers the macro's 50 ps hold at the fast corner (timing units, ps).
+export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+export BANK_CLOCK_LEAD_PS = 30
+
+# GLOBAL ROUTE
+# Repair of setup, hold and slew runs again on the global routes before detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# DETAILED ROUTE
+export OR_SEED = 11
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FILL
+# Plain fillers of one and two sites close every row; decaps are left out, since added after
+# routing they can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# GDS
+# The tile's layout is merged with the kit's cells; the bank register file has none.
+export ADDITIONAL_GDS = $(TILE_GDS)
