@@ -139,12 +139,13 @@ package lidar_stimulus_pkg;
     // distances of the window and one either side; the other two stay quiet.
     // From round to round the groups move by one column, so every column boundary,
     // tile edges included, gets pairs, and a column left without a partner
-    // strobes alone.
+    // strobes alone. The distances step through their combinations with the
+    // round, so each boundary meets the window limits more than once.
     function void coincidence_edges(longint from, longint to);
       int distances[7] = '{-8, -7, -1, 0, 1, 7, 8};
       int round;
       round = 0;
-      for (longint base = from + 8 + $urandom_range(7); base + 8 <= to; base += 40) begin
+      for (longint base = from + 8 + $urandom_range(7); base + 8 <= to; base += 32) begin
         for (int a = round % 4; a < NUM_COLS; a += 4) begin
           int tile;
           int window;
@@ -153,10 +154,12 @@ package lidar_stimulus_pkg;
           int t_neighbor;
           int distance;
           int boundary;
+          int step;
           tile = a / COLS_PER_TILE;
           window = model.coinc_window[tile];
           range = 32 << model.bin_shift[tile];
-          boundary = $urandom_range(5);
+          step = round / 4 + a / 4;
+          boundary = (step / 2) % 8;
           case (boundary)
             0: t = model.offset[a] - 1;
             1: t = model.offset[a];
@@ -164,7 +167,7 @@ package lidar_stimulus_pkg;
             3: t = model.offset[a] + range;
             default: t = model.offset[a] + $urandom_range(range - 1);
           endcase
-          t_neighbor = t + ($urandom_range(1) ? 1 : -1) * (window - 1 + $urandom_range(2));
+          t_neighbor = t + ((step % 2) ? 1 : -1) * (window - 1 + step % 3);
           if (t < 0)
             t = 0;
           if (t_neighbor < 0)
@@ -173,14 +176,14 @@ package lidar_stimulus_pkg;
             t = 16383;
           if (t_neighbor > 16383)
             t_neighbor = 16383;
-          distance = distances[$urandom_range(6)];
+          distance = distances[step % 7];
           add_event(base, a, t, row_codes[$urandom_range(63)], $urandom_range(1));
           if (a + 1 >= NUM_COLS)
             continue;
           // now and then the matching strobe is an overrun of a first one that does not match
-          if ($urandom_range(5) == 0)
+          if (step % 5 == 4)
             add_event(base + distance - 3, a + 1, t_neighbor + 2 * window + 5, random_row_code($urandom_range(3)));
-          add_event(base + distance, a + 1, t_neighbor, random_row_code($urandom_range(3) == 0 ? 1 : 0));
+          add_event(base + distance, a + 1, t_neighbor, random_row_code($urandom_range(5) == 0 ? 1 : 0));
         end
         if (round % 4 >= 2)
           add_event(base, 0, model.offset[0] + 1, row_codes[$urandom_range(63)]);
