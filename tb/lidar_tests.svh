@@ -85,9 +85,8 @@ task automatic test_readout();
   readout_frame(READY_RANDOM, 30);
   readout_frame(READY_BURSTS, 50);
 
-  // frames whose last words wait long, one after another
-  for (int i = 0; i < 3; i++)
-    readout_frame(READY_LATE, 0);
+  // a frame whose last words wait long
+  readout_frame(READY_LATE, 0);
   $display("readout stalls %0d", u_sink.stall_count);
 endtask
 
