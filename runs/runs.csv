@@ -18,3 +18,4 @@ tile-07,lidar_tile,4cc3796,cts,15.0,0.0,8.9,,,2849.8,19860,95.04x47.52,tree on M
 tile-07,lidar_tile,4cc3796,grt,12.6,0.0,10.1,0,,2867.9,20044,95.04x47.52,no overflow; north band no fuller than the rest on any layer; 184 hold buffers at repair
 tile-07,lidar_tile,4cc3796,routed,14.4,0.0,9.3,0,0,2867.9,20044,95.04x47.52,extracted wires; 66.1% of the core with taps; fillers in every row; GDS merged
 top-07,lidar_top,d8fda68,placed,34.4,0.0,-2.9,,,48931.2,27489,832.90x105.84,routed tile's views with a typical one; worst path the bank increment beside the macro read; drop estimate 1.49% VDD and 1.37% VSS; make top-early gives SIGNOFF PARTIAL with 5 checks passed
+tile-08,lidar_tile,4cc3796,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,SIGNOFF PASS; IR drop 0.208%; workload power 3.13 mW; first run failed on the unread cfg_wdata[15:14] and the missing record
