@@ -1,6 +1,7 @@
 include tools/common.mk
 include tools/tile.mk
 include tools/top.mk
+include tools/eqcheck.mk
 include tools/scan.mk
 
 .DEFAULT_GOAL := help
