@@ -180,6 +180,7 @@ module readout_control
       read_pointer_q <= '0;
       count_q <= '0;
       ro_valid_q <= 1'b0;
+      ro_last_q <= 1'b0;
     end else begin
       center_valid_q <= |half_data_valid;
 
@@ -197,6 +198,7 @@ module readout_control
       if (pop) begin
         read_pointer_q <= read_pointer_q + 1'b1;
         ro_valid_q <= 1'b1;
+        ro_last_q <= entry_word[read_pointer_q][WORD_W];
       end else if (ro_ready) begin
         ro_valid_q <= 1'b0;
       end
@@ -207,7 +209,6 @@ module readout_control
 
     if (pop) begin
       ro_data_q <= entry_word[read_pointer_q][WORD_W-1:0];
-      ro_last_q <= entry_word[read_pointer_q][WORD_W];
     end
   end
 
