@@ -87,7 +87,10 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",
-    "sdc": null
+    "sdc": [
+      "flow/top/constraints/func.sdc",
+      "flow/top/constraints/func_case.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_increments_per_kcycle",

@@ -78,7 +78,9 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/tile/config.mk",
-    "sdc": null
+    "sdc": [
+      "flow/tile/constraints/func.sdc"
+    ]
   },
   "goal": {
     "figure": null,
