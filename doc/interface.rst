@@ -136,6 +136,8 @@ The frame controller has the states SWEEP, IDLE, ARM, ACQUIRE, DRAIN and READOUT
      - READOUT
    * - READOUT
      - Reads every histogram word in order and clears it (see Readout stream).
+       ``FRAME_COUNT`` counts the frame one cycle after the last word is cleared.
+       Words may still wait in the output FIFO when the state is IDLE again.
      - IDLE after the last word has been read and cleared
 
 ``frame_start`` is sampled in every cycle, and each cycle in which it is high is one
@@ -179,8 +181,8 @@ in the cycle after it is read.
 
 While ``ro_valid`` is high and ``ro_ready`` low, ``ro_valid``, ``ro_data`` and
 ``ro_last`` hold. No word is lost or repeated under any pattern of ``ro_ready``.
-Words reach the port in frame order. ``ro_valid`` is low while the core is in reset
-and during SWEEP.
+Words reach the port in frame order. ``ro_valid`` and ``ro_last`` are low while the
+core is in reset and during SWEEP.
 
 Histogram word
   Bank ``b`` of tile ``k`` holds macropixel column ``4k'`` where ``k' = k*C/4 + b``,
@@ -221,9 +223,11 @@ Address bits [1:0] are ignored.
 
 ``ctrl_phase``
   High in the core cycle that ends on each control edge. While the control reset
-  holds the control clock gate open, ``ctrl_phase`` is low. After release the first
-  control edge is the second core edge after the last held-open edge, and
-  ``ctrl_phase`` is high in the core cycle that ends on it.
+  holds the control clock gate open, ``ctrl_phase`` is high at most in the first
+  held-open cycle, and then only when that cycle ends on an edge of the regular
+  control sequence, so a master never samples faster than every second core edge.
+  After release the first control edge is the second core edge after the last
+  held-open edge, and ``ctrl_phase`` is high in the core cycle that ends on it.
 
 Register map
 ------------
@@ -357,7 +361,9 @@ Counters, 32 bits, saturating at ``0xFFFF_FFFF``, cleared by the core reset and 
 
 For every tile: strobes = collisions + code errors + overruns + filtered + out of
 range + lane overflows + events delivered to the histogram. A counter is read low
-half first, then high half, which gives a consistent 32-bit value. A clear and an
+half first, then high half, which gives a consistent 32-bit value. One holding
+register serves all seven counters, so the high half must be read before the low
+half of another counter. A clear and an
 increment in the same cycle leave the counter at zero.
 
 Tile ports
@@ -460,9 +466,12 @@ Clocks, resets and modes
      - 8 core cycles
      - the AXI slave and the control-domain registers
 
-Both pins are synchronized to ``clk_core`` by two plain flops. A reset takes effect
-within 3 core cycles of the pin falling, and ends within 3 core cycles of the pin
-rising. The two resets may be asserted in any order and overlap in any way.
+Both pins are synchronized to ``clk_core`` by two plain flops. The control reset
+reaches the AXI slave within 3 core cycles of the pin falling. The core reset
+passes a distribution register and, in each tile, an input register, so it reaches
+every core register within 5 core cycles and ends within 5 core cycles of the pin
+rising. The minimum length of 8 cycles leaves every register at least 3 reset
+edges. The two resets may be asserted in any order and overlap in any way.
 
 Core reset alone
   Tiles, banks, frame controller and readout are cleared. Grants continue. A word
