@@ -42,20 +42,21 @@ Sizes
      - note
    * - ``COLS_PER_TILE``
      - 16
-     - set in ``lidar_pkg``. 8, 12 or 16 are accepted, since a macropixel is four
-       columns wide
+     - set in ``lidar_pkg``. 8 and 16 work as built; 12 would give bank 1 events
+       from both lanes, which the top does not merge
    * - tiles
      - 8
      - array of 128 columns at 16 columns a tile
    * - tile cells
-     - about 32,000 (planned)
-     - about 3,700 um2 synthesized (planned)
+     - 16,725 synthesized, 2,362 um2; 20,044 routed
+     - planned 32,000 and 3,700 um2 (run tile-06 and the routed tile-07)
    * - top cells, own logic
-     - about 28,000 (planned)
-     - tiles and macros excluded
+     - about 14,900 synthesized; 27,449 placed, with 4,871 port buffers
+     - planned 28,000 (run top-07)
    * - all placed cells
-     - about 285,000 (planned)
-     - eight tiles and the top
+     - about 188,000
+     - eight routed tiles and the placed top
+   * - histogram macros
    * - histogram macros
      - 32
      - ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits), ``COLS_PER_TILE / 4``
@@ -64,9 +65,12 @@ Sizes
      - 4096
      - 128 words a bank, 4 bins of 16 bits a word
 
-The cell counts are estimates. At the first synthesis we count the tile and set
-``COLS_PER_TILE`` to the accepted value that comes nearest to the planned size, and we
-set the tile outline again from the first routed tile. The sign-off run fits this
+The plan's cell counts were estimates. At the first synthesis the tile came to about
+16,700 cells at 16 columns, about half the estimate, and 16 is the largest accepted
+value, so ``COLS_PER_TILE`` stays at 16 and the planned sizes above are corrected to
+the measured ones. No function was added or cut to reach a number. The tile outline
+was set again from the routed tile (95.04 x 47.52 um, 66.1% of the core after
+routing). The sign-off run fits this
 machine up to about 110,000 synthesized cells in one level, which both levels keep
 well under, since the top is timed with the tile as a Liberty view.
 
