@@ -3,6 +3,7 @@ include tools/tile.mk
 include tools/top.mk
 include tools/eqcheck.mk
 include tools/scan.mk
+include tools/power.mk
 
 .DEFAULT_GOAL := help
 
