@@ -4,6 +4,8 @@ include tools/top.mk
 include tools/eqcheck.mk
 include tools/scan.mk
 include tools/power.mk
+include tools/bench.mk
+include ci.mk
 
 .DEFAULT_GOAL := help
 

@@ -1,0 +1,64 @@
+# CONTINUOUS INTEGRATION
+# Every step runs, and the target fails at the end if any of them failed, so one run shows every miss.
+
+CI_LOG := $(BUILD_ROOT)/ci
+CI_STEPS := tile-function top-function tile-flow top-flow tile-floorplan-check top-floorplan-check \
+  tile-early-check top-early-check tile-scan top-scan four-state tile-equivalence top-equivalence
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_LOG)
+	@rm -f $(CI_LOG)/failed
+	@for step in $(CI_STEPS); do \
+	  echo "=== ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOG)/$$step.log 2>&1; then \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    tail -40 $(CI_LOG)/$$step.log; \
+	    echo $$step >> $(CI_LOG)/failed; \
+	  fi; \
+	done
+	@passed=$$(( $(words $(CI_STEPS)) - $$(cat $(CI_LOG)/failed 2>/dev/null | wc -l) )); \
+	failed=$$(cat $(CI_LOG)/failed 2>/dev/null | wc -l); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# FUNCTION: design, bench and mutants at both levels
+ci-tile-function:
+	$(SIGNOFF_EXE) run signoff/lidar_tile.toml --only lock,design,bench,mutants
+
+ci-top-function:
+	$(SIGNOFF_EXE) run signoff/lidar_top.toml --only lock,design,bench,mutants
+
+# FLOW: full size, as far as each level goes, held to slack, constraints and routing
+ci-tile-flow: tile-gds
+	python3 scripts/check_stage.py lidar_tile $(TILE_BUILD)/reports/routed signoff/pending
+
+ci-top-flow: top-place
+	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/placed signoff/pending
+
+# FLOORPLAN AND SCAN TARGETS
+ci-tile-floorplan-check: tile-check
+
+ci-top-floorplan-check: top-check
+
+# EARLY SIGN-OFF ON THE PLACED DEF
+ci-tile-early-check: tile-early
+
+ci-top-early-check: top-early
+
+# SCAN CHAINS, GATING AND VT SHARES
+ci-tile-scan: tile-scan-shift tile-shares
+
+ci-top-scan: top-scan-shift top-shares
+
+# NO CONTROL OUTPUT UNKNOWN AFTER RESET
+ci-four-state: xcheck
+
+# EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
+ci-tile-equivalence: tile-eqcheck
+
+ci-top-equivalence: top-eqcheck
