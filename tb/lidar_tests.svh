@@ -712,8 +712,50 @@ task automatic last_cycle_frame(input int first_back);
   check_frame_counters();
 endtask
 
+// Overrun spacing at tile edges, with each tile otherwise quiet: a column strobes,
+// strobes again as an overrun, falls silent, and later pairs with its neighbor
+// across the edge. The spacing counters of the column and of the neighbor copy
+// must count down to zero on their own gates, or the late pair is refused.
+task automatic guard_frame();
+  longint at;
+  longint w0;
+  longint s;
+  int west;
+  int east;
+  int alone;
+  int gap;
+  for (int k = 0; k < NT; k++) begin
+    configure_tile(k, 1, 20, 3);
+    for (int c = k * C; c < (k + 1) * C; c++)
+      set_offset(c, 100);
+  end
+  start_frame(1000, at);
+  w0 = at + ACQ_DELAY;
+  for (int boundary = 1; boundary < NT; boundary++) begin
+    east = boundary * C;
+    west = east - 1;
+    alone = (boundary % 2 == 0) ? east : west;
+    gap = boundary;
+    s = w0 + 10 + 130 * (boundary - 1);
+    add_event(s, alone, 140, row_codes[$urandom_range(63)]);
+    add_event(s + gap, alone, 300, row_codes[$urandom_range(63)]);
+    // a second overrun at the far end of the spacing
+    if (boundary >= 4)
+      add_event(s + gap + 7, alone, 310, row_codes[$urandom_range(63)]);
+    // the pair, long after the spacing ended
+    add_event(s + 60 + boundary, west, 150 + boundary, row_codes[$urandom_range(63)]);
+    add_event(s + 60 + boundary, east, 155 + boundary, row_codes[$urandom_range(63)]);
+    // the same pair again at exactly eight cycles
+    add_event(s + 68 + boundary, west, 170, row_codes[$urandom_range(63)]);
+    add_event(s + 68 + boundary, east, 171, row_codes[$urandom_range(63)]);
+  end
+  wait_frame_done();
+  check_frame_counters();
+endtask
+
 task automatic test_drain();
   longint at;
+  guard_frame();
   for (int k = 0; k < NT; k++) begin
     configure_tile(k, 0, 0, 0);
     for (int c = k * C; c < (k + 1) * C; c++)
