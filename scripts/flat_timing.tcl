@@ -1,0 +1,152 @@
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "environment variable $name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+  return $path
+}
+
+proc env_or_empty {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
+# EXTRACTION
+# The top has no SPEF of its own yet, so its routed wires are extracted here. The via
+# resistances of the platform's RC script go into the technology first, as the tile's
+# sign-off extraction does; the extraction rules leave vias at zero otherwise.
+proc extract_top {} {
+  set folder [need FLAT_FOLDER]
+  file mkdir $folder
+  read_db [need_file [need FLAT_TOP_ODB]]
+
+  set technology [ord::get_db_tech]
+  set rc_script [open [need_file [need FLAT_RC_SCRIPT]]]
+  foreach line [split [read $rc_script] "\n"] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [$technology findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $rc_script
+
+  # read_spef -path finds no instance whose name holds brackets, so each tile copy is
+  # renamed from g_tile[k].u_tile to g_tile_k_u_tile in the netlist and SPEF written here.
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] eq [need FLAT_TILE_MODULE]} {
+      if {![regexp {^g_tile\\?\[(\d+)\\?\]\.u_tile$} [$instance getName] -> index]} {
+        error "unexpected tile instance [$instance getName]"
+      }
+      $instance rename g_tile_${index}_u_tile
+    }
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [need_file [need FLAT_RCX_RULES]]
+  write_spef $folder/lidar_top.spef
+  write_verilog $folder/lidar_top.v
+  puts "FLAT extract nets [llength [[ord::get_db_block] getNets]] to $folder"
+}
+
+# ONE MODE AT ONE CORNER
+proc time_mode {} {
+  set folder [need FLAT_FOLDER]
+  set mode [need FLAT_MODE]
+  set corner [need FLAT_CORNER]
+
+  foreach lef [need FLAT_LEFS] {
+    read_lef [need_file $lef]
+  }
+  foreach lib [need FLAT_${corner}_LIBS] {
+    read_liberty [need_file $lib]
+  }
+
+  # The tile is read as its routed netlist, never as its timing view.
+  read_verilog [need_file $folder/lidar_top.v]
+  read_verilog [need_file [need FLAT_TILE_NETLIST]]
+  link_design -hier lidar_top
+
+  # Every tile copy must be flat in the design, or its paths would go untimed.
+  set tile_cells 0
+  set all_cells 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    incr all_cells
+    if {[string match {g_tile_*_u_tile/*} [$instance getName]]} {
+      incr tile_cells
+    }
+  }
+  puts "FLAT cells $all_cells in tiles $tile_cells"
+  if {$tile_cells < 100000} {
+    error "the tiles were not linked flat ($tile_cells cells under g_tile)"
+  }
+
+  # PARASITICS
+  read_spef [need_file $folder/lidar_top.spef]
+  set copies 0
+  foreach tile [get_cells g_tile_*_u_tile] {
+    read_spef -path [get_full_name $tile] [need_file [need FLAT_TILE_SPEF]]
+    incr copies
+  }
+  if {$copies != [need FLAT_TILE_COPIES]} {
+    error "found $copies tile copies, expected [need FLAT_TILE_COPIES]"
+  }
+  report_parasitic_annotation
+
+  # CONSTRAINTS
+  # Each mode's files carry its clocks, 5% derates and port budgets; an overlay comes last.
+  # The routed clock tree is built, so port budgets count from the mean clock arrival.
+  set ::clock_tree_built 1
+  foreach sdc [need FLAT_${mode}_SDC] {
+    read_sdc [need_file $sdc]
+  }
+  set overlay [env_or_empty FLAT_OVERLAY]
+  if {$overlay ne ""} {
+    read_sdc [need_file $overlay]
+  }
+  set_propagated_clock [all_clocks]
+
+  # RESULTS
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set stem $folder/${mode}_$corner[env_or_empty FLAT_TAG]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > ${stem}_setup.txt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > ${stem}_hold.txt
+  report_tns -digits 1 > ${stem}_tns.txt
+  check_setup -verbose > ${stem}_check_setup.txt
+
+  if {$setup >= 0 && $hold >= 0} {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+  }
+  set line [format "FLAT %s %s setup_wns_ps %.1f hold_wns_ps %.1f %s" $mode $corner $setup $hold $verdict]
+  set summary [open ${stem}.txt w]
+  puts $summary $line
+  close $summary
+  puts $line
+  return $verdict
+}
+
+# STEPS
+# "extract" writes the top's netlist and SPEF; "time" runs one mode at one corner.
+if {[catch {
+  switch [need FLAT_STEP] {
+    extract { extract_top; set verdict PASS }
+    time { set verdict [time_mode] }
+    default { error "unknown step $::env(FLAT_STEP)" }
+  }
+} message]} {
+  puts "FLAT error: $message"
+  exit 2
+}
+if {$verdict ne "PASS"} {
+  exit 1
+}
+exit 0
