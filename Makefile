@@ -6,6 +6,7 @@ include tools/scan.mk
 include tools/power.mk
 include tools/bench.mk
 include ci.mk
+include tools/flat.mk
 
 .DEFAULT_GOAL := help
 
