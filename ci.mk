@@ -34,11 +34,11 @@ ci-top-function:
 	$(SIGNOFF_EXE) run signoff/lidar_top.toml --only lock,design,bench,mutants
 
 # FLOW: full size, as far as each level goes, held to slack, constraints and routing
-ci-tile-flow: tile-gds
-	python3 scripts/check_stage.py lidar_tile $(TILE_BUILD)/reports/routed signoff/pending
+ci-tile-flow: tile-views
+	python3 scripts/check_stage.py lidar_tile $(TILE_BUILD)/reports/routed signoff/pending $(TILE_REPORTS)/5_route_drc.rpt
 
-ci-top-flow: top-place
-	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/placed signoff/pending
+ci-top-flow: tile-views top-gds
+	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/routed signoff/pending $(TOP_REPORTS)/5_route_drc.rpt
 
 # FLOORPLAN AND SCAN TARGETS
 ci-tile-floorplan-check: tile-check
@@ -62,3 +62,11 @@ ci-four-state: xcheck
 ci-tile-equivalence: tile-eqcheck
 
 ci-top-equivalence: top-eqcheck
+
+# OWN CHECKS SEEN TO FAIL ON BAD INPUTS
+check-stage-fails:
+	@if python3 scripts/check_stage.py lidar_tile tests/cases/stage_negative_slack /dev/null; then \
+	  echo "check-stage-fails: negative slack passed"; exit 1; fi
+	@if python3 scripts/check_stage.py lidar_top tests/cases/stage_router_drc /dev/null tests/cases/stage_router_drc/5_route_drc.rpt; then \
+	  echo "check-stage-fails: router markers passed"; exit 1; fi
+	@echo "check-stage-fails: both bad inputs failed, as they must"
