@@ -1,31 +1,42 @@
 The photon-event front end and histogram memory of the logic die of a stacked SPAD flash lidar sensor, in ASAP7 at 1.4 GHz. Eight hardened column tiles (`lidar_tile`) capture, filter and bin the events of 128 columns, and the top (`lidar_top`) counts them into 32 histogram macros and streams the histograms out.
 
-| placed tile | placed top |
+| routed tile (95.04 x 47.52 um) | placed top (832.9 x 105.8 um) |
 |---|---|
-| <img src="runs/tile_placed.png" alt="placed lidar_tile" width="280"> | <img src="runs/top_placed.png" alt="placed lidar_top" width="560"> |
+| <img src="runs/lidar_tile_routed.png" alt="routed lidar_tile" width="280"> | <img src="runs/lidar_top_placed.png" alt="placed lidar_top" width="560"> |
 
 ## Targets and results
 
-| target | limit | measured | run and commit |
+Figures are from the runs named in runs/runs.csv and the records beside it. Macro power rests on the typical-only macro model and is an estimate.
+
+| target | limit | measured | run, RTL commit |
 |---|---|---|---|
-| core clock, `func` mode, slow and fast corners, 5% OCV | 714 ps, setup and hold met | not yet measured | none yet |
-| shift clock, `shift` mode | 10 ns, setup and hold met | not yet measured | none yet |
-| port budgets | the design plan, section Timing budgets | not yet measured | none yet |
-| full-load throughput | at least 15,840 increments per 1000 acquisition cycles | not yet measured | none yet |
-| grant latency | at most 4 cycles | not yet measured | none yet |
-| static IR drop per rail at workload power | tile 0.3%, top 2.1% | not yet measured | none yet |
-| idle power | at most 15% of full-load standard-cell power | not yet measured | none yet |
-| one tile active | at most 30% of full-load standard-cell power | not yet measured | none yet |
-| flops behind clock gates | at least 90% at each level | not yet measured | none yet |
-| SLVT cells | at most 32% at each level | not yet measured | none yet |
-| tile utilization | 68% of the routed cell area | not yet measured | none yet |
-| sign-off | SIGNOFF PASS at both levels | not yet measured | none yet |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-08, 4cc3796 |
+| top sign-off | SIGNOFF PASS | not yet run whole; see Status | none yet |
+| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | tile-08 sign-off, 4cc3796 |
+| core clock, top routed, own flow report | 714 ps, setup and hold met | setup +3.1 ps (slow), hold +9.7 ps (fast) | top routed report, 203c6cd |
+| flat timing, top with eight routed tiles | setup and hold met in both modes | func setup +19.0 ps (SS), hold +4.8 ps (FF); shift met | runs/flat_timing.rst, routed top of 10:10, d8fda68 |
+| full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload`, 203c6cd |
+| grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
+| static IR drop, tile | 0.3% | 0.208% | tile-08 sign-off |
+| static IR drop, top | 2.1% | own estimate 1.49% VDD, 1.37% VSS; sign-off not yet run | top-07 |
+| idle power | at most 15% of full-load standard-cell power | 6.38% (5.68 of 89.05 mW) | runs/power_01_reports.rst, routed tile and top route stage |
+| one tile active | at most 30% of full-load standard-cell power | 18.44% (16.42 mW) | runs/power_01_reports.rst |
+| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each, 124.7 mW in all (estimate) | runs/power_01_reports.rst |
+| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% | runs/scan_shift.rst |
+| SLVT cells | at most 32% at each level | tile 7.6%, top 5.3% | runs/scan_shift.rst |
+| tile utilization | 68% of the routed cell area | 66.1% of the core | tile-07 |
+| scan chains | every chain shifts, at most about 1,000 flops | tile 4 x 855-856, top 40 chains, longest 856 | runs/scan_shift.rst |
+| equivalence of the routed netlists with the RTL | proved | both levels equal | runs/equivalence_01.rst |
+| mutants | 26 of 30 and 14 of 20 in control logic | tile 86.7%; top 24 of 30 (open) | tile-08; top, bench at af8c4d0 |
+| coverage | 90% of lines and branches | tile 99.3% lines, 97.1% branches; top not yet run | tile-08 |
 
 ## Test
 
     bash .ci/run
 
-This runs `signoff run signoff/NAME.toml --only lock,design,bench` for `lidar_tile` and `lidar_top`, the mutants, the flow up to placement at both levels, `signoff run --early` on the placed designs and the floorplan check.
+This runs `make ci`: `signoff run --only lock,design,bench,mutants` for `lidar_tile` and `lidar_top`, the flow at full size through detailed routing at both levels with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, and the equivalence of each level's last netlist with the RTL.
+
+`make signoff` targets per level (`make tile-signoff`, `make top-signoff`) run the whole sign-off. `make power-ratios` and `make flat-timing` run the power and flat timing checks, which stay outside CI for their run time.
 
 ## Tools
 
@@ -37,4 +48,4 @@ doc/ holds the interface specification, the design plan, the integration notes a
 
 ## Status
 
-The interface specification and the design plan are written and reviewed. The RTL, the bench and the flow are in progress, and no target above has been measured. The design is not signed off.
+The tile is routed and signed off. The top is routed with positive slack in its own flow reports, but its whole sign-off run has not been made yet, so the design is not signed off. Open items stand in signoff/pending. RTL freeze has not been declared.
