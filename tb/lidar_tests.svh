@@ -712,43 +712,85 @@ task automatic last_cycle_frame(input int first_back);
   check_frame_counters();
 endtask
 
-// Overrun spacing at tile edges, with each tile otherwise quiet: a column strobes,
-// strobes again as an overrun, falls silent, and later pairs with its neighbor
-// across the edge. The spacing counters of the column and of the neighbor copy
-// must count down to zero on their own gates, or the late pair is refused.
+// Overrun spacing with each tile otherwise quiet: a column strobes, then three
+// overruns follow at seven cycles, so the last spacing count runs after every
+// other stage of the tile has emptied, and the tile falls silent. The spacing
+// counter must reach zero on its own gate, or a later normal strobe is taken as
+// an overrun. First every local column in turn, checked by the counters, then the
+// tile edges, where the late strobe pairs across the edge and so also checks the
+// neighbor copy's counter.
+task automatic guard_chain(input longint s, input int col);
+  for (int i = 0; i < 4; i++)
+    add_event(s + 7 * i, col, 140 + 20 * i, row_codes[$urandom_range(63)]);
+endtask
+
+// Pairs at the coincidence limit on every column boundary: in each group of four
+// columns the first two strobe together and the other two stay quiet, and the
+// groups move by one column from round to round. The timestamps differ by the
+// window, west later or east later (kept), or by the window and one (dropped).
+task automatic window_limits(input longint from);
+  int window;
+  int west_time;
+  int east_time;
+  longint s;
+  s = from;
+  for (int kind = 0; kind < 4; kind++) begin
+    for (int round = 0; round < 4; round++) begin
+      for (int west = round; west + 1 < NUM_COLS; west += 4) begin
+        window = model.coinc_window[west / C];
+        west_time = 150;
+        east_time = 150;
+        case (kind)
+          0: west_time = 150 + window;
+          1: east_time = 150 + window;
+          2: west_time = 150 + window + 1;
+          default: east_time = 150 + window + 1;
+        endcase
+        add_event(s + (west / 4) % 3, west, west_time, row_codes[$urandom_range(63)]);
+        add_event(s + (west / 4) % 3, west + 1, east_time, row_codes[$urandom_range(63)]);
+      end
+      s += 20;
+    end
+  end
+endtask
+
 task automatic guard_frame();
   longint at;
   longint w0;
   longint s;
   int west;
   int east;
-  int alone;
-  int gap;
   for (int k = 0; k < NT; k++) begin
-    configure_tile(k, 1, 20, 3);
+    configure_tile(k, 1, 20 + 3 * k, 3);
     for (int c = k * C; c < (k + 1) * C; c++)
       set_offset(c, 100);
   end
-  start_frame(1000, at);
+  start_frame(1950, at);
   w0 = at + ACQ_DELAY;
+
+  // every local column, all tiles at once
+  for (int j = 0; j < C; j++) begin
+    s = w0 + 10 + 50 * j;
+    for (int k = 0; k < NT; k++) begin
+      guard_chain(s, k * C + j);
+      add_event(s + 45, k * C + j, 200, row_codes[$urandom_range(63)]);
+    end
+  end
+
+  // tile edges, one at a time
   for (int boundary = 1; boundary < NT; boundary++) begin
     east = boundary * C;
     west = east - 1;
-    alone = (boundary % 2 == 0) ? east : west;
-    gap = boundary;
-    s = w0 + 10 + 130 * (boundary - 1);
-    add_event(s, alone, 140, row_codes[$urandom_range(63)]);
-    add_event(s + gap, alone, 300, row_codes[$urandom_range(63)]);
-    // a second overrun at the far end of the spacing
-    if (boundary >= 4)
-      add_event(s + gap + 7, alone, 310, row_codes[$urandom_range(63)]);
-    // the pair, long after the spacing ended
-    add_event(s + 60 + boundary, west, 150 + boundary, row_codes[$urandom_range(63)]);
-    add_event(s + 60 + boundary, east, 155 + boundary, row_codes[$urandom_range(63)]);
-    // the same pair again at exactly eight cycles
-    add_event(s + 68 + boundary, west, 170, row_codes[$urandom_range(63)]);
-    add_event(s + 68 + boundary, east, 171, row_codes[$urandom_range(63)]);
+    s = w0 + 820 + 100 * (boundary - 1);
+    guard_chain(s, (boundary % 2 == 0) ? east : west);
+    // the pair after the spacing ended, and again at exactly eight cycles
+    add_event(s + 60, west, 150 + boundary, row_codes[$urandom_range(63)]);
+    add_event(s + 60, east, 155 + boundary, row_codes[$urandom_range(63)]);
+    add_event(s + 68, west, 170, row_codes[$urandom_range(63)]);
+    add_event(s + 68, east, 171, row_codes[$urandom_range(63)]);
   end
+
+  window_limits(w0 + 1560);
   wait_frame_done();
   check_frame_counters();
 endtask
