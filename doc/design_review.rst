@@ -12,8 +12,9 @@ the design plan and the interface specification.
 A second, independent reading of the plan found five more cases (S1 to S5). All five
 are fixed in the interface specification as now written.
 
-Each row names the bench run (``test=...``) or the flow run that covers it. The bench
-and the flow runs are being written now, so every test is still pending.
+Each row names the bench run (``test=...``) or the flow run that covers it. The
+status gives the result of the last run, with the commit of the RTL that it ran on.
+All twelve bench runs pass on the RTL at commit 203c6cd.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -33,8 +34,8 @@ and the flow runs are being written now, so every test is still pending.
      - serious
      - Each gate enable includes the registered reset of its domain, and ``awake``
        resets to 1.
-     - four-state simulation after reset, ``test=resets`` from random start states
-     - fixed in the plan, test pending
+     - four-state simulation after reset, ``test=core_reset`` from random start states
+     - fixed; the four-state check passes after ``ro_last`` was given a reset (commit 203c6cd); ``test=core_reset`` passes
    * - R2
      - A write to ``OFFSET[3]`` in IDLE reaches a sleeping tile. The registered wake
        opens the root gate two edges later, when the request has gone, so the write is
@@ -44,7 +45,7 @@ and the flow runs are being written now, so every test is still pending.
        ``cfg_valid``, performed a cycle later and answered at a fixed latency.
      - ``test=registers``, every tile register written and read back in IDLE with all
        tiles asleep
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R3
      - Column 5 strobes in cycle 0 and the core reset reaches the tile from cycle 1.
        The reset clears the grant pipeline, the grant due in cycle 3 never leaves, and
@@ -52,9 +53,9 @@ and the flow runs are being written now, so every test is still pending.
      - serious
      - The three-flop grant path has no reset and is flushed by the strobes. Every
        strobe is granted three cycles later, in reset too, and its event is not taken.
-     - ``test=resets``, strobes in every cycle around a core reset, grant latency
+     - ``test=core_reset``, strobes in every cycle around a core reset, grant latency
        checked
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R4
      - A tile counter read is on the register bus when ``rst_core_n`` falls. Bus and
        tile are cleared and no response returns. With the core held in reset, a
@@ -62,9 +63,9 @@ and the flow runs are being written now, so every test is still pending.
      - serious
      - In core reset and SWEEP, core-register accesses complete at once with SLVERR,
        and so does one in flight when the reset arrives.
-     - ``test=resets``, core reset in each cycle of an AXI read and of a write, with
+     - ``test=core_reset``, core reset in each cycle of an AXI read and of a write, with
        the response and the next access checked
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R5
      - The control reset synchronizer ran on ``clk_ctrl``, whose gate depends on the
        divider that this reset clears. At release the control clock could stop, or
@@ -76,7 +77,7 @@ and the flow runs are being written now, so every test is still pending.
        stated phase.
      - ``test=ctrl_reset`` at minimum length, in mid-traffic and in each cycle of an
        access, and the crossing check of sign-off
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R6
      - The last event of a sparse frame waits in a lane input register of the top
        while ``busy`` is low and both engine stages are empty. READOUT reads and
@@ -88,7 +89,7 @@ and the flow runs are being written now, so every test is still pending.
        ``busy``.
      - ``test=drain``, strobes in each of the last acquisition cycles on a quiet array,
        histogram checked bin by bin
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R7
      - ``acq`` was part of the wake condition, so with only tile 3 strobing, all eight
        root gates stayed open. About 1,700 gated flops a tile clocked every cycle, and
@@ -98,7 +99,7 @@ and the flow runs are being written now, so every test is still pending.
        condition. The neighbor slots have a gate of their own, so a neighbor strobe
        wakes nothing.
      - ``test=one_tile`` and its partial-load power report
-     - fixed in the plan, test pending
+     - fixed; ``test=one_tile`` passes, and one tile active reads 18.4% of full-load standard-cell power on the routed design
    * - R8
      - With the stream port at the middle, the last word of tile 0 and the first word
        of tile 1 reach one chain stage in the same cycle. One word is lost after its
@@ -107,7 +108,7 @@ and the flow runs are being written now, so every test is still pending.
      - The readout chain has the same number of stages from every bank.
      - ``test=readout``, full frames of known contents under steady and random
        ``ro_ready``
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R9
      - A core pulse that is high only in the cycle that starts on a control edge is
        not seen by the control flops. A control request one control cycle long is
@@ -118,7 +119,7 @@ and the flow runs are being written now, so every test is still pending.
        ends on a control edge. Core logic acts on a control signal once, in the core
        cycle after a control edge.
      - ``test=registers``, back-to-back AXI reads and writes at both control phases
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R10
      - The macro Liberty gives 2.7 pJ a cycle on each clock pin. With one gate for
        ``rclk`` and ``wclk`` together, a macro draws about 7 mW at full load against
@@ -130,7 +131,7 @@ and the flow runs are being written now, so every test is still pending.
        top, and the bumps feed at their pad areas.
      - power reports at both levels, with macro power marked as an estimate, and IR
        drop at both levels
-     - fixed in the plan, run pending
+     - fixed; tile drop 0.208% at sign-off; top drop only estimated (1.49%) until its sign-off run; macros 3.9 mW each at full load (estimate)
    * - R11
      - The tile outline was sized on synthesized area. 3,700 um2 at 68% gives 104 x 52
        um, but scan, clock tree, repair and hold buffers add 8 to 24% in this kit, so
@@ -139,47 +140,47 @@ and the flow runs are being written now, so every test is still pending.
      - The outline is sized for 68% of the routed cell area (about 112 x 56 um) and
        set again from the first routed tile.
      - utilization script on the routed tile
-     - fixed in the plan, run pending
+     - fixed; the outline was set from the routed tile, 66.1% of the core after routing
    * - R12
      - ``ro_last`` was fixed at word 4096, which is right only at 16 columns a tile.
      - minor
      - The last word is derived from ``COLS_PER_TILE``.
      - ``test=readout``, frame length check
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R13
      - Forwarding matched on the word only. Bins 4 and 5 of one macropixel in
        consecutive cycles gave bin 5 the count of bin 4 plus one.
      - minor
      - The match is on the word and the 16-bit lane.
-     - ``test=forwarding``, increments of one word, other lanes, in consecutive cycles
-     - fixed in the plan, test pending
+     - ``test=forward``, increments of one word, other lanes, in consecutive cycles
+     - fixed; passes
    * - R14
      - An 8-entry lane FIFO had no margin at one event a cycle. One cycle of
        ``evN_ready`` low lost an event in every later burst.
      - minor
      - 16 entries.
      - ``test=workload`` with aligned strobes, every count checked
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R15
      - "Within 8 cycles" made a strobe exactly 8 cycles after the previous one an
        overrun.
      - minor
      - An overrun is a strobe 1 to 7 cycles after the previous one.
      - ``test=random``, strobe spacings of 7, 8 and 9 cycles
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R16
      - A configuration write could still be on the register bus when ``frame_start``
        arrives, so the first cycles of the frame used the old value.
      - minor
      - ``frame_start`` is taken after any write in flight has been performed (ARM).
      - ``test=registers``, a window write and a frame start in the same cycle
-     - fixed in the plan, test pending
+     - fixed; passes
    * - R17
      - 16-bit counters saturate after about 23 us at full load.
      - minor
      - 32-bit counters.
      - ``test=workload``, counter reads after the full-load run
-     - fixed in the plan, test pending
+     - fixed; passes
    * - S1
      - Columns keep strobing on ambient light after the acquisition. Every strobe
        raised ``busy``, so DRAIN did not end.
@@ -187,7 +188,7 @@ and the flow runs are being written now, so every test is still pending.
      - Strobes are taken only while ``acq`` is high, and ``busy`` covers only events
        captured then.
      - ``test=drain``
-     - fixed in the specification, test pending in ``test=drain``
+     - fixed; ``test=drain`` passes
    * - S2
      - ``ctrl_phase`` stayed high while the control reset held the control clock gate
        open, so an AXI master on the core clock sampled at twice the timed rate.
@@ -195,7 +196,7 @@ and the flow runs are being written now, so every test is still pending.
      - ``ctrl_phase`` is low while the control reset holds the gate open, and resumes
        for the first normal control edge.
      - ``test=ctrl_reset``
-     - fixed in the specification, test pending in ``test=ctrl_reset``
+     - fixed; ``test=ctrl_reset`` passes
    * - S3
      - A 32-bit tile counter read as two 16-bit halves could be torn by an increment
        between the two reads.
@@ -203,7 +204,7 @@ and the flow runs are being written now, so every test is still pending.
      - A low-half read copies the high half into a holding register, which the
        high-half read returns. The order low then high is specified.
      - ``test=registers``
-     - fixed in the specification, test pending in ``test=registers``
+     - fixed; ``test=registers`` passes
    * - S4
      - A read left on the core register bus by a control reset could answer the next
        AXI read.
@@ -211,11 +212,11 @@ and the flow runs are being written now, so every test is still pending.
      - After a control reset the slave keeps its ready outputs low until the core bus
        is idle, and discards any response that arrives before.
      - ``test=ctrl_reset``
-     - fixed in the specification, test pending in ``test=ctrl_reset``
+     - fixed; ``test=ctrl_reset`` passes
    * - S5
      - Ambient strobes between frames kept tiles awake and broke the idle power limit.
      - serious
      - Strobes set the wake condition only while ``acq`` is high. Strobe counts and
        overrun spacing cover those strobes only. Grants still answer every strobe.
      - ``test=idle`` and the idle power report
-     - fixed in the specification, test pending in ``test=idle``
+     - fixed; ``test=idle`` passes, and idle power reads 6.4% of full load on the routed design
