@@ -38,6 +38,15 @@ TILE_GDS ?= $(TILE_ABSTRACT)/lidar_tile.gds
 TOP_VIEWS = $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 export TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB TILE_GDS
 
+# The layout takes a run-time copy of the bank's LEF whose supply rails keep clear of its pins;
+# synthesis keeps the kit's view, which has the same size and pins.
+TOP_BANK_LEF := $(TOP_BUILD)/views/fakeregfile_128x64.lef
+export TOP_BANK_LEF
+
+$(TOP_BANK_LEF): $(PROJECT_ROOT)/scripts/bank_lef.py $(BANK_LEF)
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/bank_lef.py $(BANK_LEF) $@
+
 # The platform overwrites DONT_USE_CELLS, so the flow gets it on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it. 25 ps keeps the
@@ -82,10 +91,10 @@ top-synth-run:
 
 # FLOORPLAN
 # Die, tiles, banks, rows and taps, power grid and pins; then the scan swap.
-TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(TOP_NETLIST) $(TOP_VIEWS) flow/top/config.mk \
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_BANK_LEF) scripts/bank_lef.py flow/top/config.mk \
   flow/top/floorplan.tcl flow/top/macros.tcl flow/top/tapcell.tcl flow/top/pdn.tcl flow/top/pins.tcl \
   flow/common/scan_swap.tcl flow/common/save_def.tcl
-top-floorplan: top-synth
+top-floorplan: top-synth $(TOP_BANK_LEF)
 	@if $(STAMP) check $(TOP_STAMPS)/floorplan '$(TOP_DONT_USE)' $(TOP_FLOORPLAN_INPUTS); then \
 	  echo "top-floorplan: up to date"; \
 	else \
@@ -158,7 +167,7 @@ top-grt-run:
 	grep -E "GRT-0(096|101|103|115)|overflow" $(TOP_LOGS)/5_1_grt.log | tail -8 > $(TOP_BUILD)/reports/grt/overflow.txt || true
 
 # DETAILED ROUTE AND FILL
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/top/config.mk flow/common/save_def.tcl flow/common/report_timing.tcl \
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/top/config.mk flow/top/route_repair.tcl flow/common/save_def.tcl flow/common/report_timing.tcl \
   flow/common/count_cells.tcl
 top-route: top-grt
 	@if $(STAMP) check $(TOP_STAMPS)/route '$(TOP_DONT_USE)' $(TOP_ROUTE_INPUTS); then \
@@ -177,7 +186,7 @@ top-route-run:
 
 # FINAL DATABASE AND GDS
 # The layout streams with the kit's cell layouts and the tile's layout merged in.
-TOP_GDS_INPUTS = $(TOP_STAMPS)/route $(TILE_GDS) flow/common/save_def.tcl
+TOP_GDS_INPUTS = $(TOP_STAMPS)/route $(TILE_GDS) flow/top/final_report_setup.tcl flow/common/save_def.tcl
 top-gds: top-route
 	@if $(STAMP) check $(TOP_STAMPS)/gds '$(TOP_DONT_USE)' $(TOP_GDS_INPUTS); then \
 	  echo "top-gds: up to date"; \
