@@ -29,10 +29,13 @@ output_pct = [0, 40]
 
 # MACROS
 # The bank register file is a black box with our own model of its LEF's pins; its
-# Liberty is typical only, so it serves every corner.
+# Liberty is typical only, so it serves every corner. The layout is made with a
+# run-time copy of the kit's LEF whose M4 supply rails start 120 nm from the pin
+# edge instead of 48 nm (scripts/bank_lef.py), so that a via on a pin keeps its
+# spacing to the rails; pins, size and obstructions are the kit's.
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/top/views/fakeregfile_128x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 

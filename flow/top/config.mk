@@ -14,10 +14,10 @@ export TILE_SDC_FILE = $(SDC_FILE)
 
 # VIEWS AND CORNERS
 # The tile enters as a hardened block, the banks as the kit's register file;
-# the register file has a typical view only, which serves both corners.
-BANK_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# the register file has a typical view only, which serves both corners. Its
+# LEF is the run-time copy with supply rails clear of the pins (bank_lef.py).
 BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export ADDITIONAL_LEFS = $(TILE_LEF) $(BANK_LEF)
+export ADDITIONAL_LEFS = $(TILE_LEF) $(TOP_BANK_LEF)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(BANK_LIB)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
@@ -94,3 +94,9 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 # GDS
 # The tile's layout is merged with the kit's cells; the bank register file has none.
 export ADDITIONAL_GDS = $(TILE_GDS)
+
+# REPAIR ON THE ROUTED WIRES
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_repair.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report_setup.tcl

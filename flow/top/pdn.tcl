@@ -29,8 +29,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# The tile's supply pins are M6 straps; the core grid's M7 straps cross them.
-define_pdn_grid -name tile -macro -cells {lidar_tile} -voltage_domains CORE
+# The tile's supply pins are M6 straps; the core grid's M7 straps cross them. The
+# core grid's M6 straps stop 0.216 um short of each tile's sides, since one that
+# ended 52 nm from the tile's M6 obstruction broke the spacing rule there.
+define_pdn_grid -name tile -macro -cells {lidar_tile} -voltage_domains CORE \
+  -halo {0.216 0 0.216 0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # BANKS
