@@ -70,3 +70,24 @@ check-stage-fails:
 	@if python3 scripts/check_stage.py lidar_top tests/cases/stage_router_drc /dev/null tests/cases/stage_router_drc/5_route_drc.rpt; then \
 	  echo "check-stage-fails: router markers passed"; exit 1; fi
 	@echo "check-stage-fails: both bad inputs failed, as they must"
+
+# SIGN-OFF OF EVERY LEVEL, WITH THE PROJECT'S OWN CHECKS
+# Runs outside CI: the whole sign-off of the tile, then of the top, then the checks that
+# the sign-off command does not make. Each step runs; the target fails if any failed.
+SIGNOFF_STEPS := tile-signoff top-signoff tile-scan-shift top-scan-shift tile-shares top-shares \
+  xcheck power-ratios flat-timing tile-eqcheck top-eqcheck
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(CI_LOG)
+	@rm -f $(CI_LOG)/signoff-failed
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "=== signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOG)/signoff-$$step.log 2>&1; then \
+	    echo "signoff: $$step passed"; \
+	  else \
+	    echo "signoff: $$step FAILED"; tail -20 $(CI_LOG)/signoff-$$step.log; \
+	    echo $$step >> $(CI_LOG)/signoff-failed; \
+	  fi; \
+	done
+	@test ! -s $(CI_LOG)/signoff-failed
