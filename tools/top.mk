@@ -75,7 +75,7 @@ top: top-place top-power-sources
 # SYNTHESIS
 # The tile and the bank register file enter as cells of their Liberty views.
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_VIEWS) tools/synth.tcl tools/common.mk tools/top.mk
-top-synth:
+top-synth: $(TOP_BANK_LEF)
 	@if $(STAMP) check $(TOP_STAMPS)/synth '$(SYNTH_DONT_USE) $(VT_LIST)' $(TOP_SYNTH_INPUTS); then \
 	  echo "top-synth: up to date"; \
 	else \
