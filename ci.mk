@@ -2,6 +2,8 @@
 # Every step runs, and the target fails at the end if any of them failed, so one run shows every miss.
 
 CI_LOG := $(BUILD_ROOT)/ci
+# The project keeps one list of open items, in tb/ or in signoff/.
+PENDING := $(or $(firstword $(wildcard signoff/pending tb/pending)),/dev/null)
 CI_STEPS := tile-function top-function tile-flow top-flow tile-floorplan-check top-floorplan-check \
   tile-early-check top-early-check tile-scan top-scan four-state tile-equivalence top-equivalence
 
@@ -35,10 +37,10 @@ ci-top-function:
 
 # FLOW: full size, as far as each level goes, held to slack, constraints and routing
 ci-tile-flow: tile-views
-	python3 scripts/check_stage.py lidar_tile $(TILE_BUILD)/reports/routed signoff/pending $(TILE_REPORTS)/5_route_drc.rpt
+	python3 scripts/check_stage.py lidar_tile $(TILE_BUILD)/reports/routed $(PENDING) $(TILE_REPORTS)/5_route_drc.rpt
 
 ci-top-flow: tile-views top-gds
-	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/routed signoff/pending $(TOP_REPORTS)/5_route_drc.rpt
+	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/routed $(PENDING) $(TOP_REPORTS)/5_route_drc.rpt
 
 # FLOORPLAN AND SCAN TARGETS
 ci-tile-floorplan-check: tile-check
