@@ -13,7 +13,7 @@ Figures are from the runs named in runs/runs.csv and the records beside it. Macr
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-08, 4cc3796 |
 | top sign-off | SIGNOFF PASS | not yet run whole; see Status | none yet |
 | core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | tile-08 sign-off, 4cc3796 |
-| core clock, top routed, own flow report | 714 ps, setup and hold met | setup +3.1 ps (slow), hold +9.7 ps (fast) | top routed report, 203c6cd |
+| core clock, top routed, own flow report | 714 ps, setup and hold met | setup +3.1 ps (slow), hold +9.7 ps (fast), 0 router markers | top flow from a clean checkout at 2ffa985 (RTL 203c6cd) |
 | flat timing, top with eight routed tiles | setup and hold met in both modes | func setup +19.0 ps (SS), hold +4.8 ps (FF); shift met | runs/flat_timing.rst, routed top of 10:10, d8fda68 |
 | full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload`, 203c6cd |
 | grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
