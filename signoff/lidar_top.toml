@@ -1,6 +1,10 @@
 include = "signoff/lidar_top.limits.toml"
 design = "design.json"
 
+# The constraint audit traces each of the 4,868 ports alone, about 100 minutes a
+# mode and corner, past the default time-out.
+patience = 3
+
 [vars]
 tile_views = "build/tile/abstract"
 
@@ -53,11 +57,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
 # POWER
-# The bank macro's abstract has no array power: 2.0 mW a macro is added as an
-# estimate, on top of its Liberty's clock-pin energy.
+# Each bank counts at its Liberty figure at full load, an estimate from a
+# typical-only abstract: 2.69 pJ a cycle on each clock pin, with rclk and wclk
+# each open on half the cycles at 16 increments a cycle, is 3.77 mW, over the
+# 2.0 mW floor of the specification. The workload's own activity gives 1.22 mW of
+# it (readout and idle phases included), so 2.55 mW is added to each bank.
 [power]
 mode = "func"
-macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.55
 # BUMP FEED POINTS: written by scripts/power_sources.py from the floorplan DEF; do not edit
 # 17 VDD and 17 VSS bumps, 16 um pads on a 50 um grid
 sources.VDD = [
