@@ -49,6 +49,38 @@ lef = "$tile_views/lidar_tile.lef"
 gds = "build/tile/abstract/lidar_tile.gds"
 lib = { slow = "$tile_views/lidar_tile_slow.lib", typical = "$tile_views/lidar_tile_typical.lib", fast = "$tile_views/lidar_tile_fast.lib" }
 
+# CROSSINGS
+# Both resets are asynchronous at the pins and each enters a two-flop synchronizer
+# on the core clock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ctrl_n"]
+to = ["u_clock_reset.u_core_sync.stage1", "u_clock_reset.u_ctrl_sync.stage1"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer on the free-running core clock"
+
+# Scan capture drives the resets straight from the pins (test_mode ? pin :
+# synchronizer). Functional mode holds test_mode at 0, but the synthesized mux
+# leaves a structural path from each pin to the reset registers behind it.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n"]
+reason = "test-mode bypass of the reset synchronizers; with test_mode = 0 the mux selects the synchronizer, and in test the tester holds the resets static around each capture"
+
+# The tiles' models time their scan_in pins against the tile clock whatever
+# scan_en holds, and the functional constraints take the scan inputs' setup off.
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["g_tile[*].u_tile.scan_in*"]
+modes = ["func"]
+reason = "scan inputs carry data only while scan_en is high, which functional mode holds low; the shift mode times them on the shift clock"
+
+# CONTROL PORT
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the AXI4-Lite slave ignores byte address bits 1:0, as the interface specification's control port section states"
+
 # SCAN
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
