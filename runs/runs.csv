@@ -19,3 +19,7 @@ tile-07,lidar_tile,4cc3796,grt,12.6,0.0,10.1,0,,2867.9,20044,95.04x47.52,no over
 tile-07,lidar_tile,4cc3796,routed,14.4,0.0,9.3,0,0,2867.9,20044,95.04x47.52,extracted wires; 66.1% of the core with taps; fillers in every row; GDS merged
 top-07,lidar_top,d8fda68,placed,34.4,0.0,-2.9,,,48931.2,27489,832.90x105.84,routed tile's views with a typical one; worst path the bank increment beside the macro read; drop estimate 1.49% VDD and 1.37% VSS; make top-early gives SIGNOFF PARTIAL with 5 checks passed
 tile-08,lidar_tile,4cc3796,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,SIGNOFF PASS; IR drop 0.208%; workload power 3.13 mW; first run failed on the unread cfg_wdata[15:14] and the missing record
+top-08,lidar_top,203c6cd,cts,17.0,0.0,-9.4,,,49100.8,29560,832.90x105.84,bank gates hung 4 to 6 tree levels up so rclk and wclk lead the bank registers; 1981 hold buffers; register spread 94 ps slow after routing
+top-08,lidar_top,203c6cd,grt,-0.5,-0.8,-5.8,0,,,,832.90x105.84,no overflow at the first route; spine M6 69% used with its straps; 2741 repair and 3333 hold buffers
+top-08,lidar_top,203c6cd,routed,3.4,0.0,7.8,0,0,49553.6,35166,832.90x105.84,bank LEF copy with rails clear of the pins; M6 straps off the tile sides; setup repair on extracted wires; fillers in every row; GDS merged with the tile
+top-08,lidar_top,203c6cd,signoff,9.5,0.0,8.6,0,0,49553.6,35126,832.90x105.84,SIGNOFF FAIL: structure and crossings (listed since; both pass alone); levels waits for the tile's new run; record; mutants open; drop 0.65% at 155.9 mW
