@@ -1,8 +1,8 @@
 The photon-event front end and histogram memory of the logic die of a stacked SPAD flash lidar sensor, in ASAP7 at 1.4 GHz. Eight hardened column tiles (`lidar_tile`) capture, filter and bin the events of 128 columns, and the top (`lidar_top`) counts them into 32 histogram macros and streams the histograms out.
 
-| routed tile (95.04 x 47.52 um) | placed top (832.9 x 105.8 um) |
+| routed tile (95.04 x 47.52 um) | routed top (832.9 x 105.8 um) |
 |---|---|
-| <img src="runs/lidar_tile_routed.png" alt="routed lidar_tile" width="280"> | <img src="runs/lidar_top_placed.png" alt="placed lidar_top" width="560"> |
+| <img src="runs/lidar_tile_routed.png" alt="routed lidar_tile" width="280"> | <img src="runs/lidar_top_routed.png" alt="routed lidar_top" width="560"> |
 
 ## Targets and results
 
@@ -11,14 +11,15 @@ Figures are from the runs named in runs/runs.csv and the records beside it. Macr
 | target | limit | measured | run, RTL commit |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-08, 4cc3796 |
-| top sign-off | SIGNOFF PASS | not yet run whole; see Status | none yet |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on structure and crossings (both fixed since, each passes alone), levels (the tile run predates RTL 203c6cd) and record; 25 other checks pass | runs/top_08_routed.rst |
 | core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | tile-08 sign-off, 4cc3796 |
+| core clock, top, whole sign-off run | 714 ps, setup and hold met | setup +9.5 ps (slow), hold +8.6 ps (fast) | runs/top_08_routed.rst |
 | core clock, top routed, own flow report | 714 ps, setup and hold met | setup +3.1 ps (slow), hold +9.7 ps (fast), 0 router markers | top flow from a clean checkout at 2ffa985 (RTL 203c6cd) |
 | flat timing, top with eight routed tiles | setup and hold met in both modes | func setup +19.0 ps (SS), hold +4.8 ps (FF); shift met | runs/flat_timing.rst, routed top of 10:10, d8fda68 |
 | full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload`, 203c6cd |
 | grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
 | static IR drop, tile | 0.3% | 0.208% | tile-08 sign-off |
-| static IR drop, top | 2.1% | own estimate 1.49% VDD, 1.37% VSS; sign-off not yet run | top-07 |
+| static IR drop, top | 2.1% | 0.63% VDD, 0.65% VSS, banks at 3.9 mW each (estimate) | runs/top_08_routed.rst |
 | idle power | at most 15% of full-load standard-cell power | 6.38% (5.68 of 89.05 mW) | runs/power_01_reports.rst, routed tile and top route stage |
 | one tile active | at most 30% of full-load standard-cell power | 18.44% (16.42 mW) | runs/power_01_reports.rst |
 | histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each, 124.7 mW in all (estimate) | runs/power_01_reports.rst |
@@ -48,4 +49,4 @@ doc/ holds the interface specification, the design plan, the integration notes a
 
 ## Status
 
-The tile is routed and signed off. The top is routed with positive slack in its own flow reports, but its whole sign-off run has not been made yet, so the design is not signed off. Open items stand in signoff/pending. RTL freeze has not been declared.
+The tile is routed and signed off. The top is routed, and its whole sign-off run passes slack, IR drop, DRC and LVS, but fails the checks listed above, so the design is not signed off. The tile needs a new whole run on the current RTL, then the top a whole run with --record. Open items stand in signoff/pending. RTL freeze has not been declared.
