@@ -222,7 +222,7 @@ top-views-run:
 # SIGN-OFF
 # Every check of the top's configuration on the final layout; it empties build/signoff/lidar_top.
 top-signoff: top-gds
-	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_top.toml -j $(THREADS)
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 top-check-routed: top-gds
 	$(call top_session,scripts/check_floorplan.tcl,$(TOP_BUILD)/final.odb flow/top/checks.tcl)
