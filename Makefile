@@ -198,7 +198,7 @@ tile-abstract: tile-views
 # SIGN-OFF
 # Every check of the tile's configuration on the final layout; it empties build/signoff/lidar_tile.
 tile-signoff: tile-gds
-	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_tile.toml
+	cd $(PROJECT_ROOT) && $(SIGNOFF_EXE) run signoff/lidar_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 tile-picture: tile-place
 	$(call tile_picture,$(TILE_BUILD)/placed.def,runs/lidar_tile_placed.png)

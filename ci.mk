@@ -28,12 +28,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# FUNCTION: design, bench and mutants at both levels
+# FUNCTION: design, bench, coverage and mutants at both levels
+# Coverage runs from RTL freeze on.
 ci-tile-function:
-	$(SIGNOFF_EXE) run signoff/lidar_tile.toml --only lock,design,bench,mutants
+	$(SIGNOFF_EXE) run signoff/lidar_tile.toml --only lock,design,bench,coverage,mutants
 
 ci-top-function:
-	$(SIGNOFF_EXE) run signoff/lidar_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF_EXE) run signoff/lidar_top.toml --only lock,design,bench,coverage,mutants
 
 # FLOW: full size, as far as each level goes, held to slack, constraints and routing
 ci-tile-flow: tile-views

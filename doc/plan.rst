@@ -51,10 +51,10 @@ Sizes
      - 16,725 synthesized, 2,362 um2; 20,044 routed
      - planned 32,000 and 3,700 um2 (run tile-06 and the routed tile-07)
    * - top cells, own logic
-     - about 14,900 synthesized; 27,449 placed, with 4,871 port buffers
-     - planned 28,000 (run top-07)
+     - 14,861 synthesized; 35,126 placed, with port and hold buffers
+     - planned 28,000 (sign-off run top-08)
    * - all placed cells
-     - about 188,000
+     - 195,478
      - eight routed tiles and the placed top
    * - histogram macros
    * - histogram macros
@@ -392,22 +392,30 @@ Tile floorplan
 
 The tile is a 2:1 rectangle, long side north, at 68% utilization of its final routed
 cell area. Scan flops, the clock tree, repair and hold buffers add 8 to 24% to the
-synthesized cell area in this kit, and we plan for 16%, so the core must hold the
-synthesized area times 1.16 / 0.68 = 1.71.
+synthesized cell area in this kit. We planned for 16%, and the routed tile measured 21%.
 
 .. list-table:: Tile outline
    :header-rows: 1
 
    * - figure
-     - value
+     - planned
+     - measured
    * - synthesized area
-     - 3,700 um2 (planned)
+     - 3,700 um2
+     - 2,362 um2 (run tile-06)
    * - routed cell area
-     - 4,290 um2 (planned)
+     - 4,290 um2
+     - 2,867.9 um2 (run tile-07)
    * - core at 68%
-     - 6,310 um2, about 112 x 56 um (planned)
+     - 6,310 um2, about 112 x 56 um
+     - 4,217.5 um2, so 93.96 x 46.44 um (4,363.5 um2), the smallest core on the grid of
+       rows and tracks that holds it
    * - die with a margin of two rows
-     - about 114.5 x 57.2 um, height rounded to four rows (planned)
+     - about 114.5 x 57.2 um
+     - 95.04 x 47.52 um, height on a step of four rows
+
+The flow sizes the core from the synthesized area times 1.24 / 0.68, and the outline it
+gives is the one derived under RTL freeze.
 
 - The front ends and coincidence slots fill a band under the north edge, about 40% of
   the height, where the 560-bit column bus lands. Binning and the lane FIFOs lie below
@@ -438,32 +446,36 @@ macros and the bands.
      - size
      - derivation
    * - tile row
-     - 971.8 um wide
-     - 8 tiles of 114.5 um and 7 plain channels of 8 um (at most 10 um allowed)
+     - 814.752 um wide
+     - 8 tiles of 95.04 um and 7 plain channels of 7.776 um (at most 10 um allowed), the
+       pitch rounded up to 0.432 um, the common step of sites and M5 tracks
    * - die width
-     - about 992 um
-     - tile row and 10 um at each end
+     - 832.896 um
+     - tile row, one channel and a core margin of 1.296 um at each end
    * - port buffer strip
-     - 2.7 um (10 rows)
-     - 4,608 port buffers of 0.073 um2 and as many hold buffers at 50% density need
-       1.4 um over the tile row, doubled for margin
+     - 5.4 um (20 rows)
+     - 592 column port buffers a tile and their hold buffers
    * - tile row
-     - 57.2 um
-     - tile height
+     - 47.52 um
+     - tile height, the bottom on a step of 8.64 um (rows, M4 and M6 tracks)
+   * - gap band
+     - 5.28 um
+     - lane registers and the tiles' south pins, at least 4 um
    * - macro row of the spine
-     - 35.8 um
-     - macros of 33.6 um and a halo of 1.08 um above and below
+     - 33.6 um
+     - macros of 33.6 um, the bottom on a step of 2.16 um (rows and M4 tracks)
    * - south band
-     - 10.8 um (40 rows)
+     - 11.88 um (44 rows)
      - readout path, register bus, frame controller, AXI slave, synchronizers
    * - die height
-     - about 107 um
-     - sum, with one row at the north edge
+     - 105.84 um
+     - sum, with a core margin of 1.08 um at the north and south edges
    * - die area
-     - about 0.106 mm2
+     - 0.0882 mm2
      -
 
-All figures in this table are planned.
+The figures are those of the routed top (run top-08). The plan had a tile of 114.5 um
+and a die of about 992 x 107 um, before the tile was measured.
 
 - Tile k has its four banks in the spine directly south of it, one in each quarter of
   its width. Each macro sits at the east side of its quarter in orientation R0, with
@@ -670,9 +682,61 @@ Known risks and what we do
      - ``COLS_PER_TILE`` and the tile outline are set again at the first synthesis and
        the first routed tile.
 
-Status
-------
+RTL freeze
+----------
 
-Nothing in this plan has been measured yet. The plan was reviewed before design work
-began, and its fixes are listed in the design review. The RTL, the bench and the flow
-are being written from it.
+The RTL is frozen at commit 203c6cd (Top: reset the stream's last-word flag), the last
+change that the runs, the tests and the review called for. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, given in its commit
+message and in a run record under runs/.
+
+.. list-table:: Frozen sizes
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - tile, synthesized cells
+     - 16,725 (2,362 um2)
+     - sign-off size check, tile runs 08 and 09
+   * - tile, routed cells
+     - 20,044 (2,867.9 um2 with scan, tree, repair and hold buffers, no taps or fill)
+     - routed tile, run tile-07
+   * - top, own synthesized cells
+     - 14,861
+     - sign-off size check, run top-08
+   * - top, own placed cells
+     - 35,126, with port and hold buffers
+     - sign-off placement figures, run top-08
+   * - both levels, synthesized cells
+     - 148,580
+     - sign-off levels figure, run top-08
+
+The tile outline follows from its routed cell area. At 68% the core must hold
+2,867.9 / 0.68 = 4,217.5 um2. The die keeps a margin of two rows around the core, a
+2:1 aspect and a height on steps of four rows (1.08 um), so that the width stays a
+multiple of the site and of the M5 pitch. The smallest such outline whose core is at
+least 4,217.5 um2 is the one in use.
+
+.. list-table:: Outlines at freeze
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - utilization
+   * - ``lidar_tile``
+     - 95.04 x 47.52 um
+     - 93.96 x 46.44 um (4,363.5 um2)
+     - 65.7% routed
+   * - ``lidar_tile``, one step smaller
+     - 92.88 x 46.44 um
+     - 91.80 x 45.36 um (4,164.0 um2)
+     - would be 68.9%, over the target
+   * - ``lidar_top``
+     - 832.896 x 105.84 um
+     - 830.304 x 103.68 um
+     - 57.8% with the macros
+
+The top outline follows from the tile's as derived under Top floorplan: a tile pitch of
+102.816 um, so a channel of 7.776 um, and the bands of the spine.

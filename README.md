@@ -35,9 +35,13 @@ Figures are from the runs named in runs/runs.csv and the records beside it. Macr
 
     bash .ci/run
 
-This runs `make ci`: `signoff run --only lock,design,bench,mutants` for `lidar_tile` and `lidar_top`, the flow at full size through detailed routing at both levels with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, and the equivalence of each level's last netlist with the RTL.
+This runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the flow at full size through detailed routing at both levels with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, and the equivalence of each level's last netlist with the RTL.
 
 `make signoff` targets per level (`make tile-signoff`, `make top-signoff`) run the whole sign-off. `make power-ratios` and `make flat-timing` run the power and flat timing checks, which stay outside CI for their run time.
+
+## RTL freeze
+
+The RTL is frozen at commit 203c6cd. The tile has 16,725 synthesized cells and 20,044 routed, the top 14,861 synthesized cells of its own and 35,126 placed. The tile outline, from its routed cell area of 2,867.9 um2 at 68%, is 95.04 x 47.52 um (core 93.96 x 46.44 um), and the die outline that follows is 832.896 x 105.84 um. The derivation is in the design plan, section RTL freeze. An RTL change from here on needs a reason from a report, a review finding or a failing test, given in its commit and in runs/.
 
 ## Tools
 
@@ -49,4 +53,4 @@ doc/ holds the interface specification, the design plan, the integration notes a
 
 ## Status
 
-The tile is routed and signed off. The top is routed, and its whole sign-off run passes slack, IR drop, DRC and LVS, but fails the checks listed above, so the design is not signed off. The tile needs a new whole run on the current RTL, then the top a whole run with --record. Open items stand in signoff/pending. RTL freeze has not been declared.
+The tile is routed and signed off. The top is routed, and its whole sign-off run passes slack, IR drop, DRC and LVS, but fails the checks listed above, so the design is not signed off. The tile needs a new whole run on the current RTL, then the top a whole run with --record. Open items stand in signoff/pending.
