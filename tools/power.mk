@@ -49,7 +49,10 @@ power_session = cd $(PROJECT_ROOT) && $(power_env) $(1) $(OPENROAD_EXE) -no_init
 
 .PHONY: power-reports power-snapshot power-ratios power-ratios-fails $(addprefix power-case-,$(POWER_CASES))
 
-power-reports: $(addprefix power-case-,$(POWER_CASES))
+# The snapshot is taken again first, so that no report rests on databases older than the build's.
+power-reports:
+	$(MAKE) --no-print-directory power-snapshot
+	$(MAKE) --no-print-directory $(addprefix power-case-,$(POWER_CASES))
 	$(MAKE) --no-print-directory power-ratios
 
 # SNAPSHOT
