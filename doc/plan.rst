@@ -728,7 +728,7 @@ least 4,217.5 um2 is the one in use.
    * - ``lidar_tile``
      - 95.04 x 47.52 um
      - 93.96 x 46.44 um (4,363.5 um2)
-     - 65.7% routed
+     - 66.1% routed, taps included (65.7% without)
    * - ``lidar_tile``, one step smaller
      - 92.88 x 46.44 um
      - 91.80 x 45.36 um (4,164.0 um2)
