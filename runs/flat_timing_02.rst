@@ -39,18 +39,22 @@ registers in the top's sign-off run. The 38 ps shift is more than the hold margi
 paths (+8.6 ps in the top's sign-off). At the slow corner the reference is at 370.9 ps and
 the capture at 459.5 ps.
 
-The finding is real in this sense: the tiles' registers are clocked, on average, about 40 ps ahead of the
-top's at the fast corner. Paths across the boundary still meet hold, but a board that times
-the ports against the mean arrival over the whole die would see 7.2 ps too little hold at
-``ro_ready``.
+The finding is real. A second session on the same inputs (a probe, not committed) averaged
+the late clock arrival at every sequential cell: at the fast corner 259.0 ps at the 27,528
+in the tiles against 279.4 ps at the 4,553 in the top, at the slow corner 430.1 against
+463.4 ps. The tiles' registers are thus clocked about 20 ps (fast) and 33 ps (slow) ahead of
+the top's. The top's tree drives each tile clock pin early by the tile's insertion delay,
+and these figures suggest that it does so by too much. Paths across the boundary still meet
+hold, but a board that times the ports against the mean arrival over the whole die would see
+7.2 ps too little hold at ``ro_ready``.
 
 What was not done
 -----------------
 
-Nothing was changed to make the check pass. Two fixes are open, and both need a new top
-layout and a new whole sign-off run: hold buffers on the input ports with the flat shift as
-margin, or a top tree that clocks the tile pins later, so that the tiles' registers meet the
-top's mean. The miss stands in signoff/pending under ``flat_timing``.
+Nothing was changed to make the check pass. The fix is a top tree that clocks the tile pins
+later, so that the tiles' registers meet the top's mean; hold buffers on the input ports
+would hide the skew rather than remove it. Either needs a new top layout and a new whole
+sign-off run. The miss stands in signoff/pending under ``flat_timing``.
 
 .. list-table:: Worst slack in ps, flat
    :header-rows: 1
