@@ -78,7 +78,7 @@ check-stage-fails:
 # Runs outside CI: the whole sign-off of the tile, then of the top, then the checks that
 # the sign-off command does not make. Each step runs; the target fails if any failed.
 SIGNOFF_STEPS := tile-signoff top-signoff tile-scan-shift top-scan-shift tile-shares top-shares \
-  xcheck power-ratios flat-timing tile-eqcheck top-eqcheck
+  xcheck power-reports flat-timing tile-eqcheck top-eqcheck
 
 .PHONY: signoff
 signoff:
