@@ -66,5 +66,7 @@ The tiles' figures are unchanged, as their layout is. The top's own idle power f
 to 1.90 mW, and its full-load power is the same to 0.01 mW. Bank power comes from the
 typical-only macro view and is an estimate. Gate-level runs took 192 s (idle, ambient) to
 784 s (full load) on one thread each. What run 01 lists as not covered holds here too, except
-that the top is now its final database. The failing case of ``make power-ratios-fails`` was
-not run again.
+that the top is now its final database. The check still fails on the idle activity with every
+clock gate held open (``make power-ratios-fails``)::
+
+    FAIL idle 97.59% of full-load standard-cell power, limit 15.0%
