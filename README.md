@@ -10,26 +10,26 @@ Figures are from the runs named in runs/runs.csv and the records beside it. Macr
 
 | target | limit | measured | run, RTL commit |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile-08, 4cc3796 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on structure and crossings (both fixed since, each passes alone), levels (the tile run predates RTL 203c6cd) and record; 25 other checks pass | runs/top_08_routed.rst |
-| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | tile-08 sign-off, 4cc3796 |
-| core clock, top, whole sign-off run | 714 ps, setup and hold met | setup +9.5 ps (slow), hold +8.6 ps (fast) | runs/top_08_routed.rst |
-| core clock, top routed, own flow report | 714 ps, setup and hold met | setup +3.1 ps (slow), hold +9.7 ps (fast), 0 router markers | top flow from a clean checkout at 2ffa985 (RTL 203c6cd) |
-| flat timing, top with eight routed tiles | setup and hold met in both modes | func setup +19.0 ps (SS), hold +4.8 ps (FF); shift met | runs/flat_timing.rst, routed top of 10:10, d8fda68 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/tile_09_signoff.rst, 203c6cd |
+| top sign-off | SIGNOFF PASS | not signed off: every check passes but mutants (open); levels and record failed only on their stale pending rows, since removed | runs/top_09_signoff.rst, 203c6cd |
+| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | tile-09, 203c6cd |
+| core clock, top, tile as timing view | 714 ps, setup and hold met | setup +9.5 ps (slow), hold +8.6 ps (fast) | top-09, 203c6cd |
+| core clock, top routed, own flow report | 714 ps, setup and hold met | setup +3.4 ps (slow), hold +7.8 ps (fast), 0 router markers | top-09 layout (make top-gds), 203c6cd |
+| flat timing, top with eight routed tiles | setup and hold met in both modes | FAIL: hold -7.2 ps (func FF), -0.5 ps (func SS), -7.1 / -1.6 ps (shift) on input ports into top registers; setup +3.4 ps (func SS); register-to-register hold met (+7.8 ps FF) | runs/flat_timing_02.rst, 203c6cd |
 | full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload`, 203c6cd |
 | grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
-| static IR drop, tile | 0.3% | 0.208% | tile-08 sign-off |
-| static IR drop, top | 2.1% | 0.63% VDD, 0.65% VSS, banks at 3.9 mW each (estimate) | runs/top_08_routed.rst |
-| idle power | at most 15% of full-load standard-cell power | 6.38% (5.68 of 89.05 mW) | runs/power_01_reports.rst, routed tile and top route stage |
-| one tile active | at most 30% of full-load standard-cell power | 18.44% (16.42 mW) | runs/power_01_reports.rst |
-| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each, 124.7 mW in all (estimate) | runs/power_01_reports.rst |
-| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% | runs/scan_shift.rst |
-| SLVT cells | at most 32% at each level | tile 7.6%, top 5.3% | runs/scan_shift.rst |
-| tile utilization | 68% of the routed cell area | 66.1% of the core | tile-07 |
-| scan chains | every chain shifts, at most about 1,000 flops | tile 4 x 855-856, top 40 chains, longest 856 | runs/scan_shift.rst |
-| equivalence of the routed netlists with the RTL | proved | both levels equal | runs/equivalence_01.rst |
-| mutants | 26 of 30 and 14 of 20 in control logic | tile 86.7%; top 24 of 30 (open) | tile-08; top, bench at af8c4d0 |
-| coverage | 90% of lines and branches | tile 99.3% lines, 97.1% branches; top not yet run | tile-08 |
+| static IR drop, tile | 0.3% | 0.208% | tile-09 |
+| static IR drop, top | 2.1% | 0.65%, banks at their Liberty figure (estimate) | top-09 |
+| idle power | at most 15% of full-load standard-cell power | 6.17% (5.49 of 89.06 mW) | runs/power_02_reports.rst, final top of top-09 |
+| one tile active | at most 30% of full-load standard-cell power | 18.25% (16.26 mW) | runs/power_02_reports.rst |
+| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each, 124.7 mW in all (estimate) | runs/power_02_reports.rst |
+| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% (98.4% with the tiles) | CI scan step, 203c6cd |
+| SLVT cells | at most 32% at each level | tile 7.6%, top 10.0% (8.1% with the tiles) | CI scan step, 203c6cd |
+| tile utilization | 68% of the routed cell area | 66.1% with taps; the next smaller outline would be 68.9% | tile-09; design plan, section RTL freeze |
+| scan chains | every chain shifts, at most about 1,000 flops | tile 4 x 855-856, top 40 chains, longest 856 | CI scan step, 203c6cd |
+| equivalence of the routed netlists with the RTL | proved | both levels equal | CI equivalence step, 203c6cd |
+| mutants | 26 of 30 and 14 of 20 in control logic | tile 86.7% (26 of 30) and 100% in control logic; top 25 of 30 (open) and 15 of 20 | tile-09, top-09 |
+| coverage | 90% of lines and branches | tile 99.3% lines, 97.1% branches; top 99.2% lines, 96.7% branches | tile-09, top-09 |
 
 ## Test
 
@@ -37,7 +37,7 @@ Figures are from the runs named in runs/runs.csv and the records beside it. Macr
 
 This runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the flow at full size through detailed routing at both levels with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, and the equivalence of each level's last netlist with the RTL.
 
-`make signoff` targets per level (`make tile-signoff`, `make top-signoff`) run the whole sign-off. `make power-ratios` and `make flat-timing` run the power and flat timing checks, which stay outside CI for their run time.
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the scan shift simulation, the gating and Vt shares, the four-state check, the power cases (`make power-reports`), flat timing (`make flat-timing`) and equivalence. It stays outside CI for its run time (about two hours for the top alone). `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv.
 
 ## RTL freeze
 
@@ -53,4 +53,4 @@ doc/ holds the interface specification, the design plan, the integration notes a
 
 ## Status
 
-The tile is routed and signed off. The top is routed, and its whole sign-off run passes slack, IR drop, DRC and LVS, but fails the checks listed above, so the design is not signed off. The tile needs a new whole run on the current RTL, then the top a whole run with --record. Open items stand in signoff/pending.
+Both levels are routed to GDS from the frozen RTL. The tile is signed off. The top is not signed off: its whole sign-off run passes every check but mutants (25 of 30 caught, 26 needed), whose five survivors change no output by our reasoning (the proofs did not finish), and flat timing across the hierarchy misses hold on input ports by up to 7.2 ps because the tiles' registers are clocked about 20 to 33 ps ahead of the top's. Both stand in signoff/pending with their figures and causes.
