@@ -15,6 +15,9 @@ Every mode and corner fails on hold, by up to 7.2 ps::
     FLAT shift SS setup_wns_ps 4679.7 hold_wns_ps -1.6 FAIL
     FLAT shift FF setup_wns_ps 5348.9 hold_wns_ps -7.1 FAIL
 
+The script still fails on a bad input: with a clock 10% faster than the specification's
+(``make flat-timing-fails``), the functional mode at the slow corner reads setup -68.0 ps.
+
 Cause
 -----
 
