@@ -76,8 +76,6 @@ export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export BANK_CLOCK_LEAD_PS = 30
-export TILE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
-export TILE_CLOCK_STAGES = 2
 
 # GLOBAL ROUTE
 # Repair of setup, hold and slew runs again on the global routes before detailed routing.

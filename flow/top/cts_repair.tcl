@@ -181,33 +181,6 @@ foreach bank $banks {
   incr index
 }
 
-# TILE CLOCK PINS LATER
-# Flat timing found the tiles' registers clocked about 20 ps (fast) and 33 ps (slow) ahead of
-# the top's, so each tile's clock pin gets a chain of buffers beside it.
-set tile_buffer [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
-set tile_stages $::env(TILE_CLOCK_STAGES)
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lidar_tile"} continue
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set index [regsub -all {[^0-9]} [$inst getName] ""]
-  for {set stage 0} {$stage < $tile_stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $tile_buffer tile_clock_delay_${index}_$stage]
-    set out [odb::dbNet_create $block tile_clock_delay_net_${index}_$stage]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $buffer setLocation [expr {(($x - 2000 * ($tile_stages - $stage)) / 54) * 54}] [expr {(($y - 2160) / 270) * 270}]
-    $buffer setPlacementStatus PLACED
-    set net $out
-  }
-  $iterm disconnect
-  $iterm connect $net
-}
-detailed_placement
-estimate_parasitics -placement
-
 # SETUP AND HOLD REPAIR
 repair_timing_helper
 detailed_placement
