@@ -25,3 +25,5 @@ top-08,lidar_top,203c6cd,routed,3.4,0.0,7.8,0,0,49553.6,35166,832.90x105.84,bank
 top-08,lidar_top,203c6cd,signoff,9.5,0.0,8.6,0,0,49553.6,35126,832.90x105.84,SIGNOFF FAIL: structure and crossings (listed since; both pass alone); levels waits for the tile's new run; record; mutants open; drop 0.65% at 155.9 mW
 tile-09,lidar_tile,203c6cd,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,SIGNOFF PASS on the frozen RTL with --record; figures equal run 08's; 17 minutes on 8 cores
 top-09,lidar_top,203c6cd,signoff,9.5,0.0,8.6,0,0,49553.6,35126,832.90x105.84,every check passes but mutants (open; 25 of 30); levels and record failed only on their stale pending rows; the rows removed; drop 0.65%; 92 minutes on 8 cores
+top-10,lidar_top,203c6cd,routed,5.3,0.0,0.9,0,0,50058.5,40586,832.90x105.84,trial: two buffers ahead of each tile clock pin; flat timing passes (hold +5.5 ps FF); 10768 hold buffers
+top-10,lidar_top,203c6cd,signoff,,,-0.4,,,50058.5,,832.90x105.84,trial stopped: slack fails hold by 0.4 ps at one column input (FF); reverted to the top-09 layout

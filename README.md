@@ -53,4 +53,4 @@ doc/ holds the interface specification, the design plan, the integration notes a
 
 ## Status
 
-Both levels are routed to GDS from the frozen RTL. The tile is signed off. The top is not signed off: its whole sign-off run passes every check but mutants (25 of 30 caught, 26 needed), whose five survivors change no output by our reasoning (the proofs did not finish), and flat timing across the hierarchy misses hold on input ports by up to 7.2 ps because the tiles' registers are clocked about 20 to 33 ps ahead of the top's. Both stand in signoff/pending with their figures and causes.
+Both levels are routed to GDS from the frozen RTL. The tile is signed off. The top is not signed off: its whole sign-off run passes every check but mutants (25 of 30 caught, 26 needed), whose five survivors change no output by our reasoning (the proofs did not finish), and flat timing across the hierarchy misses hold on input ports by up to 7.2 ps because the tiles' registers are clocked about 20 to 33 ps ahead of the top's. A trial that clocked the tile pins later passed flat timing but missed the sign-off's fast hold by 0.4 ps at one endpoint, and was taken out (runs/top_10_tile_clock_trial.rst). Both misses stand in signoff/pending with their figures and causes.
