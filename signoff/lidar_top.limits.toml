@@ -67,3 +67,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_increments_per_kcycle"
 min = 15840
+
+[[goal]]
+figure = "die_area_um2"
+max = 88153.72
