@@ -177,7 +177,8 @@ tile-early: tile-place
 # VIEWS AND HAND-OFF
 # LEF and one Liberty model a corner, each in its own session, from the routed tile with
 # extracted wires; then the netlist, the parasitics of each corner and the constraints of each mode.
-TILE_VIEWS_INPUTS = $(TILE_STAMPS)/gds flow/common/write_abstract.tcl flow/common/write_handoff.tcl $(TILE_CONSTRAINTS)
+TILE_VIEWS_INPUTS = $(TILE_STAMPS)/gds flow/common/write_abstract.tcl flow/common/write_handoff.tcl \
+  flow/common/report_insertion.tcl $(TILE_CONSTRAINTS)
 tile-views: tile-gds
 	@if $(STAMP) check $(TILE_STAMPS)/views '$(TILE_DONT_USE)' $(TILE_VIEWS_INPUTS); then \
 	  echo "tile-views: up to date"; \
@@ -192,6 +193,8 @@ tile-views-run:
 	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/handoff/lidar_tile.v
 	$(foreach corner,slow fast,$(call tile_session,flow/common/write_handoff.tcl,$(TILE_BUILD)/final.odb $(TILE_BUILD)/handoff spef $(corner)) &&) true
 	$(foreach mode,func shift,$(call tile_session,flow/common/write_handoff.tcl,$(TILE_BUILD)/final.odb $(TILE_BUILD)/handoff sdc $(mode)) &&) true
+	$(foreach corner,slow fast,$(call tile_session,flow/common/report_insertion.tcl,$(TILE_BUILD)/final.odb $(corner) \
+	  $(TILE_BUILD)/handoff/lidar_tile_$(corner).spef $(TILE_BUILD)/abstract/lidar_tile_insertion_$(corner).txt) &&) true
 
 tile-abstract: tile-views
 
