@@ -2,7 +2,7 @@
 package lidar_pkg;
 
   // ARRAY
-  localparam int COLS_PER_TILE = 16;          // 8, 12 or 16
+  localparam int COLS_PER_TILE = 16;          // 8 or 16
   localparam int NUM_TILES = 8;
   localparam int NUM_COLS = NUM_TILES * COLS_PER_TILE;
   localparam int ROWS = 64;

@@ -49,6 +49,14 @@ module lidar_tile
   localparam int LANE_COLS = COLS_PER_TILE / 2;
   localparam int LANE_DROP_W = $clog2(LANE_COLS + 1);
 
+  // SUPPORTED SIZES
+  // Only at 8 and 16 columns does each bank of the top serve one lane, so a tile of any other
+  // size has no top. The missing module also stops the tools that report $fatal as a warning.
+  if (COLS_PER_TILE != 8 && COLS_PER_TILE != 16) begin : g_unsupported_columns
+    $fatal(1, "COLS_PER_TILE is %0d, only 8 and 16 are supported", COLS_PER_TILE);
+    cols_per_tile_must_be_8_or_16 u_stop ();
+  end
+
   logic                              reset_q;
   logic                              accepting_q;
   logic                              awake_q;

@@ -52,6 +52,14 @@ module lidar_top
 
   localparam int HALF_TILES = NUM_TILES / 2;
 
+  // SUPPORTED SIZES
+  // At 12 columns bank 1 would take events from both lanes, and a bank serves one lane only.
+  // The missing module also stops the tools that report $fatal as a warning.
+  if (COLS_PER_TILE != 8 && COLS_PER_TILE != 16) begin : g_unsupported_columns
+    $fatal(1, "COLS_PER_TILE is %0d, only 8 and 16 are supported", COLS_PER_TILE);
+    cols_per_tile_must_be_8_or_16 u_stop ();
+  end
+
   // CLOCKS AND RESETS
   logic [NUM_TILES-1:0] tile_rst_n;
   logic                 core_rst_n;
