@@ -4,8 +4,9 @@
 CI_LOG := $(BUILD_ROOT)/ci
 # The project keeps one list of open items, in tb/ or in signoff/.
 PENDING := $(or $(firstword $(wildcard signoff/pending tb/pending)),/dev/null)
-CI_STEPS := tile-function top-function tile-flow top-flow tile-floorplan-check top-floorplan-check \
-  tile-early-check top-early-check tile-scan top-scan four-state tile-equivalence top-equivalence
+CI_STEPS := tile-function top-function column-sizes tile-flow top-flow tile-floorplan-check \
+  top-floorplan-check tile-early-check top-early-check tile-scan top-scan four-state tile-equivalence \
+  top-equivalence
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -35,6 +36,37 @@ ci-tile-function:
 
 ci-top-function:
 	$(SIGNOFF_EXE) run signoff/lidar_top.toml --only lock,design,bench,coverage,mutants
+
+ci-column-sizes: column-sizes column-sizes-fails
+
+# SUPPORTED SIZES
+# COLS_PER_TILE is a package constant, which no parameter override reaches, so each size is
+# elaborated from a copy of the package with the value set. Kit cells are boxes of their Liberty.
+SIZE_BUILD = $(BUILD_ROOT)/sizes
+SIZE_RTL = $(filter-out rtl/common/lidar_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/macro/*.sv rtl/tile/*.sv rtl/top/*.sv)))
+SIZE_TOPS := lidar_tile lidar_top
+ELABORATE_EXE ?= yosys
+
+# $(call elaborate,COLUMNS,TOP): one elaboration, logged in SIZE_BUILD/COLUMNS/TOP.log
+elaborate = rm -f $(SIZE_BUILD)/$(1)/$(2).log && mkdir -p $(SIZE_BUILD)/$(1) && \
+  sed 's/^\(  localparam int COLS_PER_TILE = \)[0-9][0-9]*;/\1$(1);/' rtl/common/lidar_pkg.sv > $(SIZE_BUILD)/$(1)/lidar_pkg.sv && \
+  grep -q '^  localparam int COLS_PER_TILE = $(1);' $(SIZE_BUILD)/$(1)/lidar_pkg.sv && \
+  $(ELABORATE_EXE) -q -l $(SIZE_BUILD)/$(1)/$(2).log \
+    -p 'read_liberty -lib $(slow_libs); read_slang --top $(2) $(SIZE_BUILD)/$(1)/lidar_pkg.sv $(SIZE_RTL)'
+
+.PHONY: column-sizes column-sizes-fails
+
+column-sizes:
+	@cd $(PROJECT_ROOT) && $(foreach columns,8 16,$(foreach top,$(SIZE_TOPS), \
+	  $(call elaborate,$(columns),$(top)) && echo "column-sizes: $(top) elaborates at $(columns) columns a tile" &&)) true
+
+# Both levels must stop at 12 columns, and on the RTL's own size check.
+column-sizes-fails:
+	@cd $(PROJECT_ROOT) && $(foreach top,$(SIZE_TOPS), \
+	  if $(call elaborate,12,$(top)) 2> /dev/null; then echo "column-sizes-fails: $(top) elaborated at 12 columns"; exit 1; fi; \
+	  grep 'rtl/.*/$(top).sv:[0-9:]* error: .*COLS_PER_TILE is 12, only 8 and 16 are supported' $(SIZE_BUILD)/12/$(top).log || \
+	    { echo "column-sizes-fails: $(top) stopped at 12 columns, but not on its own size check"; exit 1; }; \
+	  echo "column-sizes-fails: $(top) stopped at 12 columns, as it must";) true
 
 # FLOW: full size, as far as each level goes, held to slack, constraints and routing
 ci-tile-flow: tile-views
