@@ -40,23 +40,23 @@ define eqcheck_run
 	tclsh $(PROJECT_ROOT)/tools/eqcheck/run.tcl
 endef
 
-.PHONY: tile-eqcheck top-eqcheck tile-eqcheck-fails top-eqcheck-fails eqcheck
+.PHONY: tile-equivalence top-equivalence tile-equivalence-fails top-equivalence-fails equivalence
 
 # The checks read what the flow last wrote and start none of its stages; CI calls them after the flow.
-eqcheck: tile-eqcheck top-eqcheck
+equivalence: tile-equivalence top-equivalence
 
-tile-eqcheck:
+tile-equivalence:
 	$(call eqcheck_run,tile,lidar_tile,$(TILE_EQCHECK_RTL),$(TILE_EQCHECK_LIBS),$(TILE_EQCHECK_SOURCES),$(EQCHECK_BUILD)/tile)
 
-top-eqcheck:
+top-equivalence:
 	$(call eqcheck_run,top,lidar_top,$(TOP_EQCHECK_RTL),$(TOP_EQCHECK_LIBS),$(TOP_EQCHECK_SOURCES),$(EQCHECK_BUILD)/top)
 
 # The same checks on a copy of the netlist with two grant outputs exchanged: each target passes
 # only when eqcheck reports the difference (exit 1). Swapped inputs of one AO21 in the tile's
 # capture logic ended in no answer (exit 2) after ten minutes with the registers free, which
 # fails the check but names no difference, so the demonstration miswires the ports instead.
-tile-eqcheck-fails:
+tile-equivalence-fails:
 	$(call eqcheck_run,tile,lidar_tile,$(TILE_EQCHECK_RTL),$(TILE_EQCHECK_LIBS),$(TILE_EQCHECK_SOURCES),$(EQCHECK_BUILD)/tile-fails,tests/cases/netlist_swapped_grants.tcl,different)
 
-top-eqcheck-fails:
+top-equivalence-fails:
 	$(call eqcheck_run,top,lidar_top,$(TOP_EQCHECK_RTL),$(TOP_EQCHECK_LIBS),$(TOP_EQCHECK_SOURCES),$(EQCHECK_BUILD)/top-fails,tests/cases/netlist_swapped_grants.tcl,different)

@@ -21,7 +21,7 @@ set synthesis [expr {[info exists ::env(EQCHECK_SYNTH_EXE)] ? $::env(EQCHECK_SYN
 set started [clock milliseconds]
 
 proc fail {message} {
-  puts stderr "$::level-eqcheck: $message"
+  puts stderr "$::level-equivalence: $message"
   exit 5
 }
 
@@ -61,7 +61,7 @@ if {[file extension $source] eq ".odb"} {
 } else {
   set netlist $source
 }
-puts "$level-eqcheck: netlist from $source"
+puts "$level-equivalence: netlist from $source"
 
 # REFERENCE
 set reference [list $synthesis ref --top $top --threads $threads -o $inputs/ref.v --findings $inputs/findings.txt]
@@ -78,7 +78,7 @@ run $work/ref.log {*}$reference {*}$::env(EQCHECK_RTL)
 run $work/remove_outputs.log tclsh $tools/remove_outputs.tcl $netlist $inputs/net.v {*}$::env(EQCHECK_REMOVE)
 if {$break_script ne ""} {
   run $work/break.log tclsh $break_script $inputs/net.v $inputs/net.v
-  puts "$level-eqcheck: [exec cat $work/break.log]"
+  puts "$level-equivalence: [exec cat $work/break.log]"
 }
 
 # JOB
@@ -113,11 +113,11 @@ if {[file exists $work/report.json]} {
   set check_s [format %.1f [dict get $report resources wall_s]]
   set points [dict get $report comparison compare_points_compared]
   if {[dict get $report claim] ne ""} {
-    puts "$level-eqcheck: [dict get $report claim]"
+    puts "$level-equivalence: [dict get $report claim]"
   }
 }
 set total_s [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
-set summary "$level-eqcheck: $verdict, exit $code, $points compare points, check $check_s s, total $total_s s, netlist $source"
+set summary "$level-equivalence: $verdict, exit $code, $points compare points, check $check_s s, total $total_s s, netlist $source"
 puts $summary
 set file [open $work/summary.txt w]
 puts $file $summary
@@ -130,10 +130,10 @@ if {$code != 0} {
 # A demonstration run on a broken netlist passes only when eqcheck finds the difference (exit 1).
 if {[info exists ::env(EQCHECK_EXPECT)] && $::env(EQCHECK_EXPECT) eq "different"} {
   if {$code == 1} {
-    puts "$level-eqcheck-fails: the broken netlist was found not equivalent, as it must be"
+    puts "$level-equivalence-fails: the broken netlist was found not equivalent, as it must be"
     exit 0
   }
-  puts stderr "$level-eqcheck-fails: expected exit 1 (not equivalent) on the broken netlist, got $code"
+  puts stderr "$level-equivalence-fails: expected exit 1 (not equivalent) on the broken netlist, got $code"
   exit 1
 }
 exit $code
