@@ -94,9 +94,9 @@ ci-top-scan: top-scan-shift top-shares
 ci-four-state: xcheck
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
-ci-tile-equivalence: tile-eqcheck
+ci-tile-equivalence: tile-equivalence
 
-ci-top-equivalence: top-eqcheck
+ci-top-equivalence: top-equivalence
 
 # OWN CHECKS SEEN TO FAIL ON BAD INPUTS
 check-stage-fails:
@@ -110,7 +110,7 @@ check-stage-fails:
 # Runs outside CI: the whole sign-off of the tile, then of the top, then the checks that
 # the sign-off command does not make. Each step runs; the target fails if any failed.
 SIGNOFF_STEPS := tile-signoff top-signoff tile-scan-shift top-scan-shift tile-shares top-shares \
-  xcheck power-reports flat-timing tile-eqcheck top-eqcheck
+  xcheck power-reports flat-timing tile-equivalence top-equivalence
 
 .PHONY: signoff
 signoff:
