@@ -8,8 +8,9 @@ edges of the core clock (``clk_core``, 714 ps). "Cycle n" is the clock period th
 begins at edge n. A signal "in cycle n" is sampled at the edge that ends cycle n.
 
 Sizes follow ``COLS_PER_TILE`` (``C`` below, 16 as built) in the package
-``lidar_pkg``. Column ``c`` of the array belongs to tile ``c / C`` as its local
-column ``c % C``.
+``lidar_pkg``. The supported values are 8 and 16, and elaboration of either level
+stops at any other value. Column ``c`` of the array belongs to tile ``c / C`` as its
+local column ``c % C``.
 
 Column protocol
 ---------------

@@ -42,8 +42,9 @@ Sizes
      - note
    * - ``COLS_PER_TILE``
      - 16
-     - set in ``lidar_pkg``. 8 and 16 work as built; 12 would give bank 1 events
-       from both lanes, which the top does not merge
+     - set in ``lidar_pkg``. The supported values are 8 and 16, and elaboration
+       stops at any other. At 12, bank 1 would take events from both lanes, which
+       the top does not merge
    * - tiles
      - 8
      - array of 128 columns at 16 columns a tile
