@@ -35,9 +35,9 @@ Figures are from the runs named in runs/runs.csv and the records beside it. Macr
 
     bash .ci/run
 
-This runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the flow at full size through detailed routing at both levels with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, and the equivalence of each level's last netlist with the RTL.
+This runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12 (`make column-sizes column-sizes-fails`), the flow at full size through detailed routing at both levels with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, and the equivalence of each level's last netlist with the RTL.
 
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the scan shift simulation, the gating and Vt shares, the four-state check, the power cases (`make power-reports`), flat timing (`make flat-timing`) and equivalence. It stays outside CI for its run time (about two hours for the top alone). `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv.
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the scan shift simulation, the gating and Vt shares, the four-state check, the power cases (`make power-reports`), flat timing (`make flat-timing`) and equivalence (`make equivalence`). It stays outside CI for its run time (about two hours for the top alone). `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv.
 
 ## RTL freeze
 
