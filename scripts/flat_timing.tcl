@@ -112,6 +112,45 @@ proc time_mode {} {
   }
   set_propagated_clock [all_clocks]
 
+  # CLOCK ARRIVALS
+  # Mean arrival at the tiles' registers and at the top's own, early and late, and the worst
+  # register-to-register hold across the tile boundary in each direction.
+  set tile_pins {}
+  set top_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match {g_tile_*_u_tile/*} [get_full_name $pin]]} {
+      lappend tile_pins $pin
+    } else {
+      lappend top_pins $pin
+    }
+  }
+  if {[llength $tile_pins] == 0 || [llength $top_pins] == 0} {
+    error "no register clock pins in the tiles ([llength $tile_pins]) or the top ([llength $top_pins])"
+  }
+  set arrivals [format "FLAT %s %s arrival" $mode $corner]
+  foreach group {tile top} {
+    set pins [set ${group}_pins]
+    foreach edge {early late} property {arrival_min_rise arrival_max_rise} {
+      set times [lmap pin $pins {get_property $pin $property}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+      append arrivals [format " %s_%s_mean_ps %.1f" $group $edge $mean]
+    }
+  }
+  puts $arrivals
+
+  set tile_registers [lsort -unique [lmap pin $tile_pins {get_full_name [get_cells -of_objects $pin]}]]
+  set top_registers [lsort -unique [lmap pin $top_pins {get_full_name [get_cells -of_objects $pin]}]]
+  set boundary [format "FLAT %s %s boundary_hold" $mode $corner]
+  foreach direction {tile_to_top top_to_tile} from {tile_registers top_registers} to {top_registers tile_registers} {
+    set paths [find_timing_paths -path_delay min -from [get_cells [set $from]] -to [get_cells [set $to]] \
+      -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no register-to-register path $direction"
+    }
+    append boundary [format " %s_ps %.1f" $direction [get_property [lindex $paths 0] slack]]
+  }
+  puts $boundary
+
   # RESULTS
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -129,6 +168,8 @@ proc time_mode {} {
   set line [format "FLAT %s %s setup_wns_ps %.1f hold_wns_ps %.1f %s" $mode $corner $setup $hold $verdict]
   set summary [open ${stem}.txt w]
   puts $summary $line
+  puts $summary $arrivals
+  puts $summary $boundary
   close $summary
   puts $line
   return $verdict
