@@ -71,6 +71,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# HOLD BUFFERS
+# Buffers that hold repair or the hold ECO inserted, by their instance names, and those among them
+# that drive an input pin of a hardened block (a tile column input at the top).
+proc driven_by_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set iterm [$inst findITerm A]
+  }
+  return 0
+}
+
+set hold_buffers 0
+set hold_from_ports 0
+set hold_at_blocks [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} continue
+  incr hold_buffers
+  if {[driven_by_port [$inst findITerm A]]} {
+    incr hold_from_ports
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock]} {
+      dict incr hold_at_blocks [$master getName]
+      break
+    }
+  }
+}
+
 set out [open $report w]
 puts $out "cells $cells"
 puts $out [format "cell_area_um2 %.1f" $area]
@@ -81,4 +121,9 @@ puts $out [format "slvt_share_pct %.1f" [expr {100.0 * $flavour(SL) / max($cells
 puts $out "flops $flops"
 puts $out "gated_flops $gated"
 puts $out [format "gated_share_pct %.1f" [expr {100.0 * $gated / max($flops, 1)}]]
+puts $out "hold_buffers $hold_buffers"
+puts $out "hold_buffers_on_input_ports $hold_from_ports"
+foreach master [lsort [dict keys $hold_at_blocks]] {
+  puts $out "hold_buffers_at_${master}_inputs [dict get $hold_at_blocks $master]"
+}
 close $out

@@ -23,7 +23,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set count [llength $early]
 if {$count == 0} {
-  utl::error FLW 971 "insertion report: no register clock pin has an arrival"
+  utl::error FLW 973 "insertion report: no register clock pin has an arrival"
 }
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
