@@ -76,6 +76,10 @@ export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export BANK_CLOCK_LEAD_PS = 30
+# Delay ahead of each tile's clock pin: a BUFx4f stage gives about 10 ps at the fast corner.
+export TILE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
+export TILE_CLOCK_STEP_PS = 10
+export TILE_CLOCK_MAX_STAGES = 6
 
 # GLOBAL ROUTE
 # Repair of setup, hold and slew runs again on the global routes before detailed routing.
@@ -85,6 +89,14 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # DETAILED ROUTE
 export OR_SEED = 11
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# HOLD ECO
+# After routing, each mode is timed alone at the fast corner on extracted wires with via
+# resistance, and every endpoint whose hold slack is under the margin gets one buffer. The
+# margin covers the largest gap measured between this timing and the sign-off's on the same
+# layout (see the design plan, section Hold margins).
+export ECO_HOLD_MARGIN_PS = 3
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # FILL
 # Plain fillers of one and two sites close every row; decaps are left out, since added after

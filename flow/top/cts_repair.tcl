@@ -181,6 +181,92 @@ foreach bank $banks {
   incr index
 }
 
+# TILE CLOCK PINS ON THE TOP'S MEAN ARRIVAL
+# The tree builder sees a tile's clock pin as a leaf, so the tile's registers come one tile
+# insertion delay after it and land ahead of the top's registers. Flat, that moves the mean
+# arrival that port budgets count from. Each tile's pin gets buffers in series until its
+# registers, at the insertion delay of the tile's own routed tree, reach the mean arrival of the
+# top's registers at the fast corner; the slow corner is reported beside it.
+proc ::read_insertion {corner} {
+  set path [file join [file dirname $::env(TILE_SLOW_LIB)] lidar_tile_insertion_$corner.txt]
+  if {![file readable $path]} {
+    utl::error FLW 946 "clock tree: no tile insertion report $path"
+  }
+  set stream [open $path]
+  set line [read $stream]
+  close $stream
+  if {![regexp {early_mean_ps ([-0-9.]+) late_mean_ps ([-0-9.]+)} $line -> early late]} {
+    utl::error FLW 947 "clock tree: cannot read $path"
+  }
+  return [list $early $late]
+}
+
+proc ::top_register_means {} {
+  set early {}
+  set late {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  set count [expr {double([llength $early])}]
+  list [expr {[tcl::mathop::+ {*}$early] / $count}] [expr {[tcl::mathop::+ {*}$late] / $count}]
+}
+
+lassign [::read_insertion fast] tile_fast_early tile_fast_late
+lassign [::read_insertion slow] tile_slow_early tile_slow_late
+set tile_buffer [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lidar_tile"} continue
+  $inst getName
+}]]
+set stages [dict create]
+foreach name $tiles {
+  dict set stages $name 0
+}
+
+# One stage a round on every tile still short by more than half a stage.
+for {set round 0} {$round < $::env(TILE_CLOCK_MAX_STAGES)} {incr round} {
+  lassign [::top_register_means] top_fast top_slow
+  set added 0
+  foreach name $tiles {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm clk]
+    set pin [get_full_name [get_cells $name]]/clk
+    set short [expr {$top_fast - ([::fast_arrival $pin] + $tile_fast_early)}]
+    if {$short < $::env(TILE_CLOCK_STEP_PS) / 2.0} continue
+    set stage [dict get $stages $name]
+    set index [regsub -all {[^0-9]} $name ""]
+    set buffer [odb::dbInst_create $block $tile_buffer tile_clock_delay_${index}_$stage]
+    set out [odb::dbNet_create $block tile_clock_delay_net_${index}_$stage]
+    $out setSigType CLOCK
+    set net [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation [expr {(($x - 1080 * ($stage + 1)) / 54) * 54}] [expr {(($y - 2160) / 270) * 270}]
+    $buffer setPlacementStatus PLACED
+    dict incr stages $name
+    incr added
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+lassign [::top_register_means] top_fast top_slow
+foreach name $tiles {
+  set pin [get_full_name [get_cells $name]]/clk
+  set fast_pin [::fast_arrival $pin]
+  set slow_pin [get_property [get_pins $pin] arrival_max_rise]
+  utl::info FLW 948 [format "Clock tree: %s, %d stages: tile registers %.1f ps against the top's %.1f ps (fast),\
+    %.1f ps against %.1f ps (slow)" $name [dict get $stages $name] [expr {$fast_pin + $tile_fast_early}] $top_fast \
+    [expr {$slow_pin + $tile_slow_late}] $top_slow]
+}
+
 # SETUP AND HOLD REPAIR
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,165 @@
+# Hold repair on the routed top by ECO, one endpoint at a time.
+# SESSION_ARGS: select DATABASE MODE CORNER MARGIN_PS LIST [SPEF]
+#               apply DATABASE OUTPUT DRC_REPORT LIST...
+# "select" times one mode at one corner alone, as sign-off does, on extracted wires with the
+# via resistances of the platform, and lists each endpoint whose hold slack is under the margin
+# (a setup check at the slow corner lists setup misses instead, for the check after the ECO).
+# "apply" puts a delay buffer ahead of each listed pin and routes the touched nets again.
+source [file dirname [info script]]/../common/load.tcl
+set words [session_args 3]
+set step [lindex $words 0]
+
+proc via_resistances {} {
+  set technology [ord::get_db_tech]
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [$technology findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $stream
+}
+
+# SELECT
+if {$step eq "select"} {
+  lassign $words step odb mode corner margin list given_spef
+  if {$margin eq "margin"} {
+    set margin $::env(ECO_HOLD_MARGIN_PS)
+  }
+  set ::env(CORNERS) $corner
+  load_tile_database $odb
+  if {$given_spef ne ""} {
+    # Another extraction of the same layout, such as the sign-off's, for comparison.
+    read_spef $given_spef
+  } else {
+    via_resistances
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $list].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  }
+
+  set ::clock_tree_built 1
+  set constraints [file dirname $::env(TOP_SDC_FILE)]
+  switch $mode {
+    func { set files [list $constraints/func.sdc $constraints/func_case.sdc] }
+    shift { set files [list $constraints/shift.sdc] }
+    default { error "unknown mode '$mode'" }
+  }
+  foreach file $files {
+    read_sdc $file
+  }
+  set_propagated_clock [all_clocks]
+
+  if {$corner eq "fast"} {
+    set kind min
+  } else {
+    set kind max
+  }
+  set paths [find_timing_paths -path_delay $kind -slack_max [expr {$margin}] \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set out [open $list w]
+  foreach path $paths {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      puts $out [format "port %s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      continue
+    }
+    puts $out [format "pin %s %s %.2f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [get_property $path slack]]
+  }
+  close $out
+  set line [format "ECO select %s %s %s %s: %d endpoints under %.1f ps, worst %.2f ps" [file tail $odb] $mode \
+    $corner $kind [llength $paths] $margin [sta::worst_slack -$kind]]
+  set summary [open [file join [file dirname $list] select.txt] a]
+  puts $summary $line
+  close $summary
+  puts $line
+  exit 0
+}
+
+# APPLY
+if {$step ne "apply"} {
+  error "unknown step '$step'"
+}
+lassign $words step odb output drc_report
+set pins {}
+foreach list [lrange $words 4 end] {
+  set stream [open $list]
+  foreach line [split [read $stream] "\n"] {
+    switch [lindex $line 0] {
+      pin { lappend pins [lrange $line 1 2] }
+      port { utl::error FLW 985 "ECO: hold miss at output port [lindex $line 1], which no buffer here mends" }
+    }
+  }
+  close $stream
+}
+set pins [lsort -unique $pins]
+if {[llength $pins] == 0} {
+  file copy -force $odb $output
+  close [open $drc_report w]
+  utl::info FLW 986 "ECO: no endpoint under the margin, $odb copied"
+  exit 0
+}
+
+load_tile_database $odb $::env(TOP_SDC_FILE)
+set block [ord::get_db_block]
+set cell $::env(ECO_HOLD_BUFFER)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+remove_fillers
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+
+set added {}
+set touched {}
+set index 0
+foreach record $pins {
+  lassign $record inst_name term
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+    utl::error FLW 981 "ECO: no instance pin $inst_name/$term"
+  }
+  set iterm [$inst findITerm $term]
+  set pin [sta::db_to_sta_pin $iterm]
+  lappend touched [[$iterm getNet] getName]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$index \
+    -net_name eco_hold_net_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  lappend added [get_full_name $buffer]
+  incr index
+}
+utl::info FLW 982 "ECO: [llength $added] hold buffers on [llength $pins] endpoints"
+
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 983 "ECO: [check_placement -verbose]"
+
+# Wires of every net whose pins changed are routed again.
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+close [open $drc_report w]
+detailed_route -or_seed $::env(OR_SEED) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $drc_report -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $output
+utl::info FLW 984 "ECO: wrote $output"
