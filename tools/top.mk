@@ -67,7 +67,7 @@ top_picture = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENRO
 
 .PHONY: top top-synth top-synth-run top-floorplan top-floorplan-run top-place top-place-run \
   top-early top-picture top-floorplan-picture top-power-sources top-power-sources-fails clean-top \
-  top-check top-check-fails top-ir top-cts top-cts-run top-grt top-grt-run top-route top-route-run \
+  top-check top-check-fails top-ir top-cts top-cts-run top-grt top-grt-run top-route top-route-run top-eco top-eco-run top-hold-gap top-hold-gap-fails \
   top-gds top-gds-run top-views top-views-run top-signoff top-picture-routed top-check-routed
 
 top: top-place top-power-sources
@@ -131,7 +131,8 @@ top-place-run:
 # Tree from the clock pin at the south middle, bank gates hung ahead of their registers, port
 # budgets read again, setup and hold repaired at both corners; insertion and skew per corner.
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/config.mk flow/top/cts_setup.tcl flow/top/cts_repair.tcl \
-  flow/top/report_clock.tcl flow/common/save_def.tcl flow/common/report_timing.tcl
+  flow/top/report_clock.tcl flow/common/save_def.tcl flow/common/report_timing.tcl \
+  $(TILE_ABSTRACT)/lidar_tile_insertion_slow.txt $(TILE_ABSTRACT)/lidar_tile_insertion_fast.txt
 top-cts: top-place
 	@if $(STAMP) check $(TOP_STAMPS)/cts '$(TOP_DONT_USE) $(TOP_CTS_ARGS)' $(TOP_CTS_INPUTS); then \
 	  echo "top-cts: up to date"; \
@@ -178,16 +179,69 @@ top-route: top-grt
 
 top-route-run:
 	$(call top_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb
 	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed)
 	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/reports/routed tree extracted)
 	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/reports/routed/counts.txt)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb slow $(TOP_BUILD)/reports/routed/clock_slow.txt extracted)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb fast $(TOP_BUILD)/reports/routed/clock_fast.txt extracted)
 
+# HOLD ECO
+# Each mode is timed alone at the fast corner, as sign-off times it; every endpoint under the
+# margin gets a delay buffer, and the touched nets are routed again. The stage fails if a hold
+# miss at the fast corner or a setup miss at the slow one is left.
+TOP_ECO = $(TOP_BUILD)/reports/eco
+top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) $(4) $(TOP_ECO)/$(5).txt)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl
+top-eco: top-route
+	@if $(STAMP) check $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' $(TOP_ECO_INPUTS); then \
+	  echo "top-eco: up to date"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-eco-run && $(STAMP) save $(TOP_STAMPS)/eco; \
+	fi
+
+top-eco-run:
+	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
+	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_4_routed.odb,$(mode),fast,margin,$(mode)_fast_before) &&) true
+	$(call top_session,flow/top/eco_hold.tcl,apply $(TOP_RESULTS)/5_4_routed.odb $(TOP_RESULTS)/5_5_eco.odb \
+	  $(TOP_ECO)/drc.rpt $(TOP_ECO)/func_fast_before.txt $(TOP_ECO)/shift_fast_before.txt)
+	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,0,$(mode)_fast_after) &&) true
+	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),slow,0,$(mode)_slow_after) &&) true
+	@if cat $(TOP_ECO)/*_after.txt | grep -q .; then \
+	  echo "top-eco: timing misses left after the ECO"; cat $(TOP_ECO)/*_after.txt | head -20; exit 1; \
+	fi
+	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed)
+	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_ECO) tree extracted)
+	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/5_route.odb $(TOP_ECO)/counts.txt)
+
+# HOLD GAP
+# The hold slack of the worst fast-corner endpoints under the sign-off's parasitics against the
+# flow's own extraction of the same final layout, in the same session setup; it fails where the
+# flow reads a path better than sign-off by more than the ECO's margin. Run after a sign-off run.
+TOP_HOLD_GAP = $(TOP_BUILD)/reports/hold_gap
+TOP_SIGNOFF_SPEF ?= $(BUILD_ROOT)/signoff/lidar_top/parasitics/FF.spef
+TOP_HOLD_GAP_COUNT ?= 50
+top-hold-gap:
+	rm -rf $(TOP_HOLD_GAP) && mkdir -p $(TOP_HOLD_GAP)
+	$(foreach mode,func shift,$(call top_session,flow/top/eco_hold.tcl,select $(TOP_BUILD)/final.odb $(mode) fast 40 \
+	  $(TOP_HOLD_GAP)/$(mode)_signoff.txt $(TOP_SIGNOFF_SPEF)) && \
+	  $(call top_session,flow/top/eco_hold.tcl,select $(TOP_BUILD)/final.odb $(mode) fast 40 $(TOP_HOLD_GAP)/$(mode)_flow.txt) &&) true
+	$(foreach mode,func shift,python3 $(PROJECT_ROOT)/scripts/hold_gap.py $(TOP_HOLD_GAP)/$(mode)_signoff.txt \
+	  $(TOP_HOLD_GAP)/$(mode)_flow.txt $(TOP_HOLD_GAP_COUNT) $$(sed -n 's/^export ECO_HOLD_MARGIN_PS = //p' $(TOP_CONFIG)) \
+	  > $(TOP_HOLD_GAP)/$(mode).txt || { tail -3 $(TOP_HOLD_GAP)/$(mode).txt; exit 1; }; tail -1 $(TOP_HOLD_GAP)/$(mode).txt;)
+
+# A gap wider than the margin must fail.
+top-hold-gap-fails:
+	@if python3 $(PROJECT_ROOT)/scripts/hold_gap.py $(PROJECT_ROOT)/tests/cases/hold_gap_wide/signoff.txt \
+	  $(PROJECT_ROOT)/tests/cases/hold_gap_wide/flow.txt 3 3; then \
+	  echo "top-hold-gap-fails: a 5 ps gap passed a 3 ps margin"; exit 1; \
+	else echo "top-hold-gap-fails: the wide gap failed, as it must"; fi
+
 # FINAL DATABASE AND GDS
 # The layout streams with the kit's cell layouts and the tile's layout merged in.
-TOP_GDS_INPUTS = $(TOP_STAMPS)/route $(TILE_GDS) flow/top/final_report_setup.tcl flow/common/save_def.tcl
-top-gds: top-route
+TOP_GDS_INPUTS = $(TOP_STAMPS)/eco $(TILE_GDS) flow/top/final_report_setup.tcl flow/common/save_def.tcl
+top-gds: top-eco
 	@if $(STAMP) check $(TOP_STAMPS)/gds '$(TOP_DONT_USE)' $(TOP_GDS_INPUTS); then \
 	  echo "top-gds: up to date"; \
 	else \
