@@ -72,8 +72,9 @@ column-sizes-fails:
 ci-tile-flow: tile-views
 	python3 scripts/check_stage.py lidar_tile $(TILE_BUILD)/reports/routed $(PENDING) $(TILE_REPORTS)/5_route_drc.rpt
 
-ci-top-flow: tile-views top-gds
+ci-top-flow: tile-views top-gds top-hold-gap-fails
 	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/routed $(PENDING) $(TOP_REPORTS)/5_route_drc.rpt
+	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/eco $(PENDING) $(TOP_BUILD)/reports/eco/drc.rpt
 
 # FLOORPLAN AND SCAN TARGETS
 ci-tile-floorplan-check: tile-check
@@ -109,7 +110,7 @@ check-stage-fails:
 # SIGN-OFF OF EVERY LEVEL, WITH THE PROJECT'S OWN CHECKS
 # Runs outside CI: the whole sign-off of the tile, then of the top, then the checks that
 # the sign-off command does not make. Each step runs; the target fails if any failed.
-SIGNOFF_STEPS := tile-signoff top-signoff tile-scan-shift top-scan-shift tile-shares top-shares \
+SIGNOFF_STEPS := tile-signoff top-signoff top-hold-gap tile-scan-shift top-scan-shift tile-shares top-shares \
   xcheck power-reports flat-timing tile-equivalence top-equivalence
 
 .PHONY: signoff
