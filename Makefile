@@ -7,6 +7,7 @@ include tools/power.mk
 include tools/bench.mk
 include ci.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 .DEFAULT_GOAL := help
 
@@ -37,6 +38,7 @@ help:
 	@echo "tile-abstract   the same views, for the top"
 	@echo "tile-signoff    whole sign-off run of the routed tile"
 	@echo "tile-picture    picture of the placed tile (tile-picture-routed: of the routed tile)"
+	@echo "handoff         views of both levels for integration into build/handoff (handoff-ports: their port arcs against the layouts)"
 
 tile: tile-place tile-check tile-views
 

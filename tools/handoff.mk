@@ -1,0 +1,105 @@
+# HAND-OFF
+# Views of both levels for chip integration, written afresh from the routed databases into
+# build/handoff/LEVEL: GDS, LEF, netlists with and without supply pins, SPEF and Liberty at
+# each corner, Liberty and SDC of each mode. Each Liberty model is written in a session of
+# its own, one corner and one mode at a time.
+HANDOFF_BUILD := $(BUILD_ROOT)/handoff
+HANDOFF_TILE := $(HANDOFF_BUILD)/lidar_tile
+HANDOFF_TOP := $(HANDOFF_BUILD)/lidar_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_TILE_COPIES := 8
+
+# The typical corner is none of the flow's corners; at the top its macro views are named here.
+TOP_TYPICAL_MACRO_LIBS = $(TILE_ABSTRACT)/lidar_tile_typical.lib $(BANK_LIB)
+
+# $(call handoff_views,SESSION,DATABASE,FOLDER)
+define handoff_views
+	$(call $(1),flow/common/write_abstract.tcl,$(2) $(3) lef)
+	$(call $(1),flow/common/write_handoff.tcl,$(2) $(3) netlist)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call $(1),flow/common/write_handoff.tcl,$(2) $(3) spef $(corner)) &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call $(1),flow/common/write_handoff.tcl,$(2) $(3) lib $(corner) $(mode)) &&)) true
+	$(foreach mode,$(HANDOFF_MODES),$(call $(1),flow/common/write_handoff.tcl,$(2) $(3) sdc $(mode)) &&) true
+endef
+
+.PHONY: handoff handoff-tile handoff-top handoff-gds-fails handoff-ports handoff-ports-fails port-timing-shifted
+
+handoff: handoff-tile handoff-top
+	cd $(HANDOFF_BUILD) && ls -l lidar_tile lidar_top
+
+handoff-tile: tile-gds
+	rm -rf $(HANDOFF_TILE)
+	mkdir -p $(HANDOFF_TILE)
+	cp $(TILE_BUILD)/final.gds $(HANDOFF_TILE)/lidar_tile.gds
+	$(call handoff_views,tile_session,$(TILE_BUILD)/final.odb,$(HANDOFF_TILE))
+
+# The top's GDS holds the tile's layout, merged by the flow; the check holds each copy to the
+# tile's own GDS.
+handoff-top: export TYPICAL_MACRO_LIBS = $(TOP_TYPICAL_MACRO_LIBS)
+handoff-top: top-gds
+	rm -rf $(HANDOFF_TOP)
+	mkdir -p $(HANDOFF_TOP)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_blocks.py $(TOP_BUILD)/final.gds lidar_tile $(HANDOFF_TILE_COPIES) $(TILE_BUILD)/final.gds
+	cp $(TOP_BUILD)/final.gds $(HANDOFF_TOP)/lidar_top.gds
+	$(call handoff_views,top_session,$(TOP_BUILD)/final.odb,$(HANDOFF_TOP))
+
+# The bank register file is placed in the top with no layout, as the kit has none for it, and
+# the GDS check must fail on it.
+handoff-gds-fails: top-gds
+	mkdir -p $(HANDOFF_BUILD)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_blocks.py $(TOP_BUILD)/final.gds fakeregfile_128x64 32 \
+	  > $(HANDOFF_BUILD)/gds_fails.txt; test $$? -eq 1
+	grep "^GDS fault: fakeregfile_128x64 has no layout" $(HANDOFF_BUILD)/gds_fails.txt
+
+# PORT TIMING
+# Each level's ports timed on its routed database and on its functional Liberty model, at the
+# slow and fast corners; an arc more than PORT_TOLERANCE_PS apart fails.
+PORT_BUILD := $(HANDOFF_BUILD)/ports
+PORT_CORNERS := slow fast
+PORT_TOLERANCE_PS := 3.0
+
+# $(call port_check,SESSION,LEVEL,DATABASE,LIBERTY,CORNER,TAG)
+define port_check
+	mkdir -p $(PORT_BUILD)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/port_timing.py wrapper $(4) $(2) $(PORT_BUILD)/$(2)_$(5)$(6)_wrapper.v
+	$(call $(1),scripts/port_timing.tcl,layout $(3) $(5) $(PORT_BUILD)/$(2)_$(5)_layout.txt)
+	$(call $(1),scripts/port_timing.tcl,model $(4) $(PORT_BUILD)/$(2)_$(5)$(6)_wrapper.v $(5) $(PORT_BUILD)/$(2)_$(5)$(6)_model.txt)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/port_timing.py compare $(2) $(5) $(PORT_TOLERANCE_PS) \
+	  $(PORT_BUILD)/$(2)_$(5)_layout.txt $(PORT_BUILD)/$(2)_$(5)$(6)_model.txt > $(PORT_BUILD)/$(2)_$(5)$(6).txt; \
+	  status=$$?; cat $(PORT_BUILD)/$(2)_$(5)$(6).txt; exit $$status
+endef
+
+PORT_CASES := $(foreach level,lidar_tile lidar_top,$(foreach corner,$(PORT_CORNERS),$(level)_$(corner)))
+
+port-timing-lidar_tile_%:
+	$(call port_check,tile_session,lidar_tile,$(TILE_BUILD)/final.odb,$(HANDOFF_TILE)/lidar_tile_func_$*.lib,$*,)
+
+port-timing-lidar_top_%:
+	$(call port_check,top_session,lidar_top,$(TOP_BUILD)/final.odb,$(HANDOFF_TOP)/lidar_top_func_$*.lib,$*,)
+
+# Every level and corner is compared on views written afresh; the target fails after them if
+# any failed or gave no verdict.
+handoff-ports: handoff
+	rm -f $(addprefix $(PORT_BUILD)/,$(addsuffix .txt,$(PORT_CASES))) $(PORT_BUILD)/summary.txt
+	-$(MAKE) --no-print-directory -k $(addprefix port-timing-,$(PORT_CASES))
+	@for case in $(PORT_CASES); do \
+	  grep -h "^PORTS .* largest_gap_ps" $(PORT_BUILD)/$$case.txt 2>/dev/null || echo "PORTS $$case gave no verdict"; \
+	done > $(PORT_BUILD)/summary.txt
+	@cat $(PORT_BUILD)/summary.txt
+	@test $$(grep -c " PASS$$" $(PORT_BUILD)/summary.txt) -eq $(words $(PORT_CASES))
+
+# A model with one clock-to-output arc moved later (tests/cases/liberty_shifted_arc.txt) must
+# fail the comparison, on that port.
+handoff-ports-fails: handoff-tile
+	mkdir -p $(PORT_BUILD)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/port_timing.py shift $(HANDOFF_TILE)/lidar_tile_func_slow.lib \
+	  $(PROJECT_ROOT)/tests/cases/liberty_shifted_arc.txt $(PORT_BUILD)/lidar_tile_shifted.lib
+	@if $(MAKE) --no-print-directory port-timing-shifted; then \
+	  echo "handoff-ports-fails: the shifted arc passed"; exit 1; \
+	fi
+	grep "^PORTS gap: col_grant\[3\] clock-to-output late" $(PORT_BUILD)/lidar_tile_slow_shifted.txt
+	grep "^PORTS lidar_tile slow .* FAIL$$" $(PORT_BUILD)/lidar_tile_slow_shifted.txt
+
+port-timing-shifted:
+	$(call port_check,tile_session,lidar_tile,$(TILE_BUILD)/final.odb,$(PORT_BUILD)/lidar_tile_shifted.lib,slow,_shifted)
