@@ -136,37 +136,129 @@ Minimum delays are 0, so the block needs no minimum delay from the chip wiring.
 Hand-off views
 --------------
 
-Each level is delivered as the views below, written by make from a clean checkout.
+``make handoff`` writes the views of both levels from their routed databases into
+``build/handoff/lidar_tile/`` and ``build/handoff/lidar_top/``, afresh on every call
+(``make handoff-tile`` and ``make handoff-top`` write one level each). Integration
+places ``lidar_top`` and needs its views only. The tile's views are those that the top's
+own sign-off and flat timing read.
 
-.. list-table:: Hand-off views
+Each Liberty model is written in a session of its own, with one corner and one mode
+loaded. With several corners loaded, every model would get the slow corner's
+clock-to-output. The constraints are the mode's own files, as sign-off reads them, read
+without their port drivers, since the model would otherwise count the clock port's
+driving cell into every arc. The kit has one set of extraction rules, so the three SPEF
+files of a level hold the same wires.
+Sizes are those of the layouts built from commit 1680283.
+
+.. list-table:: Views of each level, written by ``make handoff``
    :header-rows: 1
 
    * - view
-     - ``lidar_top``
-     - ``lidar_tile``
+     - corner or mode
+     - file in ``build/handoff/LEVEL/``
+     - size, tile / top
+     - rests on
    * - GDS
-     - merged layout, tiles and macros included
-     - layout of the tile
+     - none
+     - ``LEVEL.gds``
+     - 29.0 / 146.6 MB
+     - the routed layout with the kit's cells. The top holds the tile's layout in its
+       eight copies, checked against the tile's own GDS, and an empty cell for each of
+       the 32 bank macros, whose kit has no layout
    * - LEF
-     - abstract with pins and supply pins
-     - abstract with pins on M5 and supply pins on M6
-   * - Liberty
-     - slow and fast timing views, written one corner a session
-     - slow and fast timing views, written one corner a session
+     - none
+     - ``LEVEL.lef``
+     - 0.11 / 14.4 MB
+     - the routed database: outline, signal pins on M5, obstructions over the whole
+       outline on every layer in use, and supply pins (tile: the M6 straps; top: the
+       whole grid up to the M9 bump pads)
    * - netlist
-     - routed Verilog netlist
-     - routed Verilog netlist
+     - none
+     - ``LEVEL.v``
+     - 2.5 / 3.9 MB
+     - the routed database, without taps, fillers and decaps
+   * - netlist with supply pins
+     - none
+     - ``LEVEL_supply.v``
+     - 3.1 / 5.0 MB
+     - the same, with ``VDD`` and ``VSS`` on every cell and on the module
    * - SPEF
-     - parasitics at the slow and fast corners
-     - parasitics at the slow and fast corners
+     - slow, typical, fast
+     - ``LEVEL_CORNER.spef``
+     - 19.4 / 45.1 MB each
+     - the routed wires, extracted with the kit's one set of rules
+   * - Liberty
+     - ``func`` and ``shift``, each at slow, typical and fast
+     - ``LEVEL_MODE_CORNER.lib``
+     - 1.8 / 13.3 MB each
+     - the routed netlist, its SPEF and the mode's constraints. The top's models take the
+       tile's functional models and the bank macro's typical-only view, derated by 10% at
+       the slow and fast corners
    * - SDC
-     - one file per mode, ``func`` and ``shift``
-     - one file per mode, ``func`` and ``shift``
+     - ``func`` and ``shift``
+     - ``LEVEL_MODE.sdc``
+     - 0.33 / 2.4 MB
+     - the mode's files as sign-off reads them (at the top, ``func`` with its case
+       analysis), with the register that stands for the mean clock arrival in this layout
 
-The Makefile target that writes the full set into ``build/handoff/``, one folder a
-level, is not written yet. Today make writes only the LEF and the slow and fast
-Liberty views of the placed tile, into ``build/tile/abstract/`` (``make
-tile-abstract``). The constraint files of each mode stand in ``flow/<level>/constraints/``.
+The SDC files time the block from its netlist and SPEF, as sign-off does. They name inner
+pins (the control clock's gate and the mean-arrival register), so they serve a flat or
+hierarchical run on the netlist, not a run on the Liberty model.
+
+The models' figures are below. Minimum period and insertion are read from the tables at no
+slew on the clock pin. Hold and clock-to-output are the port arcs as ``make handoff-ports``
+times them, with a ``BUFx2_ASAP7_75t_R`` driver on every input, ``clk`` included, and 4 fF on
+every output. The top's minimum period rests on the bank macro's typical-only view and is
+an estimate. No port arc of the top passes a bank: on the routed top, no timed path from an
+input or to an output goes through any of the 32 banks.
+
+.. list-table:: Figures of the functional models
+   :header-rows: 1
+
+   * - figure
+     - ``lidar_tile`` slow / typical / fast
+     - ``lidar_top`` slow / typical / fast
+   * - minimum period, ps
+     - 699.6 / 499.2 / 392.9
+     - 710.6 / 579.4 / 523.5 (estimate)
+   * - clock insertion, earliest to latest, ps
+     - 154.1-175.9 / 113.3-129.4 / 90.3-104.7
+     - 267.1-481.0 / 204.3-354.8 / 165.8-285.8
+   * - widest input hold, ps
+     - 136.9 / - / 84.4
+     - 363.4 / - / 224.4
+   * - latest clock-to-output at 4 fF, ps
+     - 424.2 / - / 216.1
+     - 1683.5 / - / 872.4
+
+The latest clock-to-output of the top is at ``scan_out``. Functional outputs leave by
+801.3 ps (``col_grant``) at the slow corner.
+
+Using the Liberty models
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The models hold the block's own 5% derates in their setup and hold arcs, but not in
+  their clock-to-output arcs. Time the instance with the chip's ``-cell_delay`` and
+  ``-net_delay`` derates, as for any cell, and with no ``-cell_check`` derate. Timed so,
+  the functional models agree with the routed layouts within 1.5 ps at every port, at the
+  slow and fast corners (``make handoff-ports``, recorded in Hand-off views of both
+  levels).
+- Choose the model of the chip's mode. The two modes of ``lidar_top`` have the same pins
+  and, at the slow corner, agree at every port arc but two. Only the ``shift`` models have
+  setup arcs at ``scan_in``, which the functional mode does not time, and in ``shift`` the
+  setup arcs of ``rst_core_n`` and ``rst_ctrl_n`` are 3 to 5 ps longer, since test mode
+  takes the reset pins straight to the registers. The two modes of ``lidar_tile`` agree at
+  every port arc there.
+- The arcs relate every port to ``clk``, including ``ctrl_phase`` and the ``axil_``
+  ports. The block drives and samples the ``axil_`` ports on every second core edge only,
+  marked by ``ctrl_phase``, which no Liberty arc can express. Time those paths at the chip
+  as two-cycle paths (``set_multicycle_path -setup 2`` and ``-hold 1``), as the master's
+  clock enable allows.
+- The functional model of the top keeps the late clock-to-output arcs of ``scan_out``,
+  whose setup the functional mode does not time, because the model leaves out exceptions
+  with ``-to``. Its latest arc there is 1683.5 ps at the slow corner, longer than the core
+  period, so the chip's functional constraints must take the setup of paths from
+  ``scan_out`` off, as the block's own do.
 
 Power pins and bumps
 --------------------
@@ -187,13 +279,17 @@ What is estimated
   which has a typical corner only. Every power figure that includes the macros is an
   estimate, and the power reports list macro power apart.
 - Macro timing also rests on that typical view, derated by 10% at the slow and fast
-  corners.
+  corners. The top's Liberty models carry it, so their minimum period is an estimate.
+  Their port arcs pass no macro.
 - Cell counts, areas and the die size in the design plan are planned figures, to be
   replaced by measured ones.
 
 Status
 ------
 
-The block is at the trial-netlist stage. Sign-off has not run at either level, and no
-figure in these notes has been measured on a routed layout. The block is not signed
-off, and the hand-off views are not yet for tape-out use.
+Both levels are routed to GDS from the frozen RTL, and their views are written from those
+layouts. The tile is signed off. The top is not: its sign-off passes every check but
+mutants, and flat timing across the hierarchy misses hold on input ports by up to 7.2 ps.
+The bank macros have no layout in the kit, so the top's GDS holds an empty cell for each,
+and the chip must merge the memory's own layout before any physical check. Until then the
+views are not for tape-out use.
