@@ -10,7 +10,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_TILE_COPIES := 8
 
-# The typical corner is none of the flow's corners; at the top its macro views are named here.
+# The typical corner is none of the flow's corners, so the top's macro views for it are named here.
 TOP_TYPICAL_MACRO_LIBS = $(TILE_ABSTRACT)/lidar_tile_typical.lib $(BANK_LIB)
 
 # $(call handoff_views,SESSION,DATABASE,FOLDER)
@@ -34,10 +34,10 @@ handoff-tile: tile-gds
 	cp $(TILE_BUILD)/final.gds $(HANDOFF_TILE)/lidar_tile.gds
 	$(call handoff_views,tile_session,$(TILE_BUILD)/final.odb,$(HANDOFF_TILE))
 
-# The top's GDS holds the tile's layout, merged by the flow; the check holds each copy to the
-# tile's own GDS.
+# The top's GDS holds the tile's layout, merged by the flow, and the check holds each copy to
+# the tile's own GDS. The tile's abstracts come first, as the top's synthesis reads them.
 handoff-top: export TYPICAL_MACRO_LIBS = $(TOP_TYPICAL_MACRO_LIBS)
-handoff-top: top-gds
+handoff-top: tile-views top-gds
 	rm -rf $(HANDOFF_TOP)
 	mkdir -p $(HANDOFF_TOP)
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/gds_blocks.py $(TOP_BUILD)/final.gds lidar_tile $(HANDOFF_TILE_COPIES) $(TILE_BUILD)/final.gds
