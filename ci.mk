@@ -111,7 +111,8 @@ check-stage-fails:
 # Runs outside CI: the whole sign-off of the tile, then of the top, then the checks that
 # the sign-off command does not make. Each step runs; the target fails if any failed.
 SIGNOFF_STEPS := tile-signoff top-signoff top-hold-gap tile-scan-shift top-scan-shift tile-shares top-shares \
-  xcheck power-reports flat-timing tile-equivalence top-equivalence
+  xcheck power-reports flat-timing tile-equivalence top-equivalence handoff-ports handoff-ports-fails \
+  handoff-gds-fails
 
 .PHONY: signoff
 signoff:
