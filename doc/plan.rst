@@ -227,9 +227,14 @@ Core signals that the control domain reads change only in the core cycle that en
 a control edge. Core logic acts on a control signal once, in the core cycle after a
 control edge.
 
-The top tree drives each tile clock pin early by the insertion delay of the tile,
-read from its Liberty view, so that tile registers and top registers see the clock at
-about the same time. The macro clock pins, behind their read and write gates, are
+The tree builder sees each tile clock pin as a leaf, so without help the tile
+registers would be clocked one tile insertion delay after the pin, about 20 ps (fast)
+and 33 ps (slow) ahead of the top registers. Flat, that moves the mean arrival that
+port budgets count from, and the input ports missed hold by up to 7.2 ps (flat timing
+run 02). After the tree is built, each tile clock pin therefore gets ``BUFx4f`` stages
+until the tile registers, at the insertion delay of the routed tile's own tree, reach
+the mean arrival of the top registers at the fast corner (section Tile clock balance
+and hold margins). The macro clock pins, behind their read and write gates, are
 balanced ahead of the bank registers, which also covers the 50 ps hold of the macro
 inputs. Before the tree is built the macro clock pins are taken off the clock net and
 joined to the register tree afterwards, so that the tree builder does not put them on
@@ -629,6 +634,49 @@ pin.
   tile counts the driving cell of its clock port into every arc (about 25 ps). We
   write the tile views from a constraint file without driving cells, and a flat timing
   script of the project times both levels together.
+
+Tile clock balance and hold margins
+-----------------------------------
+
+The tile views report the insertion delay of the routed tile on its extracted wires:
+on average 101.4 ps early and 120.5 ps late at the fast corner, and 179.9 ps and
+218.4 ps at the slow corner. After the tree, the top adds one ``BUFx4f`` stage of
+about 10 ps at a time ahead of each tile clock pin until the tile registers are less
+than half a stage short of the top's mean arrival at the fast corner. Tiles 2 and 4,
+whose pins the tree reaches earliest, take two stages and the others one (run
+top-11). The slow corner is reported beside it and is not balanced on its own.
+
+Measured flat on the layout of run top-11, the tile and top registers now see the
+clock at the same mean time:
+
+.. list-table:: Mean clock arrival at the registers, flat (ps)
+   :header-rows: 1
+
+   * - corner
+     - tiles, early / late
+     - top, early / late
+   * - fast
+     - 238.7 / 277.3
+     - 241.6 / 282.6
+   * - slow
+     - 397.3 / 467.5
+     - 397.2 / 468.5
+
+Hold at the tile column inputs is padded at the top, by 0 to 3 buffers a pin, since
+the tile's own repair pads only 32 of its input paths and its views carry no clock
+uncertainty (a view written with the uncertainty at zero had the same hold arcs). Each
+path is therefore padded once. Moving that padding next to the capture registers, by a
+negative minimum input delay in the tile, would pad all eight copies for the worst
+position and raise the count, so we keep it at the top.
+
+The flow repairs hold with a margin of 10 ps before routing, but detailed routing moves
+a few paths below it. After routing, a hold ECO times each mode alone at the fast
+corner, as sign-off does, on its own extraction with the platform's via resistances,
+and gives every endpoint under 3 ps one ``BUFx2`` (run top-11: 20 endpoints). The 3 ps
+covers the largest gap that we measured between this timing and the sign-off's
+parasitics on the same layout, +1.23 ps (func) and +1.30 ps (shift) over the worst 50
+fast-corner endpoints, and ``make signoff`` fails if a later layout widens the gap past
+the margin.
 
 Known risks and what we do
 --------------------------
