@@ -4,36 +4,16 @@
 # cases are held to their share of the full load.
 # usage: tclsh ratios.tcl FULL_FOLDER ONE_TILE_FOLDER IDLE_FOLDER [IDLE_AMBIENT_FOLDER]
 
-proc read_pairs {file} {
-  if {![file exists $file]} {
-    error "missing $file"
-  }
-  set pairs {}
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {[llength $line] >= 2} {
-      dict set pairs [lindex $line 0] [lrange $line 1 end]
-    }
-  }
-  close $channel
-  return $pairs
-}
+source [file join [file dirname [info script]] cases.tcl]
 
 proc read_case {folder} {
   set top [read_pairs $folder/top.txt]
   set source [read_pairs $folder/source.txt]
   set tiles 0.0
-  set count 0
   set annotated 100.0
-  set channel [open $folder/tiles.txt]
-  while {[gets $channel line] >= 0} {
+  foreach line [read_tiles $folder/tiles.txt 8] {
     set tiles [expr {$tiles + [dict get $line total_mw]}]
     set annotated [expr {min($annotated, [dict get $line annotated_pct])}]
-    incr count
-  }
-  close $channel
-  if {$count != 8} {
-    error "$folder/tiles.txt holds $count tiles, not 8"
   }
   if {[dict get $top banks] != 32} {
     error "$folder/top.txt counts [dict get $top banks] banks, not 32"
