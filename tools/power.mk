@@ -47,13 +47,19 @@ power_env = PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.
   POWER_SCOPE=lidar_tb/dut POWER_TILES=8 POWER_BANK_FLOOR_MW=$(POWER_BANK_FLOOR_MW)
 power_session = cd $(PROJECT_ROOT) && $(power_env) $(1) $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit $(2)
 
-.PHONY: power-reports power-snapshot power-ratios power-ratios-fails $(addprefix power-case-,$(POWER_CASES))
+.PHONY: power-reports power-snapshot power-tables power-ratios power-ratios-fails \
+  $(addprefix power-case-,$(POWER_CASES))
 
 # The snapshot is taken again first, so that no report rests on databases older than the build's.
+# Tables and ratios both run, and the target fails if either failed.
 power-reports:
 	$(MAKE) --no-print-directory power-snapshot
 	$(MAKE) --no-print-directory $(addprefix power-case-,$(POWER_CASES))
-	$(MAKE) --no-print-directory power-ratios
+	status=0; \
+	for step in power-tables power-ratios; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
 
 # SNAPSHOT
 # The databases are copied first, so that a layout run in progress can't mix two
@@ -116,6 +122,12 @@ power-sessions-$(1):
 	cat $(POWER_BUILD)/$(1)/top.txt $(POWER_BUILD)/$(1)/tiles.txt
 endef
 $(foreach case,$(POWER_CASES),$(eval $(call power_case,$(case))))
+
+# TABLES
+# By level, tile and group for each case.
+power-tables:
+	cd $(PROJECT_ROOT) && tclsh scripts/power/tables.tcl $(addprefix $(POWER_BUILD)/,$(POWER_CASES)) \
+	  > $(POWER_BUILD)/tables.txt 2>&1; status=$$?; cat $(POWER_BUILD)/tables.txt; exit $$status
 
 # RATIOS
 power-ratios:
