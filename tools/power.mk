@@ -47,16 +47,16 @@ power_env = PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.
   POWER_SCOPE=lidar_tb/dut POWER_TILES=8 POWER_BANK_FLOOR_MW=$(POWER_BANK_FLOOR_MW)
 power_session = cd $(PROJECT_ROOT) && $(power_env) $(1) $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit $(2)
 
-.PHONY: power-reports power-snapshot power-tables power-ratios power-ratios-fails \
-  $(addprefix power-case-,$(POWER_CASES))
+.PHONY: power-reports power-snapshot power-tables power-ratios power-ratios-fails power-ir power-ir-limit \
+  power-ir-fails $(addprefix power-case-,$(POWER_CASES))
 
 # The snapshot is taken again first, so that no report rests on databases older than the build's.
-# Tables and ratios both run, and the target fails if either failed.
+# Tables, ratios and the drop all run, and the target fails if any failed.
 power-reports:
 	$(MAKE) --no-print-directory power-snapshot
 	$(MAKE) --no-print-directory $(addprefix power-case-,$(POWER_CASES))
 	status=0; \
-	for step in power-tables power-ratios; do \
+	for step in power-tables power-ratios power-ir; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -68,6 +68,7 @@ power-snapshot:
 	@test -n "$(POWER_TOP_STAGE)" || { echo "power-snapshot: no top database under $(POWER_TOP_BUILD)"; exit 1; }
 	mkdir -p $(POWER_BUILD)
 	cp $(POWER_TOP_BUILD)/$(POWER_TOP_STAGE).odb $(POWER_BUILD)/lidar_top.odb
+	cp $(POWER_TOP_BUILD)/$(POWER_TOP_STAGE).def $(POWER_BUILD)/lidar_top.def
 	cp $(POWER_TILE_DB) $(POWER_BUILD)/lidar_tile.odb
 	cp $(POWER_TILE_NETLIST) $(POWER_BUILD)/lidar_tile.v
 	cp $(POWER_TILE_SPEF) $(POWER_BUILD)/lidar_tile.spef
@@ -144,3 +145,43 @@ power-ratios-fails:
 	cd $(PROJECT_ROOT) && ! tclsh scripts/power/ratios.tcl $(addprefix $(POWER_BUILD)/,full one_tile gates_open)
 
 $(eval $(call power_case,gates_open))
+
+# STATIC DROP AT 1.25 TIMES FULL-LOAD POWER
+# Each cell's power from the full-load case, scaled, stands in for the analysis's own
+# at each level: the tile alone from its M6 pins, once for each tile instance, and the
+# top from the bump pads of its sign-off configuration, with the tiles at their
+# scaled power. Both rails, at the typical corner's supply.
+POWER_IR_SCALE ?= 1.25
+POWER_IR_LIMIT_PCT ?= 3.0
+POWER_IR_VOLTS ?= 0.7
+POWER_IR := $(POWER_BUILD)/ir
+
+power_ir_env = IR_SCALE=$(POWER_IR_SCALE) IR_VOLTS=$(POWER_IR_VOLTS) POWER_SAIF=$(POWER_BUILD)/full/activity.saif
+power_top_drop = $(call power_session,$(power_ir_env) POWER_TOP_DB=$(POWER_BUILD)/lidar_top.odb POWER_TOP_SDC=$(POWER_TOP_SDC) \
+  POWER_TOP_PARASITICS=$(POWER_TOP_PARASITICS) POWER_CASE=$(POWER_BUILD)/full IR_SOURCES=$(1) \
+  IR_ROUTE_HOOK=flow/top/final_report_setup.tcl POWER_OUT=$(2),scripts/power/top_drop.tcl) \
+  > $(2)/top_session.log 2>&1 || { tail -20 $(2)/top_session.log; exit 1; }
+
+power-ir:
+	test -s $(POWER_BUILD)/full/tiles.txt -a -s $(POWER_BUILD)/full/activity.saif
+	rm -rf $(POWER_IR)
+	mkdir -p $(POWER_IR)/sources
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/power_sources.py $(POWER_BUILD)/lidar_top.def signoff/lidar_top.toml \
+	  --check --vsrc $(POWER_IR)/sources --volts $(POWER_IR_VOLTS)
+	$(call power_session,$(power_ir_env) POWER_TILE_DB=$(POWER_BUILD)/lidar_tile.odb POWER_TILE_SDC=$(POWER_BUILD)/lidar_tile.sdc \
+	  POWER_TILE_SPEF=$(POWER_BUILD)/lidar_tile.spef POWER_OUT=$(POWER_IR),scripts/power/tile_drop.tcl) \
+	  > $(POWER_IR)/tile_session.log 2>&1 || { tail -20 $(POWER_IR)/tile_session.log; exit 1; }
+	$(call power_top_drop,$(POWER_IR)/sources,$(POWER_IR))
+	$(MAKE) --no-print-directory power-ir-limit
+
+power-ir-limit:
+	cd $(PROJECT_ROOT) && tclsh scripts/power/drop_limit.tcl $(POWER_IR_SCALE) $(POWER_IR_LIMIT_PCT) \
+	  $(POWER_IR)/tile.txt $(POWER_IR)/top.txt > $(POWER_IR)/limit.txt 2>&1; status=$$?; cat $(POWER_IR)/limit.txt; exit $$status
+
+# The top fed from one VDD and one VSS bump at its west end must fail the limit.
+power-ir-fails:
+	rm -rf $(POWER_BUILD)/ir_west
+	mkdir -p $(POWER_BUILD)/ir_west
+	$(call power_top_drop,$(PROJECT_ROOT)/tests/cases/ir_west_bumps,$(POWER_BUILD)/ir_west)
+	cd $(PROJECT_ROOT) && ! tclsh scripts/power/drop_limit.tcl $(POWER_IR_SCALE) $(POWER_IR_LIMIT_PCT) \
+	  $(POWER_IR)/tile.txt $(POWER_BUILD)/ir_west/top.txt
