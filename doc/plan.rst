@@ -387,6 +387,34 @@ That is above the 2.0 mW floor of the requirements, so the Liberty figure binds.
 draws about 7.5 mW and the others nothing. Macro power is excluded from the
 standard-cell ratios above.
 
+``make power-reports`` gives each case by level (the top's own cells and the eight tiles),
+by tile instance and by group (clock tree, registers, logic, macros). On the final top
+(power run 03) it measured:
+
+.. list-table:: Measured power, typical corner
+   :header-rows: 1
+
+   * - case
+     - standard cells
+     - of full load
+     - clock tree / registers / logic
+     - macros (estimate)
+   * - full load
+     - 88.93 mW (top 12.46, tiles 76.48)
+     - 100%
+     - 22.85 / 48.51 / 17.58 mW
+     - 124.69 mW, 3.9 mW a bank
+   * - one tile
+     - 16.24 mW
+     - 18.26% (limit 30%)
+     - 6.74 / 7.15 / 2.34 mW
+     - 19.11 mW
+   * - idle
+     - 5.49 mW
+     - 6.17% (limit 15%)
+     - 4.25 / 1.02 / 0.22 mW
+     - 4.12 mW
+
 Tile floorplan
 --------------
 
@@ -540,6 +568,38 @@ A hardened block drops about 0.2% inside itself in this kit, so 0.3% leaves the 
 small margin. The top carries the bumps and the macros, and gets the rest. The macros
 alone give about 1.1 W/mm2 over the die at full load (estimate), which makes the top
 share the tightest budget of the plan.
+
+Sign-off takes the power of the whole workload run, whose idle and readout phases bring it
+below full load (3.13 mW a tile against 9.6 mW). So ``make power-reports`` also solves both
+grids at 1.25 times full-load power: each cell's power from the full-load activity, times
+1.25, replaces the grid analysis's own, the tile fed at its M6 pins and the top at its bumps
+with each tile at its own scaled power. It fails where the worst tile and the worst top pin
+add up to more than 3% on a rail.
+
+.. list-table:: Measured drop at 1.25 times full-load power
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share at 1.25 times
+   * - tile, worst of eight instances
+     - 0.395%
+     - 0.394%
+     - 0.375%
+   * - top (estimate, from bank power)
+     - 0.980%
+     - 0.882%
+     - 2.625%
+   * - sum (estimate)
+     - 1.375%
+     - 1.276%
+     - 3%
+
+The figures are those of the run record Static drop at 1.25 times full-load power, on the
+layout of power run 03. The tile reads 0.02 points over its share, at clock leaf buffers
+that switch in every cycle, and 0.316% at full load. The top leaves 1.6 points, so the sum
+holds the requirement and we keep the shares that sign-off checks.
 
 Timing budgets
 --------------
