@@ -58,7 +58,6 @@ Sizes
      - 195,478
      - eight routed tiles and the placed top
    * - histogram macros
-   * - histogram macros
      - 32
      - ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits), ``COLS_PER_TILE / 4``
        banks a tile
