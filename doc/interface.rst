@@ -366,6 +366,23 @@ register serves all seven counters, so the high half must be read before the low
 half of another counter. A clear and an
 increment in the same cycle leave the counter at zero.
 
+Each counter counts an event in a fixed cycle after the cycle n of its strobe, and
+a read performed in a later cycle includes it.
+
+.. list-table:: Cycle in which an event is counted
+   :header-rows: 1
+
+   * - counters
+     - cycle
+   * - strobes, overruns
+     - n+2
+   * - collisions, code errors
+     - n+3
+   * - filtered
+     - n+12
+   * - out of range, lane overflows
+     - n+13
+
 Tile ports
 ----------
 
@@ -419,8 +436,9 @@ timing and for verification at the tile's boundary.
 Tile timing
   A taken strobe in cycle 0 is captured at the end of cycle 0, decoded in cycle 1,
   held in its column's coincidence slot in cycles 3 to 10, binned in cycle 11, and
-  written into its lane FIFO no earlier than the end of cycle 12. Each lane FIFO
-  holds 16 events. Up to C/2 events may enter a lane in one cycle, in ascending
+  written into its lane FIFO at the end of cycle 12. Each lane FIFO holds 16 events,
+  and ``evN_valid`` is high with the oldest in ``evN_data`` in every cycle in which
+  the FIFO holds one. Up to C/2 events may enter a lane in one cycle, in ascending
   column order. The room counts entries free at the start of the cycle; events that
   do not fit are dropped, highest columns first, and counted as lane overflows. An
   event leaves when ``evN_valid`` and ``evN_ready`` are both high. Events of one
@@ -432,6 +450,15 @@ Tile timing
   A read returns ``cfg_rvalid`` high with ``cfg_rdata`` in cycle n+2. A request may
   come in every cycle. A write followed by a read of the same register in the next
   cycle returns the new value. A write has no response.
+
+Tile reset
+  A cycle with ``rst_n`` low is a reset cycle of the tile. A strobe in a reset cycle
+  is granted and not taken, and a ``cfg_`` request in a reset cycle is ignored. Both
+  are taken again from the first cycle with ``rst_n`` high. The tile's registers
+  clear from the second reset cycle on, so with ``rst_n`` falling in cycle r,
+  ``evN_valid``, ``cfg_rvalid`` and ``busy`` are low from cycle r+2 until new strobes
+  or reads are taken after the reset. Events, settings and counts from before the
+  reset are lost. A read requested in cycle r-1 is still answered in cycle r+1.
 
 Clocks, resets and modes
 ------------------------
