@@ -79,3 +79,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement; the RTL ties scan_out low"
+
+# TILE BENCH
+# Cases that the top's ports cannot reach: a stalled lane, a counter clear against an
+# increment, and strobes at the edges of a reset.
+[[extra_bench]]
+top = "lidar_tile_tb"
+files = ["tb/lidar_model_pkg.sv", "tb/tile/lidar_tile_tb.sv"]
+inc = ["tb/tile"]
+timescale = "1ns/1ps"
+plusargs = ["+test=overflow", "+test=clear", "+test=reset_edge"]
