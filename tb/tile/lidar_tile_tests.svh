@@ -56,7 +56,7 @@ endfunction
 
 // LANE OVERFLOW
 // Lane 0 stalls while lane 1 flows; then the room of a cycle against a read in it; then both
-// lanes under random back-pressure.
+// lanes under random back-pressure, and a read of every register address.
 task automatic test_overflow();
   longint start;
   longint overflows_before;
@@ -113,6 +113,12 @@ task automatic test_overflow();
            value[CNT_STROBES], value[CNT_OVERRUNS], value[CNT_FILTERED], value[CNT_OVERFLOWS], delivered);
   if (value[CNT_OVERFLOWS] < 20)
     fail("bench: too few lane overflows under random back-pressure");
+
+  // every address, with the counters full: unmapped ones read zero
+  start = cycle + 1;
+  for (int addr = 0; addr < 256; addr++)
+    request(start + addr, 0, addr);
+  wait_until(start + 260);
 endtask
 
 // COUNTER CLEAR AGAINST AN INCREMENT
