@@ -141,6 +141,17 @@ module histogram_bank
     .wmask (wmask)
   );
 
+  // ASSERTIONS
+  engine_gate_closed : assert property (@(posedge clk) disable iff (scan_en)
+    rst_n && !event_incoming && !event_valid && !s0_valid_q |=> !enable_q);
+
+  // macro clocks only with an access
+  read_clock_on_read : assert property (@(posedge clk) disable iff (scan_en)
+    ren |-> s0_valid_q || read_valid);
+
+  write_clock_on_write : assert property (@(posedge clk) disable iff (scan_en)
+    wen |-> s1_valid_q || clear_valid);
+
   assign rdata = macro_rdata;
   assign busy = s0_valid_q || s1_valid_q;
 

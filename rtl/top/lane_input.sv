@@ -73,6 +73,10 @@ module lane_input
     slot_q <= event_bin[1:0];
   end
 
+  // ASSERTIONS
+  lane_gate_closed : assert property (@(posedge clk) disable iff (scan_en)
+    rst_n && !ev_valid |=> !enable_q);
+
   assign ev_ready = ready_q;
   assign valid = valid_q;
   assign bank = bank_q;

@@ -419,6 +419,14 @@ module lidar_top
         .rdata          (bank_rdata[b*WORD_W +: WORD_W]),
         .busy           (engine_busy[k*BANKS_PER_TILE + b])
       );
+
+      // After a cycle in which the lane offered an event its register is clocked, and the
+      // bank sees an event only if one for it was taken then. The engine's gate opens on
+      // that take, so no event reaches a closed engine. The check waits for the reset pin,
+      // since the lane register keeps its start value until the reset clears it.
+      bank_event_taken : assert property (@(posedge clk) disable iff (scan_en || !rst_core_n)
+        $past(ev_valid[LANE]) && tile_rst_n[k] && !(lane_take[LANE] && lane_take_bank[LANE] == 2'(b))
+        |=> !u_bank.event_valid);
     end
   end
 

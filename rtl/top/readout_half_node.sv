@@ -79,6 +79,13 @@ module readout_half_node
     end
   end
 
+  // ASSERTIONS
+  // After a cycle without reset, command or word the node has no work, unless a command
+  // arrives.
+  half_gate_closed : assert property (@(posedge clk) disable iff (scan_en)
+    rst_n && !cmd_half && tile_valid_q == '0 && tile_clear_read == '0 && tile_data_valid == '0 && !data_valid_q
+    |=> cmd_half || !enable_q);
+
   assign tile_valid = tile_valid_q;
   assign tile_sweep = sweep_q;
   assign tile_bank = bank_q;

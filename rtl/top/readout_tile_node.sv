@@ -80,6 +80,11 @@ module readout_tile_node
     end
   end
 
+  // ASSERTIONS
+  // After a cycle without reset, command, read or word the node has no work.
+  node_gate_closed : assert property (@(posedge clk) disable iff (scan_en)
+    rst_n && !incoming && !cmd_valid && read_valid_q == '0 && !clear_read_q |=> !enable_q);
+
   assign read_valid = read_valid_q;
   assign read_addr = read_addr_q;
   assign clear_valid = clear_valid_q;
