@@ -494,6 +494,46 @@ Modes
   ``test_mode`` = 1, every clock gate is open, and every chain shifts on
   ``clk_shift``. In functional use both inputs must be tied low.
 
+Clock gating
+  The idle power limit rests on the clock gates of the top, and a histogram macro
+  may be clocked only in a cycle with an access. Each readout node, lane input
+  register, bank engine and macro clock pin therefore has a gate of its own. A gate
+  that is open in cycle n passes the edge that ends cycle n. In functional mode
+  every gate below is closed in each cycle in which its unit has no work, as the
+  table defines it. A core reset in cycle n-1 is work for the nodes, lane registers
+  and engines, so that the reset reaches the registers behind their gates.
+
+.. list-table:: Gated units of the top and the cycles without work
+   :header-rows: 1
+
+   * - unit
+     - no work in cycle n
+   * - readout node of a tile
+     - in cycle n-1 the sequencer sent the tile no command, and the node received
+       no command, had no read in flight and announced no word
+   * - readout node of a half
+     - no command for the half arrives in cycle n, and in cycle n-1 none arrived,
+       the node held no command and no word, and no tile node of the half
+       announced or offered a word
+   * - lane input register
+     - the tile's lane offered no event (``evN_valid`` low) in cycle n-1
+   * - bank engine
+     - in cycle n-1 no event for the bank entered the lane register or stood in it,
+       and the engine's read stage was empty
+   * - macro ``rclk`` of a bank
+     - in cycle n the engine's read stage is empty and the readout reads no word of
+       the bank
+   * - macro ``wclk`` of a bank
+     - in cycle n the engine's write stage is empty and neither readout nor sweep
+       clears a word of the bank
+
+Event offered to a bank engine
+  When a lane offered an event in cycle n-1, its input register is clocked at the
+  end of cycle n, and in cycle n+1 it offers a bank an event only if it took one for
+  that bank in cycle n. So every event that reaches a bank engine entered the lane
+  register in the cycle before, and the engine's gate, which opens on that entry, is
+  open for it.
+
 Where requests meet
 -------------------
 
