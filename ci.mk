@@ -4,8 +4,9 @@
 CI_LOG := $(BUILD_ROOT)/ci
 # The project keeps one list of open items, in tb/ or in signoff/.
 PENDING := $(or $(firstword $(wildcard signoff/pending tb/pending)),/dev/null)
-CI_STEPS := tile-function top-function tile-flow top-flow tile-floorplan-check top-floorplan-check \
-  tile-early-check top-early-check tile-scan top-scan four-state tile-equivalence top-equivalence
+CI_STEPS := tile-function top-function column-sizes tile-flow top-flow tile-floorplan-check \
+  top-floorplan-check tile-early-check top-early-check tile-scan top-scan four-state tile-equivalence \
+  top-equivalence
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -36,12 +37,44 @@ ci-tile-function:
 ci-top-function:
 	$(SIGNOFF_EXE) run signoff/lidar_top.toml --only lock,design,bench,coverage,mutants
 
+ci-column-sizes: column-sizes column-sizes-fails
+
+# SUPPORTED SIZES
+# COLS_PER_TILE is a package constant, which no parameter override reaches, so each size is
+# elaborated from a copy of the package with the value set. Kit cells are boxes of their Liberty.
+SIZE_BUILD = $(BUILD_ROOT)/sizes
+SIZE_RTL = $(filter-out rtl/common/lidar_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/macro/*.sv rtl/tile/*.sv rtl/top/*.sv)))
+SIZE_TOPS := lidar_tile lidar_top
+ELABORATE_EXE ?= yosys
+
+# $(call elaborate,COLUMNS,TOP): one elaboration, logged in SIZE_BUILD/COLUMNS/TOP.log
+elaborate = rm -f $(SIZE_BUILD)/$(1)/$(2).log && mkdir -p $(SIZE_BUILD)/$(1) && \
+  sed 's/^\(  localparam int COLS_PER_TILE = \)[0-9][0-9]*;/\1$(1);/' rtl/common/lidar_pkg.sv > $(SIZE_BUILD)/$(1)/lidar_pkg.sv && \
+  grep -q '^  localparam int COLS_PER_TILE = $(1);' $(SIZE_BUILD)/$(1)/lidar_pkg.sv && \
+  $(ELABORATE_EXE) -q -l $(SIZE_BUILD)/$(1)/$(2).log \
+    -p 'read_liberty -lib $(slow_libs); read_slang --top $(2) $(SIZE_BUILD)/$(1)/lidar_pkg.sv $(SIZE_RTL)'
+
+.PHONY: column-sizes column-sizes-fails
+
+column-sizes:
+	@cd $(PROJECT_ROOT) && $(foreach columns,8 16,$(foreach top,$(SIZE_TOPS), \
+	  $(call elaborate,$(columns),$(top)) && echo "column-sizes: $(top) elaborates at $(columns) columns a tile" &&)) true
+
+# Both levels must stop at 12 columns, and on the RTL's own size check.
+column-sizes-fails:
+	@cd $(PROJECT_ROOT) && $(foreach top,$(SIZE_TOPS), \
+	  if $(call elaborate,12,$(top)) 2> /dev/null; then echo "column-sizes-fails: $(top) elaborated at 12 columns"; exit 1; fi; \
+	  grep 'rtl/.*/$(top).sv:[0-9:]* error: .*COLS_PER_TILE is 12, only 8 and 16 are supported' $(SIZE_BUILD)/12/$(top).log || \
+	    { echo "column-sizes-fails: $(top) stopped at 12 columns, but not on its own size check"; exit 1; }; \
+	  echo "column-sizes-fails: $(top) stopped at 12 columns, as it must";) true
+
 # FLOW: full size, as far as each level goes, held to slack, constraints and routing
 ci-tile-flow: tile-views
 	python3 scripts/check_stage.py lidar_tile $(TILE_BUILD)/reports/routed $(PENDING) $(TILE_REPORTS)/5_route_drc.rpt
 
-ci-top-flow: tile-views top-gds
+ci-top-flow: tile-views top-gds top-hold-gap-fails
 	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/routed $(PENDING) $(TOP_REPORTS)/5_route_drc.rpt
+	python3 scripts/check_stage.py lidar_top $(TOP_BUILD)/reports/eco $(PENDING) $(TOP_BUILD)/reports/eco/drc.rpt
 
 # FLOORPLAN AND SCAN TARGETS
 ci-tile-floorplan-check: tile-check
@@ -62,9 +95,9 @@ ci-top-scan: top-scan-shift top-shares
 ci-four-state: xcheck
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
-ci-tile-equivalence: tile-eqcheck
+ci-tile-equivalence: tile-equivalence
 
-ci-top-equivalence: top-eqcheck
+ci-top-equivalence: top-equivalence
 
 # OWN CHECKS SEEN TO FAIL ON BAD INPUTS
 check-stage-fails:
@@ -77,8 +110,9 @@ check-stage-fails:
 # SIGN-OFF OF EVERY LEVEL, WITH THE PROJECT'S OWN CHECKS
 # Runs outside CI: the whole sign-off of the tile, then of the top, then the checks that
 # the sign-off command does not make. Each step runs; the target fails if any failed.
-SIGNOFF_STEPS := tile-signoff top-signoff tile-scan-shift top-scan-shift tile-shares top-shares \
-  xcheck power-reports flat-timing tile-eqcheck top-eqcheck
+SIGNOFF_STEPS := tile-signoff top-signoff top-hold-gap tile-scan-shift top-scan-shift tile-shares top-shares \
+  xcheck power-reports flat-timing tile-equivalence top-equivalence handoff-ports handoff-ports-fails \
+  handoff-gds-fails
 
 .PHONY: signoff
 signoff:
