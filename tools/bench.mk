@@ -34,3 +34,46 @@ xcheck-broken:
 	mkdir -p $(BENCH_DIR)
 	cd $(PROJECT_ROOT) && $(call bench_sim,$(BROKEN_RTL) tb/xcheck_tb.sv --top xcheck_tb) > $(BENCH_DIR)/xcheck_broken.log 2>&1; \
 	grep -E 'XCHECK' $(BENCH_DIR)/xcheck_broken.log; grep -q 'XCHECK FAIL' $(BENCH_DIR)/xcheck_broken.log
+
+# TILE BENCH ON BROKEN RTL
+# Each patch in tests/cases breaks the tile in one case of the tile bench, whose run must fail.
+TILE_BENCH_RTL = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("designs/lidar_tile.json"))["files"]))')
+TILE_BENCH_BROKEN := tile_lane_room_after_read:overflow tile_counter_clear_then_count:clear \
+  tile_first_strobe_after_reset_refused:reset_edge
+
+.PHONY: tile-bench-fails
+
+tile-bench-fails:
+	@for item in $(TILE_BENCH_BROKEN); do \
+	  name=$${item%%:*}; run=$${item##*:}; copy=$(BENCH_DIR)/broken/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $$copy/; \
+	  patch -s -d $$copy -p1 < $(PROJECT_ROOT)/tests/cases/$$name.patch || exit 1; \
+	  (cd $$copy && $(call bench_sim,$(TILE_BENCH_RTL) tb/lidar_model_pkg.sv tb/tile/lidar_tile_tb.sv -Itb/tile --top lidar_tile_tb) \
+	    +test=$$run +period_ns=0.714) > $$copy.log 2>&1; \
+	  if [ "$$(tail -1 $$copy.log)" = "BENCH PASS" ] || ! grep -q '^ERROR cycle' $$copy.log; then \
+	    echo "$$name: test=$$run did not fail"; exit 1; fi; \
+	  echo "$$name: test=$$run failed, as it must: $$(grep -m1 '^ERROR cycle' $$copy.log)"; \
+	done
+
+# GATING ASSERTIONS SEEN TO FAIL
+# Each patch holds one clock gate of the top open, or offers a bank an event that no lane
+# took, in a copy of the RTL, as the top's surviving mutants do. The readout run passes on the
+# RTL as it stands and must stop on the assertion that names the patch.
+GATE_FAULTS := $(sort $(wildcard tests/cases/gate_faults/*.patch))
+GATE_FAULT_DIR = $(BENCH_DIR)/gate_faults
+
+.PHONY: gating-assertions-fail
+
+gating-assertions-fail:
+	@mkdir -p $(GATE_FAULT_DIR)
+	@cd $(PROJECT_ROOT) && if ! $(call bench_sim,$(BENCH_RTL) $(BENCH_FILES) --top lidar_tb) +test=readout +period_ns=0.714 \
+	  > $(GATE_FAULT_DIR)/clean.log 2>&1; then echo "gating-assertions-fail: the readout run fails on the RTL"; exit 1; fi
+	@cd $(PROJECT_ROOT) && for patch in $(GATE_FAULTS); do \
+	  name=$$(basename $$patch .patch); copy=$(GATE_FAULT_DIR)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p1 -d $$copy < $$patch || exit 1; \
+	  if $(call bench_sim,$(addprefix $$copy/,$(BENCH_RTL)) $(BENCH_FILES) --top lidar_tb) +test=readout +period_ns=0.714 \
+	    > $$copy.log 2>&1; then echo "gating-assertions-fail: $$name passed"; exit 1; fi; \
+	  if ! grep -q "\.$$name" $$copy.log; then echo "gating-assertions-fail: $$name stopped on another check"; exit 1; fi; \
+	  echo "gating-assertions-fail: $$name failed, as it must"; \
+	done
