@@ -6,7 +6,7 @@ CI_LOG := $(BUILD_ROOT)/ci
 PENDING := $(or $(firstword $(wildcard signoff/pending tb/pending)),/dev/null)
 CI_STEPS := tile-function top-function column-sizes tile-flow top-flow tile-floorplan-check \
   top-floorplan-check tile-early-check top-early-check tile-scan top-scan four-state tile-equivalence \
-  top-equivalence
+  top-equivalence bench-cases
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -38,6 +38,9 @@ ci-top-function:
 	$(SIGNOFF_EXE) run signoff/lidar_top.toml --only lock,design,bench,coverage,mutants
 
 ci-column-sizes: column-sizes column-sizes-fails
+
+# BENCH CASES: broken copies of the RTL that the gating assertions and the tile bench must catch
+ci-bench-cases: gating-assertions-fail tile-bench-fails
 
 # SUPPORTED SIZES
 # COLS_PER_TILE is a package constant, which no parameter override reaches, so each size is
@@ -128,26 +131,3 @@ signoff:
 	  fi; \
 	done
 	@test ! -s $(CI_LOG)/signoff-failed
-
-# GATING ASSERTIONS SEEN TO FAIL
-# Each patch holds one clock gate of the top open, or offers a bank an event that no lane
-# took, in a copy of the RTL, as the top's surviving mutants do. The readout run passes on the
-# RTL as it stands and must stop on the assertion that names the patch.
-GATE_FAULTS := $(sort $(wildcard tests/cases/gate_faults/*.patch))
-GATE_FAULT_DIR = $(BENCH_DIR)/gate_faults
-
-.PHONY: gating-assertions-fail
-
-gating-assertions-fail:
-	@mkdir -p $(GATE_FAULT_DIR)
-	@cd $(PROJECT_ROOT) && if ! $(call bench_sim,$(BENCH_RTL) $(BENCH_FILES) --top lidar_tb) +test=readout +period_ns=0.714 \
-	  > $(GATE_FAULT_DIR)/clean.log 2>&1; then echo "gating-assertions-fail: the readout run fails on the RTL"; exit 1; fi
-	@cd $(PROJECT_ROOT) && for patch in $(GATE_FAULTS); do \
-	  name=$$(basename $$patch .patch); copy=$(GATE_FAULT_DIR)/$$name; \
-	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
-	  patch -s -p1 -d $$copy < $$patch || exit 1; \
-	  if $(call bench_sim,$(addprefix $$copy/,$(BENCH_RTL)) $(BENCH_FILES) --top lidar_tb) +test=readout +period_ns=0.714 \
-	    > $$copy.log 2>&1; then echo "gating-assertions-fail: $$name passed"; exit 1; fi; \
-	  if ! grep -q "\.$$name" $$copy.log; then echo "gating-assertions-fail: $$name stopped on another check"; exit 1; fi; \
-	  echo "gating-assertions-fail: $$name failed, as it must"; \
-	done
