@@ -311,8 +311,8 @@ Clock gating
      - decode, slots, binning, lane FIFOs, counters, configuration
    * - top
      - engine, one a bank
-     - an event for the bank in the lane register or the engine, SWEEP, READOUT or
-       reset
+     - an event for the bank in the lane register or the engine, or reset (sweep and
+       readout reads go through the read clock gate)
      - engine stages, forwarding register
    * - top
      - read clock, one a bank
