@@ -39,7 +39,7 @@ xcheck-broken:
 # Each patch in tests/cases breaks the tile in one case of the tile bench, whose run must fail.
 TILE_BENCH_RTL = $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("designs/lidar_tile.json"))["files"]))')
 TILE_BENCH_BROKEN := tile_lane_room_after_read:overflow tile_counter_clear_then_count:clear \
-  tile_first_strobe_after_reset_refused:reset_edge
+  tile_first_strobe_after_reset_refused:reset_edge tile_row_rank_swap:overflow
 
 .PHONY: tile-bench-fails
 
