@@ -29,5 +29,5 @@ top-10,lidar_top,203c6cd,routed,5.3,0.0,0.9,0,0,50058.5,40586,832.90x105.84,tria
 top-10,lidar_top,203c6cd,signoff,,,-0.4,,,50058.5,,832.90x105.84,trial stopped: slack fails hold by 0.4 ps at one column input (FF); reverted to the top-09 layout
 top-11,lidar_top,8a9c9c8,routed,9.6,0.0,2.7,0,0,49744.9,37237,832.90x105.84,tile clock pins delayed by 1 or 2 BUFx4f sized from the routed tile's insertion delay; hold ECO after routing buffered 20 endpoints under 3 ps; 7361 hold buffers (2223 at tile inputs)
 top-11,lidar_top,8a9c9c8,signoff,15.8,0.0,2.1,0,0,49744.9,37197,832.90x105.84,28 checks pass; mutants open (25 of 30); record fails only on the cell area that the hold buffers raised; 35 minutes on 8 cores
-tile-10,lidar_tile,8a9c9c8,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,SIGNOFF PASS (28 checks) on the same layout with the tile bench as extra bench; mutants 29 of 30 counting it
+tile-10,lidar_tile,8a9c9c8,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,SIGNOFF PASS (28 checks) on the tile-09 layout rebuilt at this commit; mutants 86.7% (26 of 30); before the tile bench was added
 flat-03,both,8a9c9c8,flat,10.2,,1.0,,,,,,flat timing passes in every mode and corner on the top-11 layout; tile and top mean arrivals within 5 ps
