@@ -73,9 +73,10 @@ top_picture = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENRO
 top: top-place top-power-sources
 
 # SYNTHESIS
-# The tile and the bank register file enter as cells of their Liberty views.
+# The tile and the bank register file enter as cells of their Liberty views, so the tile's
+# views are made first unless TILE_ABSTRACT names another folder.
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOP_VIEWS) tools/synth.tcl tools/common.mk tools/top.mk
-top-synth: $(TOP_BANK_LEF)
+top-synth: $(TOP_BANK_LEF) $(if $(filter $(BUILD_ROOT)/tile/abstract,$(TILE_ABSTRACT)),tile-views)
 	@if $(STAMP) check $(TOP_STAMPS)/synth '$(SYNTH_DONT_USE) $(VT_LIST)' $(TOP_SYNTH_INPUTS); then \
 	  echo "top-synth: up to date"; \
 	else \
