@@ -14,7 +14,8 @@ are fixed in the interface specification as now written.
 
 Each row names the bench run (``test=...``) or the flow run that covers it. The
 status gives the result of the last run, with the commit of the RTL that it ran on.
-All twelve bench runs pass on the RTL at commit 203c6cd.
+All twelve bench runs pass on the RTL at commit 8975963, the commit of release 1.0, whose
+netlists equal those of the RTL frozen at 203c6cd.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -99,7 +100,7 @@ All twelve bench runs pass on the RTL at commit 203c6cd.
        condition. The neighbor slots have a gate of their own, so a neighbor strobe
        wakes nothing.
      - ``test=one_tile`` and its partial-load power report
-     - fixed; ``test=one_tile`` passes, and one tile active reads 18.4% of full-load standard-cell power on the routed design
+     - fixed; ``test=one_tile`` passes, and one tile active reads 18.26% of full-load standard-cell power on the routed design (power run 03)
    * - R8
      - With the stream port at the middle, the last word of tile 0 and the first word
        of tile 1 reach one chain stage in the same cycle. One word is lost after its
@@ -131,7 +132,7 @@ All twelve bench runs pass on the RTL at commit 203c6cd.
        top, and the bumps feed at their pad areas.
      - power reports at both levels, with macro power marked as an estimate, and IR
        drop at both levels
-     - fixed; tile drop 0.208% at sign-off; top drop only estimated (1.49%) until its sign-off run; macros 3.9 mW each at full load (estimate)
+     - fixed; drop at sign-off 0.208% (tile) and 0.65% (top, run top-11); at 1.25 times full-load power 0.395% (tile) and 0.980% (top) on VDD, 1.375% together against 3% (estimate, runs/ir_125.rst); macros 3.9 mW each at full load (estimate)
    * - R11
      - The tile outline was sized on synthesized area. 3,700 um2 at 68% gives 104 x 52
        um, but scan, clock tree, repair and hold buffers add 8 to 24% in this kit, so
@@ -219,4 +220,77 @@ All twelve bench runs pass on the RTL at commit 203c6cd.
      - Strobes set the wake condition only while ``acq`` is high. Strobe counts and
        overrun spacing cover those strobes only. Grants still answer every strobe.
      - ``test=idle`` and the idle power report
-     - fixed; ``test=idle`` passes, and idle power reads 6.4% of full load on the routed design
+     - fixed; ``test=idle`` passes, and idle power reads 6.17% of full load on the routed design (power run 03)
+
+Closure review
+--------------
+
+The first complete layouts were reviewed again before closure. These findings came from the
+sign-off and flat timing runs and from the mutants that the benches left alive.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 5 34 8 27 16 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The top's tree clocked the tiles' registers about 20 ps (fast) and 33 ps (slow)
+       ahead of its own, so flat, the input ports missed hold by up to 7.2 ps.
+     - serious
+     - Each tile clock pin gets ``BUFx4f`` stages sized from the routed tile's insertion
+       delay, so that the tiles' registers meet the top's mean arrival.
+     - ``make flat-timing``, with the mean arrivals of both levels
+     - fixed; flat timing 03 passes in every mode and corner, means within 5 ps
+   * - C2
+     - The flow read a column input at +0.9 ps of hold where sign-off read -0.4 ps.
+     - serious
+     - A hold ECO after routing, each mode timed alone at the fast corner, with a 3 ps
+       margin that covers the measured gap.
+     - ``make top-hold-gap``, worst 50 endpoints
+     - fixed; gap +1.23 ps (func) and +1.30 ps (shift), sign-off hold +2.1 ps (top-11)
+   * - C3
+     - Balancing the tiles doubled the top's hold buffers, most on tile column inputs.
+     - moderate
+     - Measured where each level pads. The tile pads only 32 input paths and its views
+       carry no uncertainty, so each path is padded once, at the top.
+     - cell counts of both levels
+     - settled; 7,361 hold buffers at the top (2,223 at tile inputs) against 10,768 in the trial
+   * - C4
+     - Five mutants of the top survive: three hold a clock gate open, one is masked by a
+       gate, one swaps row ranks within macropixel row 0. No port shows them.
+     - moderate
+     - The specification states when each gate has no work, and assertions in the RTL
+       check it; the row swap is caught at the tile's ports.
+     - ``make gating-assertions-fail``, ``make tile-bench-fails``
+     - open; the mutants check drops assertions and cannot prove survivors at this size (runs/top_mutants_attempts.rst)
+   * - C5
+     - Lane overflow, a counter clear meeting an increment and a strobe on a reset edge
+       could not be driven from the top's ports.
+     - moderate
+     - A tile-level bench drives the tile's own ports, checked against the specification.
+     - ``test=overflow``, ``test=clear``, ``test=reset_edge`` of the tile bench
+     - fixed; all three pass, and three broken copies fail
+   * - C6
+     - ``COLS_PER_TILE`` = 12 built a top in which bank 1 took events from both lanes.
+     - moderate
+     - Elaboration stops at any value but 8 and 16.
+     - CI's column-sizes step
+     - fixed; 8 and 16 elaborate, 12 stops (runs/cols_per_tile.rst)
+   * - C7
+     - ``ro_ready`` fans out to about 170 loads and was the top's worst setup path.
+     - minor
+     - Restructure only if slow-corner setup falls under 1% of the period.
+     - whole sign-off run
+     - no change needed; setup +15.8 ps (2.2%) in run top-11
+   * - C8
+     - Sign-off's drop check runs at the workload's average power, well below full load.
+     - moderate
+     - The drop at 1.25 times full-load power is computed per rail at both levels.
+     - ``make power-ir``
+     - measured; 1.375% (VDD) and 1.276% (VSS) together against 3% (estimate); the tile alone reads 0.395% against its 0.375% share at that power
+
