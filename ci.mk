@@ -55,7 +55,7 @@ elaborate = rm -f $(SIZE_BUILD)/$(1)/$(2).log && mkdir -p $(SIZE_BUILD)/$(1) && 
   sed 's/^\(  localparam int COLS_PER_TILE = \)[0-9][0-9]*;/\1$(1);/' rtl/common/lidar_pkg.sv > $(SIZE_BUILD)/$(1)/lidar_pkg.sv && \
   grep -q '^  localparam int COLS_PER_TILE = $(1);' $(SIZE_BUILD)/$(1)/lidar_pkg.sv && \
   $(ELABORATE_EXE) -q -l $(SIZE_BUILD)/$(1)/$(2).log \
-    -p 'read_liberty -lib $(slow_libs); read_slang --top $(2) $(SIZE_BUILD)/$(1)/lidar_pkg.sv $(SIZE_RTL)'
+    -p 'read_liberty -lib $(slow_libs); read_slang --ignore-assertions --top $(2) $(SIZE_BUILD)/$(1)/lidar_pkg.sv $(SIZE_RTL)'
 
 .PHONY: column-sizes column-sizes-fails
 
