@@ -148,7 +148,7 @@ clock-to-output. The constraints are the mode's own files, as sign-off reads the
 without their port drivers, since the model would otherwise count the clock port's
 driving cell into every arc. The kit has one set of extraction rules, so the three SPEF
 files of a level hold the same wires.
-Sizes are those of the layouts built from commit 1680283.
+Sizes are those of the views written by the release 1.0 run at commit 8975963.
 
 .. list-table:: Views of each level, written by ``make handoff``
    :header-rows: 1
@@ -161,7 +161,7 @@ Sizes are those of the layouts built from commit 1680283.
    * - GDS
      - none
      - ``LEVEL.gds``
-     - 29.0 / 146.6 MB
+     - 29.0 / 146.9 MB
      - the routed layout with the kit's cells. The top holds the tile's layout in its
        eight copies, checked against the tile's own GDS, and an empty cell for each of
        the 32 bank macros, whose kit has no layout
@@ -175,17 +175,17 @@ Sizes are those of the layouts built from commit 1680283.
    * - netlist
      - none
      - ``LEVEL.v``
-     - 2.5 / 3.9 MB
+     - 2.5 / 4.1 MB
      - the routed database, without taps, fillers and decaps
    * - netlist with supply pins
      - none
      - ``LEVEL_supply.v``
-     - 3.1 / 5.0 MB
+     - 3.1 / 5.2 MB
      - the same, with ``VDD`` and ``VSS`` on every cell and on the module
    * - SPEF
      - slow, typical, fast
      - ``LEVEL_CORNER.spef``
-     - 19.4 / 45.1 MB each
+     - 19.4 / 45.6 MB each
      - the routed wires, extracted with the kit's one set of rules
    * - Liberty
      - ``func`` and ``shift``, each at slow, typical and fast
@@ -205,8 +205,10 @@ The SDC files time the block from its netlist and SPEF, as sign-off does. They n
 pins (the control clock's gate and the mean-arrival register), so they serve a flat or
 hierarchical run on the netlist, not a run on the Liberty model.
 
-The models' figures are below. Minimum period and insertion are read from the tables at no
-slew on the clock pin. Hold and clock-to-output are the port arcs as ``make handoff-ports``
+The models' figures are below. They were read by hand from the models written at commit
+1680283, before the top's tile clock balance (run top-11), so the top's insertion and hold
+figures are those of the earlier layout. Minimum period and insertion are read from the
+tables at no slew on the clock pin. Hold and clock-to-output are the port arcs as ``make handoff-ports``
 times them, with a ``BUFx2_ASAP7_75t_R`` driver on every input, ``clk`` included, and 4 fF on
 every output. The top's minimum period rests on the bank macro's typical-only view and is
 an estimate. No port arc of the top passes a bank: on the routed top, no timed path from an
@@ -281,15 +283,15 @@ What is estimated
 - Macro timing also rests on that typical view, derated by 10% at the slow and fast
   corners. The top's Liberty models carry it, so their minimum period is an estimate.
   Their port arcs pass no macro.
-- Cell counts, areas and the die size in the design plan are planned figures, to be
-  replaced by measured ones.
 
 Status
 ------
 
 Both levels are routed to GDS from the frozen RTL, and their views are written from those
-layouts. The tile is signed off. The top is not: its sign-off passes every check but
-mutants, and flat timing across the hierarchy misses hold on input ports by up to 7.2 ps.
+layouts (release 1.0). The tile is signed off. The top is not: its sign-off passes every
+check but mutants, which the check cannot decide at this size (README, Release 1.0). Flat
+timing across the hierarchy passes in every mode and corner, and each level's functional
+models agree with its layout within 1.5 ps at every port.
 The bank macros have no layout in the kit, so the top's GDS holds an empty cell for each,
 and the chip must merge the memory's own layout before any physical check. Until then the
 views are not for tape-out use.
