@@ -52,10 +52,10 @@ Sizes
      - 16,725 synthesized, 2,362 um2; 20,044 routed
      - planned 32,000 and 3,700 um2 (run tile-06 and the routed tile-07)
    * - top cells, own logic
-     - 14,861 synthesized; 35,126 placed, with port and hold buffers
-     - planned 28,000 (sign-off run top-08)
+     - 14,861 synthesized; 37,197 placed, with port and hold buffers
+     - planned 28,000 (release 1.0; 35,126 before the tile clock balance)
    * - all placed cells
-     - 195,478
+     - 197,549
      - eight routed tiles and the placed top
    * - histogram macros
      - 32

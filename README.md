@@ -1,56 +1,80 @@
 The photon-event front end and histogram memory of the logic die of a stacked SPAD flash lidar sensor, in ASAP7 at 1.4 GHz. Eight hardened column tiles (`lidar_tile`) capture, filter and bin the events of 128 columns, and the top (`lidar_top`) counts them into 32 histogram macros and streams the histograms out.
 
-| routed tile (95.04 x 47.52 um) | routed top (832.9 x 105.8 um) |
-|---|---|
-| <img src="runs/lidar_tile_routed.png" alt="routed lidar_tile" width="280"> | <img src="runs/lidar_top_routed.png" alt="routed lidar_top" width="560"> |
+<img src="runs/lidar_top_routed.png" alt="routed lidar_top with its eight tiles and 32 histogram macros" width="720">
 
 ## Targets and results
 
-Figures are from the runs named in runs/runs.csv and the records beside it. Macro power rests on the typical-only macro model and is an estimate.
+Figures are from the release 1.0 run at commit 8975963 (`make signoff` from a clean checkout, records in runs/signoff.csv and runs/release_1_0.rst) unless a run is named. Macro power and everything resting on the typical-only macro model is an estimate.
 
-| target | limit | measured | run, RTL commit |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | runs/tile_09_signoff.rst, 203c6cd |
-| top sign-off | SIGNOFF PASS | not signed off: every check passes but mutants (open); levels and record failed only on their stale pending rows, since removed | runs/top_09_signoff.rst, 203c6cd |
-| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | tile-09, 203c6cd |
-| core clock, top, tile as timing view | 714 ps, setup and hold met | setup +9.5 ps (slow), hold +8.6 ps (fast) | top-09, 203c6cd |
-| core clock, top routed, own flow report | 714 ps, setup and hold met | setup +3.4 ps (slow), hold +7.8 ps (fast), 0 router markers | top-09 layout (make top-gds), 203c6cd |
-| flat timing, top with eight routed tiles | setup and hold met in both modes | FAIL: hold -7.2 ps (func FF), -0.5 ps (func SS), -7.1 / -1.6 ps (shift) on input ports into top registers; setup +3.4 ps (func SS); register-to-register hold met (+7.8 ps FF) | runs/flat_timing_02.rst, 203c6cd |
-| full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload`, 203c6cd |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | release 1.0, 8975963 |
+| top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every check passes but mutants, whose row in signoff/pending names the tool's limit | release 1.0, 8975963 |
+| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | release 1.0 |
+| core clock, top, tile as timing view | 714 ps, setup and hold met | setup +15.8 ps (SS), hold +2.1 ps (FF) | release 1.0 (layout of run top-11) |
+| flat timing, top with eight routed tiles | setup and hold met in both modes | pass: setup +10.2 ps (func SS), hold +1.9 ps (func FF), +1.0 ps (shift FF); tile and top mean arrivals within 5 ps | runs/flat_timing_03.rst, release 1.0 |
+| hold gap, flow against sign-off parasitics | within the ECO's 3 ps margin | +1.23 ps (func), +1.30 ps (shift), worst 50 endpoints | release 1.0 (`make top-hold-gap`) |
+| full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload` |
 | grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
-| static IR drop, tile | 0.3% | 0.208% | tile-09 |
-| static IR drop, top | 2.1% | 0.65%, banks at their Liberty figure (estimate) | top-09 |
-| idle power | at most 15% of full-load standard-cell power | 6.17% (5.49 of 89.06 mW) | runs/power_02_reports.rst, final top of top-09 |
-| one tile active | at most 30% of full-load standard-cell power | 18.25% (16.26 mW) | runs/power_02_reports.rst |
-| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each, 124.7 mW in all (estimate) | runs/power_02_reports.rst |
-| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% (98.4% with the tiles) | CI scan step, 203c6cd |
-| SLVT cells | at most 32% at each level | tile 7.6%, top 10.0% (8.1% with the tiles) | CI scan step, 203c6cd |
-| tile utilization | 68% of the routed cell area | 66.1% with taps; the next smaller outline would be 68.9% | tile-09; design plan, section RTL freeze |
-| scan chains | every chain shifts, at most about 1,000 flops | tile 4 x 855-856, top 40 chains, longest 856 | CI scan step, 203c6cd |
-| equivalence of the routed netlists with the RTL | proved | both levels equal | CI equivalence step, 203c6cd |
-| mutants | 26 of 30 and 14 of 20 in control logic | tile 86.7% (26 of 30) and 100% in control logic; top 25 of 30 (open) and 15 of 20 | tile-09, top-09 |
-| coverage | 90% of lines and branches | tile 99.3% lines, 97.1% branches; top 99.2% lines, 96.7% branches | tile-09, top-09 |
+| static IR drop, sign-off | tile 0.3%, top 2.1% | tile 0.208%, top 0.65% (at the workload's average power) | release 1.0 |
+| static IR drop at 1.25 times full-load power | 3% for tile and top together | VDD 1.371% (tile 0.395% + top 0.976%), VSS 1.282% (estimate) | runs/ir_125.rst, release 1.0 |
+| idle power | at most 15% of full-load standard-cell power | 6.23% (5.54 of 88.97 mW) | runs/power_03_reports.rst, release 1.0 |
+| one tile active | at most 30% of full-load standard-cell power | 18.32% (16.30 mW) | runs/power_03_reports.rst, release 1.0 |
+| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each (estimate) | runs/power_03_reports.rst |
+| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% (98.4% with the tiles) | release 1.0 (`make tile-shares top-shares`) |
+| SLVT cells | at most 32% at each level | tile 7.6%, top 12.0% (8.5% with the tiles) | release 1.0 (`make tile-shares top-shares`) |
+| tile utilization | 68% of the routed cell area | 66.1% with taps; the next smaller outline would be 68.9% | release 1.0; design plan, section RTL freeze |
+| die area goals | tile 4,516.31 um2, top 88,153.72 um2 | 4,516.30 and 88,153.71 um2 | release 1.0 |
+| clock skew and insertion, top | signoff's clock limits | skew 88 ps, latency 450 ps, port skew 42 ps | release 1.0 |
+| scan chains | every chain shifts, at most about 1,000 flops | tile 4 chains of 855-856, top 40 chains, longest 856 | release 1.0 (`make tile-scan-shift top-scan-shift`) |
+| equivalence of the routed netlists with the RTL | proved | both levels equal | release 1.0 (`make equivalence`) |
+| hand-off port timing | Liberty within a few ps of the layout | every port within 1.5 ps at the slow and fast corners, tolerance 3.0 ps; the top GDS holds the eight tile copies | release 1.0 (`make handoff-ports`), runs/handoff_views.rst |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile 26 of 30 and 20 of 20 by its own bench (29 of 30 with the tile bench); top 25 of 30 (open) and 15 of 20 | release 1.0; runs/top_mutants_attempts.rst |
+| coverage | 90% of lines and branches | tile 99.3% / 97.1% by its own bench (99.3% / 99.0% with the tile bench); top 99.2% / 96.7% | release 1.0 |
 
-## Test
+## Build, test and sign off
+
+The machine needs the installed `signoff` command, which is the sign-off of this project, and the tools that tools/README.rst lists with their versions and steps. The flow runs on OpenROAD-flow-scripts with the ASAP7 kit. Link `build/` to an empty folder outside the checkout before a first run; every result is rebuilt from the committed files.
 
     bash .ci/run
 
-This runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12 (`make column-sizes column-sizes-fails`), the flow at full size through detailed routing at both levels with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, and the equivalence of each level's last netlist with the RTL.
+This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trial on a clean clone took 17 minutes.
 
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the scan shift simulation, the gating and Vt shares, the four-state check, the power cases (`make power-reports`), flat timing (`make flat-timing`) and equivalence (`make equivalence`). It stays outside CI for its run time (about two hours for the top alone). `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv.
+    make signoff SIGNOFF_FLAGS=--record
+
+This rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the hold gap between the flow and the sign-off's parasitics, the scan shift simulation, the gating and Vt shares, the four-state check, the power reports with their ratios and the drop at 1.25 times full-load power (`make power-reports`), flat timing (`make flat-timing`), equivalence (`make equivalence`) and the hand-off views with their port timing against the layouts (`make handoff-ports`). It took 71 minutes from an empty build at release 1.0 (4 threads for the flow, 8 cores for the sign-off runs). `--record` writes the figures to runs/signoff.csv.
+
+    make handoff
+
+This writes the hand-off views of both levels into `build/handoff/`: GDS (the top with the tiles in it), LEF, netlists with and without supply pins, SPEF at three corners, Liberty for each mode at three corners and the SDC of each mode. doc/integration.rst lists them.
+
+## Release 1.0
+
+Release 1.0 is commit 8975963. From a clean clone of it, with `build/` linked to an empty folder, `make signoff THREADS=4 SIGNOFF_FLAGS="-j 8 --record"` passed every step, and `signoff run --release` was run at both levels (runs/release_1_0.rst).
+
+| level | `make signoff` (with `--record`) | `signoff run --release` |
+|---|---|---|
+| `lidar_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `lidar_top` | SIGNOFF OPEN: 28 checks pass, mutants open | RELEASE_TOP_VERDICT |
+
+The tile is signed off. The top is not. Its only open item is the mutants check, 25 of 30 caught where 26 are needed. The five survivors change no port of the top: three hold a clock gate open, one is masked by a bank engine's gate, and one swaps row ranks inside one macropixel row. The check replaces such mutants only by a proof, which it does not attempt on a design this size, and it runs mutants without the RTL's assertions, so the assertions that catch each survivor in the bench cannot count. Three attempts are recorded in runs/top_mutants_attempts.rst. The row in signoff/pending starts with `tool:`, and our own check stands in for it (`make gating-assertions-fail tile-bench-fails`, in CI).
+
+Every project check passes at the release commit: flat timing, the hold gap, scan shift, gating and Vt shares, the four-state check, the power ratios and the drop at 1.25 times full-load power, equivalence, and the hand-off port timing.
 
 ## RTL freeze
 
-The RTL is frozen at commit 203c6cd. The tile has 16,725 synthesized cells and 20,044 routed, the top 14,861 synthesized cells of its own and 35,126 placed. The tile outline, from its routed cell area of 2,867.9 um2 at 68%, is 95.04 x 47.52 um (core 93.96 x 46.44 um), and the die outline that follows is 832.896 x 105.84 um. The derivation is in the design plan, section RTL freeze. An RTL change from here on needs a reason from a report, a review finding or a failing test, given in its commit and in runs/.
-
-## Tools
-
-The installed `signoff` command is the sign-off of the project. The synthesis, place and route, simulation and equivalence tools, with their versions and the steps they run, are described in tools/README.rst. The flow runs on OpenROAD-flow-scripts with the ASAP7 kit.
-
-## Documents
-
-doc/ holds the interface specification, the design plan, the integration notes and the design review.
+The RTL was frozen at commit 203c6cd. Two changes followed, each with its reason in its commit and in runs/: the stop at an unsupported `COLS_PER_TILE` (runs/cols_per_tile.rst) and the clock gating assertions (runs/top_mutants_attempts.rst). Neither changed a netlist: both levels synthesize byte for byte as before. The tile has 16,725 synthesized cells and 20,044 routed, the top 14,861 synthesized cells of its own and 37,197 placed. The tile outline, from its routed cell area of 2,867.9 um2 at 68%, is 95.04 x 47.52 um, and the die outline that follows is 832.896 x 105.84 um (design plan, section RTL freeze).
 
 ## Status
 
-Both levels are routed to GDS from the frozen RTL. The tile is signed off. The top is not signed off: its whole sign-off run passes every check but mutants (25 of 30 caught, 26 needed), whose five survivors change no output by our reasoning (the proofs did not finish), and flat timing across the hierarchy misses hold on input ports by up to 7.2 ps because the tiles' registers are clocked about 20 to 33 ps ahead of the top's. A trial that clocked the tile pins later passed flat timing but missed the sign-off's fast hold by 0.4 ps at one endpoint, and was taken out (runs/top_10_tile_clock_trial.rst). Both misses stand in signoff/pending with their figures and causes.
+Closed: both levels from the frozen RTL to GDS and hand-off views; the tile signed off; the top's slack, DRC, LVS, IR and every other sign-off check but mutants; flat timing across the hierarchy, after the top's tree was made to clock the tiles' registers at its own mean arrival (runs/top_11_signoff.rst); the tile cases that the top's ports cannot reach, in a tile-level bench; the power reports and the drop at 1.25 times full-load power.
+
+Open: the top's mutants, as above. The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
+
+## Tools
+
+The installed `signoff` command is a tool the project needs: only its SIGNOFF PASS counts as signed off. The synthesis, place and route, simulation and equivalence tools, with their versions and the steps they run, are described in tools/README.rst.
+
+## Documents
+
+doc/ holds the interface specification, the design plan, the integration notes and the design review. runs/ holds the table of runs (runs.csv), the sign-off figures (signoff.csv) and a record of each run that decided something.
