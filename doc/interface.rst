@@ -137,8 +137,9 @@ The frame controller has the states SWEEP, IDLE, ARM, ACQUIRE, DRAIN and READOUT
      - READOUT
    * - READOUT
      - Reads every histogram word in order and clears it (see Readout stream).
-       ``FRAME_COUNT`` counts the frame one cycle after the last word is cleared.
-       Words may still wait in the output FIFO when the state is IDLE again.
+       The state is IDLE from the second cycle after the cycle in which the last
+       word is cleared, and ``FRAME_COUNT`` counts the frame in that first IDLE
+       cycle. Words may still wait in the output FIFO when the state is IDLE again.
      - IDLE after the last word has been read and cleared
 
 ``frame_start`` is sampled in every cycle, and each cycle in which it is high is one
@@ -288,8 +289,9 @@ Error responses
   * A write with ``axil_wstrb`` other than ``4'b1111``: SLVERR, no change.
   * A write to ``ID``, ``STATUS``, ``FRAME_COUNT`` or ``MISSED_STARTS``: SLVERR.
   * Any access to an address not in the table: SLVERR, read data zero.
-  * A core-domain access while the core is in reset or SWEEP, or one in flight when
-    the core reset arrives: SLVERR, read data zero.
+  * A core-domain access while the core is in reset or SWEEP: SLVERR, read data
+    zero. An access in flight when the core reset arrives is answered as section
+    Clocks, resets and modes gives under Accesses at a core reset.
 
 Writes to a tile register that the tile map marks read-only, or to an unmapped tile
 address, are forwarded, ignored by the tile and answered OKAY. Reads of unmapped
@@ -492,7 +494,8 @@ Clocks, resets and modes
        histogram words are undefined until the sweep ends
    * - ``rst_ctrl_n``
      - 8 core cycles
-     - the AXI slave and the control-domain registers
+     - the AXI slave. ``ID`` is a constant and ``STATUS`` follows the core, so
+       neither changes
 
 Both pins are synchronized to ``clk_core`` by two plain flops. The control reset
 reaches the AXI slave within 3 core cycles of the pin falling. The core reset
@@ -503,16 +506,30 @@ edges. The two resets may be asserted in any order and overlap in any way.
 
 Core reset alone
   Tiles, banks, frame controller and readout are cleared. Grants continue. A word
-  offered on the stream is withdrawn and the frame is lost. Then SWEEP runs, and
-  ``STATUS.CORE_READY`` rises when it ends, at most 140 core cycles after the pin
-  rises. Core-domain accesses answer SLVERR until then, including one in flight
-  when the reset arrives. Control-domain registers answer throughout.
+  offered on the stream is withdrawn and the frame is lost. With the pin low from
+  cycle r, a word offered in cycles r to r+3 may still be taken, and ``ro_valid``
+  is low from cycle r+4. Then SWEEP runs, and ``STATUS.CORE_READY`` rises when it
+  ends, at most 140 core cycles after the pin rises. Control-domain registers
+  answer throughout.
+
+Accesses at a core reset
+  A core-domain access whose handshake comes in cycle r+3 or later is answered
+  SLVERR with zero read data, and so is every later one until a ``STATUS`` read
+  with the same handshake cycle would show ``CORE_READY`` high. One answered before
+  cycle r is answered normally. One in flight in cycle r, or with its handshake in
+  cycles r to r+2, is answered either normally (OKAY, with its read data) or SLVERR
+  with zero read data, and which of the two is free. A write that is caught by the
+  reset leaves no trace either way, since the reset returns every core-domain
+  register to its reset value.
 
 Control reset alone
   The AXI slave is cleared and its ready and valid outputs go low. The frame in
   progress continues. After release the slave asserts no ready until the core
   register bus has finished any access that was in flight, and discards its
   response. ``ctrl_phase`` is low while the reset holds the control clock gate open.
+  An access in flight when the reset arrives gets no response, and the master must
+  not wait for one. Whether such a write is performed is free. It is performed at
+  most once, and no other register changes.
 
 Both resets
   Everything above. The order in which they end is free.
