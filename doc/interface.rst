@@ -144,8 +144,14 @@ The frame controller has the states SWEEP, IDLE, ARM, ACQUIRE, DRAIN and READOUT
 
 ``frame_start`` is sampled in every cycle, and each cycle in which it is high is one
 request. A request in IDLE starts a frame. A request in any other state is counted
-in ``MISSED_STARTS`` and ignored. Requests while the core is in reset are not
-counted.
+in ``MISSED_STARTS`` and ignored. IDLE is left only on a request, so a request made
+after a read of ``STATUS`` has shown IDLE with ``CORE_READY`` starts a frame, unless
+a core reset comes between.
+
+A core reset clears ``MISSED_STARTS`` and any frame, so a request before the reset
+leaves no trace after it. Requests in the cycle in which ``rst_core_n`` rises and
+in the two cycles after it are ignored and not counted. From the third cycle after
+the pin rises, SWEEP counts them as missed.
 
 Acquisition window
   When ``frame_start`` is high in cycle F (in IDLE) and no write is in flight, strobes
@@ -153,6 +159,30 @@ Acquisition window
   (``ACQ_DELAY`` = 3 in ``lidar_pkg``). When a write is in flight, the window
   starts ``ACQ_DELAY`` cycles after the last cycle of ARM instead. With
   ``ACQ_CYCLES`` = 0 no strobe is taken and the frame reads out an empty histogram.
+
+Write meeting ``frame_start``
+  Let the AW/W handshake of a write end core cycle h (see Access timing). The write
+  is accepted when the frame state in cycle h is IDLE. With ``frame_start`` in a
+  cycle F before h, the frame starts as above and the write is answered SLVERR and
+  changes nothing. With F at h or later, the write is in flight until cycle
+  ``h + e - 1``, the frame waits in ARM while it is, and the first cycle of the
+  window is ``max(F, h + e) + 3``. A frame that starts after a write to
+  ``ACQ_CYCLES`` or to a tile register uses the new value. A read in flight never
+  delays a frame.
+
+.. list-table:: Writes in flight at ``frame_start``
+   :header-rows: 1
+
+   * - write
+     - e
+   * - ``ACQ_CYCLES``
+     - 3
+   * - any tile register address (forwarded to the tile, which performs it in cycle
+       h+5)
+     - 6
+   * - a write that the port answers SLVERR itself (write strobes, read-only top
+       register, unmapped address)
+     - 2
 
 Readout stream
 --------------
@@ -185,6 +215,18 @@ While ``ro_valid`` is high and ``ro_ready`` low, ``ro_valid``, ``ro_data`` and
 ``ro_last`` hold. No word is lost or repeated under any pattern of ``ro_ready``.
 Words reach the port in frame order. ``ro_valid`` and ``ro_last`` are low while the
 core is in reset and during SWEEP.
+
+Words are read from the banks only against free output FIFO entries, so a sink that
+stalls holds READOUT until it takes words again. READOUT ends when the last word has
+been read and cleared, not when it has been taken. At that point the last words of
+the frame, at most 17, may still wait at the port. The state is then IDLE and
+``FRAME_COUNT`` has counted the frame, and a new frame may start and acquire. Its
+words follow the waiting ones, and ``ro_last`` marks the last word of each frame.
+
+Readout and sweep never meet an increment at a bank. READOUT starts only after
+DRAIN has seen every lane, spine stage and engine empty, SWEEP starts only from a
+core reset, which clears every event, and the lane input registers take no event
+in either state.
 
 Histogram word
   Bank ``b`` of tile ``k`` holds macropixel column ``4k'`` where ``k' = k*C/4 + b``,
@@ -220,8 +262,35 @@ uses it as its clock enable.
 The protection signals are not implemented. The slave handles one access at a time.
 It asserts ``axil_awready`` and ``axil_wready`` together, once both valids are high
 and no access is in progress. When a read and a write are both waiting at one control edge,
-the write is served first. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
+the write is served first, and the read follows after the write response, so a read
+of the register just written returns the new value. A write waits only while both
+``axil_awvalid`` and ``axil_wvalid`` are high, so a read beside an address or data
+alone is served first. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
 Address bits [1:0] are ignored.
+
+Access timing
+  Cycle h below is the core cycle that ends on the control edge of the handshake
+  (AW and W for a write, AR for a read). The response follows later, after a
+  latency that depends on the register, and the port holds one access at a time.
+
+.. list-table:: Cycle in which an access acts
+   :header-rows: 1
+
+   * - registers
+     - access
+   * - ``ID``, ``STATUS``
+     - read at the handshake. ``STATUS`` gives ``CORE_READY`` and the frame state of
+       cycle h-1
+   * - ``ACQ_CYCLES``, ``FRAME_COUNT``, ``MISSED_STARTS``
+     - performed in cycle h+2. A read returns the value in that cycle, and a
+       written value holds from cycle h+3
+   * - tile registers
+     - ``cfg_valid`` at the tile in cycle h+4, performed by the tile in cycle h+5
+       (section Tile ports, ``cfg_`` requests)
+
+A write is checked against the frame state of cycle h (see Error responses). A value
+that the core changes in the cycle in which a read is performed is seen by the next
+read, not by this one.
 
 ``ctrl_phase``
   High in the core cycle that ends on each control edge. While the control reset
@@ -285,7 +354,9 @@ core is in reset or SWEEP.
      - tile k, 0 <= k < 8, 0 <= a < 256; data in [15:0], [31:16] read 0
 
 Error responses
-  * A write while the frame state is not IDLE: SLVERR, no change.
+  * A write whose handshake cycle h (see Access timing) has a frame state other
+    than IDLE: SLVERR, no change. This holds for ``CONTROL`` too, so counters are
+    cleared only in IDLE. Reads are served in every frame state but SWEEP.
   * A write with ``axil_wstrb`` other than ``4'b1111``: SLVERR, no change.
   * A write to ``ID``, ``STATUS``, ``FRAME_COUNT`` or ``MISSED_STARTS``: SLVERR.
   * Any access to an address not in the table: SLVERR, read data zero.
@@ -296,6 +367,10 @@ Error responses
 Writes to a tile register that the tile map marks read-only, or to an unmapped tile
 address, are forwarded, ignored by the tile and answered OKAY. Reads of unmapped
 tile addresses return zero with OKAY.
+
+No register is cleared by a read. ``FRAME_COUNT`` and ``MISSED_STARTS`` are cleared
+only by the core reset. The histogram has no software clear. READOUT clears each word
+as it reads it, and SWEEP clears all of them.
 
 Tile register map
 -----------------
