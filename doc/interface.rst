@@ -444,6 +444,12 @@ register serves all seven counters, so the high half must be read before the low
 half of another counter. A clear and an
 increment in the same cycle leave the counter at zero.
 
+A write to ``CONTROL`` sets ``coinc_enable`` from bit 0 and, with bit 1 set, clears
+the counters in the same cycle. The clear leaves the holding register as it is, so
+a high-half read after a clear returns the high half of the last low-half read. The
+holding register is 0 after a reset. At the top a clear is accepted only in IDLE,
+when no event is in flight, so there it never meets an increment.
+
 Each counter counts an event in a fixed cycle after the cycle n of its strobe, and
 a read performed in a later cycle includes it.
 
@@ -522,6 +528,34 @@ Tile timing
   event leaves when ``evN_valid`` and ``evN_ready`` are both high. Events of one
   lane leave in the order of their strobe cycles, and within one cycle in ascending
   column order.
+
+Neighbor copies
+  The tile takes a strobe on ``nbw_strobe`` or ``nbe_strobe`` like one of its own
+  columns, with its own ``acq`` and ``rst_n``, and applies the overrun spacing to it.
+  A copy that is taken and not an overrun counts for the coincidence filter of the
+  edge column beside it, whatever the row code of the column itself. Copies are not
+  granted and not counted, since the tile that owns the column does both. At the top
+  every tile sees the same ``acq`` and reset, so a copy is taken exactly when its
+  column is taken in its own tile.
+
+Settings during traffic
+  The top writes tile registers only in IDLE, when no event is in flight. At the
+  tile's own port a write may meet events in flight. A write performed in cycle m
+  is seen from cycle m+1, and an event of a strobe in cycle 0 uses each setting in
+  the cycles below, so it may see the old value of one setting and the new value of
+  another.
+
+.. list-table:: Cycle in which an event uses a setting
+   :header-rows: 1
+
+   * - setting
+     - cycles
+   * - ``COINC_WINDOW``
+     - each compare in cycles 3 to 10, with the window of that cycle
+   * - ``coinc_enable``, ``OFFSET[c]``
+     - 10
+   * - ``BIN_SHIFT``
+     - 11
 
 ``cfg_`` requests
   A request in cycle n is captured at the end of cycle n and performed in cycle n+1.
