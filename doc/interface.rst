@@ -691,27 +691,76 @@ Event offered to a bank engine
 Where requests meet
 -------------------
 
+The table gathers the cases in which two requests meet on one register, word, bank or
+port in one cycle or window, with the section that gives the rule.
+
 .. list-table:: Outcomes of simultaneous requests
    :header-rows: 1
 
    * - case
      - outcome
    * - AXI read and write waiting at one control edge
-     - the write is served first
+     - the write is served first, and a read of the same register returns the new
+       value (Control port)
+   * - AXI read beside a write whose address or data alone is valid
+     - the read is served first (Control port)
+   * - read of ``FRAME_COUNT``, ``MISSED_STARTS`` or a tile counter in the cycle in
+       which the core changes it
+     - the read returns the value before the change, and the next read includes it
+       (Access timing, Counters)
+   * - read of ``STATUS`` at a change of frame state
+     - the state of the cycle before the handshake cycle (Access timing)
    * - register write in flight and ``frame_start``
-     - the frame starts after the write (ARM), and uses the new value
+     - the frame starts after the write (ARM), and uses the new value. A write whose
+       handshake cycle comes after the ``frame_start`` cycle is answered SLVERR
+       (Write meeting ``frame_start``)
+   * - register write outside IDLE, ``CONTROL`` clears included
+     - SLVERR, no change. Reads are served (Error responses)
    * - ``frame_start`` outside IDLE
      - counted as missed and ignored
+   * - ``frame_start`` in the core reset and up to two cycles after it
+     - no trace (Frame control)
    * - two events of one bin in consecutive cycles
      - both counted (forwarding beside the macro read)
    * - two events of one word, other bins, in consecutive cycles
      - both counted
+   * - two events for one bank or one word in the same cycle
+     - cannot meet. Each bank takes events from one lane of one tile, and a lane
+       hands over at most one event a cycle. Events of one strobe cycle wait in the
+       lane FIFO in column order and are counted in later cycles
+   * - readout or sweep and an increment on one bank
+     - cannot meet (Readout stream)
+   * - readout read of a word and the clear of the word before it, on one bank
+     - both are done. They use the separate read and write ports of the macro
+   * - ``ro_ready`` low at the end of a frame
+     - READOUT ends when the last word is read and cleared. Up to 17 words wait at
+       the port, and the next frame's words follow them (Readout stream)
    * - more events for a lane than free FIFO entries
      - lowest columns kept, the rest counted as lane overflows
    * - counter clear and increment in one cycle
-     - counter is zero
-   * - strobe and reset in one cycle
-     - granted, not taken
+     - counter is zero. At the top this cannot occur, since clears are accepted only
+       in IDLE
    * - counter low-half read and an increment in the same cycle
      - the read returns the value before the increment, and the held high half
        matches it
+   * - counter clear between a low-half and a high-half read
+     - the high-half read returns the held value from before the clear
+   * - tile register write at the tile port while events are in flight
+     - each event uses each setting in its own cycle (Settings during traffic)
+   * - strobe and reset in one cycle
+     - granted, not taken
+   * - strobe on a column whose grant is still pending
+     - granted three cycles after it as well. When taken within 7 cycles of the
+       previous taken strobe it is an overrun
+   * - strobe of a tile's edge column
+     - taken by its own tile and, as a neighbor copy, by the adjacent tile, whose
+       filter counts it (Neighbor copies)
+   * - core reset during an AXI access
+     - answered normally or SLVERR, the order is free, and the access leaves no trace
+       (Accesses at a core reset)
+   * - core reset during a readout
+     - the words are withdrawn from cycle r+4, and the frame is lost (Core reset
+       alone)
+   * - control reset during an AXI access
+     - no response. A write is performed at most once, or not at all, and the frame
+       continues (Control reset alone)
