@@ -148,10 +148,10 @@ in ``MISSED_STARTS`` and ignored. IDLE is left only on a request, so a request m
 after a read of ``STATUS`` has shown IDLE with ``CORE_READY`` starts a frame, unless
 a core reset comes between.
 
-A core reset clears ``MISSED_STARTS`` and any frame, so a request before the reset
-leaves no trace after it. Requests in the cycle in which ``rst_core_n`` rises and
-in the two cycles after it are ignored and not counted. From the third cycle after
-the pin rises, SWEEP counts them as missed.
+A core reset clears ``MISSED_STARTS`` and any frame, so a request made before
+``rst_core_n`` is high again leaves no trace after the reset. So do requests in the
+first cycle with the pin high and in the two cycles after it. From the third cycle
+after that first cycle, SWEEP counts them as missed.
 
 Acquisition window
   When ``frame_start`` is high in cycle F (in IDLE) and no write is in flight, strobes
@@ -180,8 +180,8 @@ Write meeting ``frame_start``
    * - any tile register address (forwarded to the tile, which performs it in cycle
        h+5)
      - 6
-   * - a write that the port answers SLVERR itself (write strobes, read-only top
-       register, unmapped address)
+   * - a write that the port answers SLVERR itself (``axil_wstrb`` other than
+       ``4'b1111``, read-only top register, unmapped address)
      - 2
 
 Readout stream
@@ -271,7 +271,7 @@ Address bits [1:0] are ignored.
 Access timing
   Cycle h below is the core cycle that ends on the control edge of the handshake
   (AW and W for a write, AR for a read). The response follows later, after a
-  latency that depends on the register, and the port holds one access at a time.
+  latency that depends on the register.
 
 .. list-table:: Cycle in which an access acts
    :header-rows: 1
