@@ -533,7 +533,8 @@ Neighbor copies
   The tile takes a strobe on ``nbw_strobe`` or ``nbe_strobe`` like one of its own
   columns, with its own ``acq`` and ``rst_n``, and applies the overrun spacing to it.
   A copy that is taken and not an overrun counts for the coincidence filter of the
-  edge column beside it, whatever the row code of the column itself. Copies are not
+  edge column beside it. The copy carries no row code, so it counts whatever the
+  row code of its column is. Copies are not
   granted and not counted, since the tile that owns the column does both. At the top
   every tile sees the same ``acq`` and reset, so a copy is taken exactly when its
   column is taken in its own tile.
