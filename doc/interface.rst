@@ -137,14 +137,21 @@ The frame controller has the states SWEEP, IDLE, ARM, ACQUIRE, DRAIN and READOUT
      - READOUT
    * - READOUT
      - Reads every histogram word in order and clears it (see Readout stream).
-       ``FRAME_COUNT`` counts the frame one cycle after the last word is cleared.
-       Words may still wait in the output FIFO when the state is IDLE again.
+       The state is IDLE from the second cycle after the cycle in which the last
+       word is cleared, and ``FRAME_COUNT`` counts the frame in that first IDLE
+       cycle. Words may still wait in the output FIFO when the state is IDLE again.
      - IDLE after the last word has been read and cleared
 
 ``frame_start`` is sampled in every cycle, and each cycle in which it is high is one
 request. A request in IDLE starts a frame. A request in any other state is counted
-in ``MISSED_STARTS`` and ignored. Requests while the core is in reset are not
-counted.
+in ``MISSED_STARTS`` and ignored. IDLE is left only on a request, so a request made
+after a read of ``STATUS`` has shown IDLE with ``CORE_READY`` starts a frame, unless
+a core reset comes between.
+
+A core reset clears ``MISSED_STARTS`` and any frame, so a request made before
+``rst_core_n`` is high again leaves no trace after the reset. So do requests in the
+first cycle with the pin high and in the two cycles after it. From the third cycle
+after that first cycle, SWEEP counts them as missed.
 
 Acquisition window
   When ``frame_start`` is high in cycle F (in IDLE) and no write is in flight, strobes
@@ -152,6 +159,30 @@ Acquisition window
   (``ACQ_DELAY`` = 3 in ``lidar_pkg``). When a write is in flight, the window
   starts ``ACQ_DELAY`` cycles after the last cycle of ARM instead. With
   ``ACQ_CYCLES`` = 0 no strobe is taken and the frame reads out an empty histogram.
+
+Write meeting ``frame_start``
+  Let the AW/W handshake of a write end core cycle h (see Access timing). The write
+  is accepted when the frame state in cycle h is IDLE. With ``frame_start`` in a
+  cycle F before h, the frame starts as above and the write is answered SLVERR and
+  changes nothing. With F at h or later, the write is in flight until cycle
+  ``h + e - 1``, the frame waits in ARM while it is, and the first cycle of the
+  window is ``max(F, h + e) + 3``. A frame that starts after a write to
+  ``ACQ_CYCLES`` or to a tile register uses the new value. A read in flight never
+  delays a frame.
+
+.. list-table:: Writes in flight at ``frame_start``
+   :header-rows: 1
+
+   * - write
+     - e
+   * - ``ACQ_CYCLES``
+     - 3
+   * - any tile register address (forwarded to the tile, which performs it in cycle
+       h+5)
+     - 6
+   * - a write that the port answers SLVERR itself (``axil_wstrb`` other than
+       ``4'b1111``, read-only top register, unmapped address)
+     - 2
 
 Readout stream
 --------------
@@ -184,6 +215,18 @@ While ``ro_valid`` is high and ``ro_ready`` low, ``ro_valid``, ``ro_data`` and
 ``ro_last`` hold. No word is lost or repeated under any pattern of ``ro_ready``.
 Words reach the port in frame order. ``ro_valid`` and ``ro_last`` are low while the
 core is in reset and during SWEEP.
+
+Words are read from the banks only against free output FIFO entries, so a sink that
+stalls holds READOUT until it takes words again. READOUT ends when the last word has
+been read and cleared, not when it has been taken. At that point the last words of
+the frame, at most 17, may still wait at the port. The state is then IDLE and
+``FRAME_COUNT`` has counted the frame, and a new frame may start and acquire. Its
+words follow the waiting ones, and ``ro_last`` marks the last word of each frame.
+
+Readout and sweep never meet an increment at a bank. READOUT starts only after
+DRAIN has seen every lane, spine stage and engine empty, SWEEP starts only from a
+core reset, which clears every event, and the lane input registers take no event
+in either state.
 
 Histogram word
   Bank ``b`` of tile ``k`` holds macropixel column ``4k'`` where ``k' = k*C/4 + b``,
@@ -219,8 +262,35 @@ uses it as its clock enable.
 The protection signals are not implemented. The slave handles one access at a time.
 It asserts ``axil_awready`` and ``axil_wready`` together, once both valids are high
 and no access is in progress. When a read and a write are both waiting at one control edge,
-the write is served first. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
+the write is served first, and the read follows after the write response, so a read
+of the register just written returns the new value. A write waits only while both
+``axil_awvalid`` and ``axil_wvalid`` are high, so a read beside an address or data
+alone is served first. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
 Address bits [1:0] are ignored.
+
+Access timing
+  Cycle h below is the core cycle that ends on the control edge of the handshake
+  (AW and W for a write, AR for a read). The response follows later, after a
+  latency that depends on the register.
+
+.. list-table:: Cycle in which an access acts
+   :header-rows: 1
+
+   * - registers
+     - access
+   * - ``ID``, ``STATUS``
+     - read at the handshake. ``STATUS`` gives ``CORE_READY`` and the frame state of
+       cycle h-1
+   * - ``ACQ_CYCLES``, ``FRAME_COUNT``, ``MISSED_STARTS``
+     - performed in cycle h+2. A read returns the value in that cycle, and a
+       written value holds from cycle h+3
+   * - tile registers
+     - ``cfg_valid`` at the tile in cycle h+4, performed by the tile in cycle h+5
+       (section Tile ports, ``cfg_`` requests)
+
+A write is checked against the frame state of cycle h (see Error responses). A value
+that the core changes in the cycle in which a read is performed is seen by the next
+read, not by this one.
 
 ``ctrl_phase``
   High in the core cycle that ends on each control edge. While the control reset
@@ -284,16 +354,23 @@ core is in reset or SWEEP.
      - tile k, 0 <= k < 8, 0 <= a < 256; data in [15:0], [31:16] read 0
 
 Error responses
-  * A write while the frame state is not IDLE: SLVERR, no change.
+  * A write whose handshake cycle h (see Access timing) has a frame state other
+    than IDLE: SLVERR, no change. This holds for ``CONTROL`` too, so counters are
+    cleared only in IDLE. Reads are served in every frame state but SWEEP.
   * A write with ``axil_wstrb`` other than ``4'b1111``: SLVERR, no change.
   * A write to ``ID``, ``STATUS``, ``FRAME_COUNT`` or ``MISSED_STARTS``: SLVERR.
   * Any access to an address not in the table: SLVERR, read data zero.
-  * A core-domain access while the core is in reset or SWEEP, or one in flight when
-    the core reset arrives: SLVERR, read data zero.
+  * A core-domain access while the core is in reset or SWEEP: SLVERR, read data
+    zero. An access in flight when the core reset arrives is answered as section
+    Clocks, resets and modes gives under Accesses at a core reset.
 
 Writes to a tile register that the tile map marks read-only, or to an unmapped tile
 address, are forwarded, ignored by the tile and answered OKAY. Reads of unmapped
 tile addresses return zero with OKAY.
+
+No register is cleared by a read. ``FRAME_COUNT`` and ``MISSED_STARTS`` are cleared
+only by the core reset. The histogram has no software clear. READOUT clears each word
+as it reads it, and SWEEP clears all of them.
 
 Tile register map
 -----------------
@@ -366,6 +443,12 @@ half first, then high half, which gives a consistent 32-bit value. One holding
 register serves all seven counters, so the high half must be read before the low
 half of another counter. A clear and an
 increment in the same cycle leave the counter at zero.
+
+A write to ``CONTROL`` sets ``coinc_enable`` from bit 0 and, with bit 1 set, clears
+the counters in the same cycle. The clear leaves the holding register as it is, so
+a high-half read after a clear returns the high half of the last low-half read. The
+holding register is 0 after a reset. At the top a clear is accepted only in IDLE,
+when no event is in flight, so there it never meets an increment.
 
 Each counter counts an event in a fixed cycle after the cycle n of its strobe, and
 a read performed in a later cycle includes it.
@@ -446,6 +529,35 @@ Tile timing
   lane leave in the order of their strobe cycles, and within one cycle in ascending
   column order.
 
+Neighbor copies
+  The tile takes a strobe on ``nbw_strobe`` or ``nbe_strobe`` like one of its own
+  columns, with its own ``acq`` and ``rst_n``, and applies the overrun spacing to it.
+  A copy that is taken and not an overrun counts for the coincidence filter of the
+  edge column beside it. The copy carries no row code, so it counts whatever the
+  row code of its column is. Copies are not
+  granted and not counted, since the tile that owns the column does both. At the top
+  every tile sees the same ``acq`` and reset, so a copy is taken exactly when its
+  column is taken in its own tile.
+
+Settings during traffic
+  The top writes tile registers only in IDLE, when no event is in flight. At the
+  tile's own port a write may meet events in flight. A write performed in cycle m
+  is seen from cycle m+1, and an event of a strobe in cycle 0 uses each setting in
+  the cycles below, so it may see the old value of one setting and the new value of
+  another.
+
+.. list-table:: Cycle in which an event uses a setting
+   :header-rows: 1
+
+   * - setting
+     - cycles
+   * - ``COINC_WINDOW``
+     - each compare in cycles 3 to 10, with the window of that cycle
+   * - ``coinc_enable``, ``OFFSET[c]``
+     - 10
+   * - ``BIN_SHIFT``
+     - 11
+
 ``cfg_`` requests
   A request in cycle n is captured at the end of cycle n and performed in cycle n+1.
   A read returns ``cfg_rvalid`` high with ``cfg_rdata`` in cycle n+2. A request may
@@ -492,7 +604,8 @@ Clocks, resets and modes
        histogram words are undefined until the sweep ends
    * - ``rst_ctrl_n``
      - 8 core cycles
-     - the AXI slave and the control-domain registers
+     - the AXI slave. ``ID`` is a constant and ``STATUS`` follows the core, so
+       neither changes
 
 Both pins are synchronized to ``clk_core`` by two plain flops. The control reset
 reaches the AXI slave within 3 core cycles of the pin falling. The core reset
@@ -503,16 +616,30 @@ edges. The two resets may be asserted in any order and overlap in any way.
 
 Core reset alone
   Tiles, banks, frame controller and readout are cleared. Grants continue. A word
-  offered on the stream is withdrawn and the frame is lost. Then SWEEP runs, and
-  ``STATUS.CORE_READY`` rises when it ends, at most 140 core cycles after the pin
-  rises. Core-domain accesses answer SLVERR until then, including one in flight
-  when the reset arrives. Control-domain registers answer throughout.
+  offered on the stream is withdrawn and the frame is lost. With the pin low from
+  cycle r, a word offered in cycles r to r+3 may still be taken, and ``ro_valid``
+  is low from cycle r+4. Then SWEEP runs, and ``STATUS.CORE_READY`` rises when it
+  ends, at most 140 core cycles after the pin rises. Control-domain registers
+  answer throughout.
+
+Accesses at a core reset
+  A core-domain access whose handshake comes in cycle r+3 or later is answered
+  SLVERR with zero read data, and so is every later one until a ``STATUS`` read
+  with the same handshake cycle would show ``CORE_READY`` high. One answered before
+  cycle r is answered normally. One in flight in cycle r, or with its handshake in
+  cycles r to r+2, is answered either normally (OKAY, with its read data) or SLVERR
+  with zero read data, and which of the two is free. A write that is caught by the
+  reset leaves no trace either way, since the reset returns every core-domain
+  register to its reset value.
 
 Control reset alone
   The AXI slave is cleared and its ready and valid outputs go low. The frame in
   progress continues. After release the slave asserts no ready until the core
   register bus has finished any access that was in flight, and discards its
   response. ``ctrl_phase`` is low while the reset holds the control clock gate open.
+  An access in flight when the reset arrives gets no response, and the master must
+  not wait for one. Whether such a write is performed is free. It is performed at
+  most once, and no other register changes.
 
 Both resets
   Everything above. The order in which they end is free.
@@ -565,27 +692,76 @@ Event offered to a bank engine
 Where requests meet
 -------------------
 
+The table gathers the cases in which two requests meet on one register, word, bank or
+port in one cycle or window, with the section that gives the rule.
+
 .. list-table:: Outcomes of simultaneous requests
    :header-rows: 1
 
    * - case
      - outcome
    * - AXI read and write waiting at one control edge
-     - the write is served first
+     - the write is served first, and a read of the same register returns the new
+       value (Control port)
+   * - AXI read beside a write whose address or data alone is valid
+     - the read is served first (Control port)
+   * - read of ``FRAME_COUNT``, ``MISSED_STARTS`` or a tile counter in the cycle in
+       which the core changes it
+     - the read returns the value before the change, and the next read includes it
+       (Access timing, Counters)
+   * - read of ``STATUS`` at a change of frame state
+     - the state of the cycle before the handshake cycle (Access timing)
    * - register write in flight and ``frame_start``
-     - the frame starts after the write (ARM), and uses the new value
+     - the frame starts after the write (ARM), and uses the new value. A write whose
+       handshake cycle comes after the ``frame_start`` cycle is answered SLVERR
+       (Write meeting ``frame_start``)
+   * - register write outside IDLE, ``CONTROL`` clears included
+     - SLVERR, no change. Reads are served (Error responses)
    * - ``frame_start`` outside IDLE
      - counted as missed and ignored
+   * - ``frame_start`` in the core reset and up to two cycles after it
+     - no trace (Frame control)
    * - two events of one bin in consecutive cycles
      - both counted (forwarding beside the macro read)
    * - two events of one word, other bins, in consecutive cycles
      - both counted
+   * - two events for one bank or one word in the same cycle
+     - cannot meet. Each bank takes events from one lane of one tile, and a lane
+       hands over at most one event a cycle. Events of one strobe cycle wait in the
+       lane FIFO in column order and are counted in later cycles
+   * - readout or sweep and an increment on one bank
+     - cannot meet (Readout stream)
+   * - readout read of a word and the clear of the word before it, on one bank
+     - both are done. They use the separate read and write ports of the macro
+   * - ``ro_ready`` low at the end of a frame
+     - READOUT ends when the last word is read and cleared. Up to 17 words wait at
+       the port, and the next frame's words follow them (Readout stream)
    * - more events for a lane than free FIFO entries
      - lowest columns kept, the rest counted as lane overflows
    * - counter clear and increment in one cycle
-     - counter is zero
-   * - strobe and reset in one cycle
-     - granted, not taken
+     - counter is zero. At the top this cannot occur, since clears are accepted only
+       in IDLE
    * - counter low-half read and an increment in the same cycle
      - the read returns the value before the increment, and the held high half
        matches it
+   * - counter clear between a low-half and a high-half read
+     - the high-half read returns the held value from before the clear
+   * - tile register write at the tile port while events are in flight
+     - each event uses each setting in its own cycle (Settings during traffic)
+   * - strobe and reset in one cycle
+     - granted, not taken
+   * - strobe on a column whose grant is still pending
+     - granted three cycles after it as well. When taken within 7 cycles of the
+       previous taken strobe it is an overrun
+   * - strobe of a tile's edge column
+     - taken by its own tile and, as a neighbor copy, by the adjacent tile, whose
+       filter counts it (Neighbor copies)
+   * - core reset during an AXI access
+     - answered normally or SLVERR, the order is free, and the access leaves no trace
+       (Accesses at a core reset)
+   * - core reset during a readout
+     - the words are withdrawn from cycle r+4, and the frame is lost (Core reset
+       alone)
+   * - control reset during an AXI access
+     - no response. A write is performed at most once, or not at all, and the frame
+       continues (Control reset alone)
