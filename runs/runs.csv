@@ -31,3 +31,5 @@ top-11,lidar_top,8a9c9c8,routed,9.6,0.0,2.7,0,0,49744.9,37237,832.90x105.84,tile
 top-11,lidar_top,8a9c9c8,signoff,15.8,0.0,2.1,0,0,49744.9,37197,832.90x105.84,28 checks pass; mutants open (25 of 30); record fails only on the cell area that the hold buffers raised; 35 minutes on 8 cores
 tile-10,lidar_tile,8a9c9c8,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,SIGNOFF PASS (28 checks) on the tile-09 layout rebuilt at this commit; mutants 86.7% (26 of 30); before the tile bench was added
 flat-03,both,8a9c9c8,flat,10.2,,1.0,,,,,,flat timing passes in every mode and corner on the top-11 layout; tile and top mean arrivals within 5 ps
+release-1.0,lidar_tile,8975963,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,make signoff from a clean clone: SIGNOFF PASS with --record; SIGNOFF PASS with --release
+release-1.0,lidar_top,8975963,signoff,15.8,0.0,2.1,0,0,49744.9,37197,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); --release: SIGNOFF FAIL on mutants alone; all own checks pass; 71 minutes
