@@ -393,8 +393,8 @@ draws about 7.5 mW and the others nothing. Macro power is excluded from the
 standard-cell ratios above.
 
 ``make power-reports`` gives each case by level (the top's own cells and the eight tiles),
-by tile instance and by group (clock tree, registers, logic, macros). On the final top
-(power run 03) it measured:
+by tile instance and by group (clock tree, registers, logic, macros). On the released top
+(release 1.0, layout of run top-11) it measured:
 
 .. list-table:: Measured power, typical corner
    :header-rows: 1
@@ -405,19 +405,19 @@ by tile instance and by group (clock tree, registers, logic, macros). On the fin
      - clock tree / registers / logic
      - macros (estimate)
    * - full load
-     - 88.93 mW (top 12.46, tiles 76.48)
+     - 88.97 mW (top 12.49, tiles 76.48)
      - 100%
-     - 22.85 / 48.51 / 17.58 mW
+     - 22.89 / 48.51 / 17.57 mW
      - 124.69 mW, 3.9 mW a bank
    * - one tile
-     - 16.24 mW
-     - 18.26% (limit 30%)
-     - 6.74 / 7.15 / 2.34 mW
+     - 16.30 mW
+     - 18.32% (limit 30%)
+     - 6.78 / 7.16 / 2.37 mW
      - 19.11 mW
    * - idle
-     - 5.49 mW
-     - 6.17% (limit 15%)
-     - 4.25 / 1.02 / 0.22 mW
+     - 5.54 mW
+     - 6.23% (limit 15%)
+     - 4.29 / 1.02 / 0.24 mW
      - 4.12 mW
 
 Tile floorplan
@@ -593,16 +593,16 @@ add up to more than 3% on a rail.
      - 0.394%
      - 0.375%
    * - top (estimate, from bank power)
-     - 0.980%
-     - 0.882%
+     - 0.976%
+     - 0.888%
      - 2.625%
    * - sum (estimate)
-     - 1.375%
-     - 1.276%
+     - 1.371%
+     - 1.282%
      - 3%
 
-The figures are those of the run record Static drop at 1.25 times full-load power, on the
-layout of power run 03. The tile reads 0.02 points over its share, at clock leaf buffers
+The figures are those of release 1.0 on the layout of run top-11 (power run 03 on the
+earlier layout read 0.980% and 0.882% at the top). The tile reads 0.02 points over its share, at clock leaf buffers
 that switch in every cycle, and 0.316% at full load. The top leaves 1.6 points, so the sum
 holds the requirement and we keep the shares that sign-off checks.
 
