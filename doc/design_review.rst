@@ -100,7 +100,7 @@ netlists equal those of the RTL frozen at 203c6cd.
        condition. The neighbor slots have a gate of their own, so a neighbor strobe
        wakes nothing.
      - ``test=one_tile`` and its partial-load power report
-     - fixed; ``test=one_tile`` passes, and one tile active reads 18.26% of full-load standard-cell power on the routed design (power run 03)
+     - fixed; ``test=one_tile`` passes, and one tile active reads 18.32% of full-load standard-cell power on the routed design (release 1.0)
    * - R8
      - With the stream port at the middle, the last word of tile 0 and the first word
        of tile 1 reach one chain stage in the same cycle. One word is lost after its
@@ -132,7 +132,7 @@ netlists equal those of the RTL frozen at 203c6cd.
        top, and the bumps feed at their pad areas.
      - power reports at both levels, with macro power marked as an estimate, and IR
        drop at both levels
-     - fixed; drop at sign-off 0.208% (tile) and 0.65% (top, run top-11); at 1.25 times full-load power 0.395% (tile) and 0.980% (top) on VDD, 1.375% together against 3% (estimate, runs/ir_125.rst); macros 3.9 mW each at full load (estimate)
+     - fixed; drop at sign-off 0.208% (tile) and 0.65% (top, run top-11); at 1.25 times full-load power 0.395% (tile) and 0.976% (top) on VDD, 1.371% together against 3% (estimate, release 1.0); macros 3.9 mW each at full load (estimate)
    * - R11
      - The tile outline was sized on synthesized area. 3,700 um2 at 68% gives 104 x 52
        um, but scan, clock tree, repair and hold buffers add 8 to 24% in this kit, so
@@ -220,7 +220,7 @@ netlists equal those of the RTL frozen at 203c6cd.
      - Strobes set the wake condition only while ``acq`` is high. Strobe counts and
        overrun spacing cover those strobes only. Grants still answer every strobe.
      - ``test=idle`` and the idle power report
-     - fixed; ``test=idle`` passes, and idle power reads 6.17% of full load on the routed design (power run 03)
+     - fixed; ``test=idle`` passes, and idle power reads 6.23% of full load on the routed design (release 1.0)
 
 Closure review
 --------------
@@ -292,5 +292,5 @@ sign-off and flat timing runs and from the mutants that the benches left alive.
      - moderate
      - The drop at 1.25 times full-load power is computed per rail at both levels.
      - ``make power-ir``
-     - measured; 1.375% (VDD) and 1.276% (VSS) together against 3% (estimate); the tile alone reads 0.395% against its 0.375% share at that power
+     - measured; 1.371% (VDD) and 1.282% (VSS) together against 3% (estimate, release 1.0); the tile alone reads 0.395% against its 0.375% share at that power
 
