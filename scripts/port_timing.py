@@ -3,7 +3,7 @@ import sys
 from fnmatch import fnmatchcase
 
 USAGE = """usage: port_timing.py wrapper LIBERTY CELL VERILOG
-       port_timing.py compare LEVEL CORNER TOLERANCE_PS LAYOUT_TABLE MODEL_TABLE
+       port_timing.py compare LEVEL CORNER MODE TOLERANCE_PS LAYOUT_TABLE MODEL_TABLE
        port_timing.py shift LIBERTY CASE OUT"""
 
 # PORT GROUPS
@@ -135,7 +135,7 @@ def group_of(level, name, direction):
     raise Failure("port %s (%s) is in no group of %s" % (name, direction, level))
 
 
-def compare(level, corner, tolerance, layout_path, model_path):
+def compare(level, corner, mode, tolerance, layout_path, model_path):
     if level not in GROUPS:
         raise Failure("unknown level %s" % level)
     layout = read_table(layout_path)
@@ -176,7 +176,7 @@ def compare(level, corner, tolerance, layout_path, model_path):
             if abs(gap) > tolerance:
                 gaps.append((abs(gap), name, arc, layout_value, model_value))
 
-    print("PORTS %s %s: %d ports, layout against model, tolerance %.1f ps" % (level, corner, len(layout), tolerance))
+    print("PORTS %s %s %s: %d ports, layout against model, tolerance %.1f ps" % (level, corner, mode, len(layout), tolerance))
     print("%-4s %-22s %-22s %6s %10s %10s %8s  %s" % ("dir", "group", "arc", "ports", "layout", "model", "gap", "largest gap at"))
     for (direction, group, arc), entry in sorted(worst.items()):
         if entry["ports"] == 0:
@@ -193,8 +193,8 @@ def compare(level, corner, tolerance, layout_path, model_path):
 
     largest = max([abs(entry["gap"]) for entry in worst.values()] + [0.0])
     verdict = "PASS" if not gaps and not unmodelled else "FAIL"
-    print("PORTS %s %s largest_gap_ps %.1f over_tolerance %d unmodelled %d %s" % (
-        level, corner, largest, len(gaps), len(unmodelled), verdict))
+    print("PORTS %s %s %s largest_gap_ps %.1f over_tolerance %d unmodelled %d %s" % (
+        level, corner, mode, largest, len(gaps), len(unmodelled), verdict))
     return verdict == "PASS"
 
 
@@ -272,8 +272,8 @@ def main(args):
         if args[:1] == ["wrapper"] and len(args) == 4:
             wrapper(*args[1:])
             return 0
-        if args[:1] == ["compare"] and len(args) == 6:
-            return 0 if compare(args[1], args[2], float(args[3]), args[4], args[5]) else 1
+        if args[:1] == ["compare"] and len(args) == 7:
+            return 0 if compare(args[1], args[2], args[3], float(args[4]), args[5], args[6]) else 1
         if args[:1] == ["shift"] and len(args) == 4:
             shift(*args[1:])
             return 0

@@ -1,4 +1,4 @@
-# SESSION_ARGS: layout DATABASE CORNER TABLE, or model LIBERTY WRAPPER CORNER TABLE
+# SESSION_ARGS: layout DATABASE CORNER MODE TABLE, or model LIBERTY WRAPPER CORNER MODE TABLE
 proc need_file {path} {
   if {![file readable $path]} {
     error "missing input $path"
@@ -8,23 +8,34 @@ proc need_file {path} {
 
 set words $::env(SESSION_ARGS)
 switch [lindex $words 0] {
-  layout { set count 4 }
-  model { set count 5 }
+  layout { set count 5 }
+  model { set count 6 }
   default { error "unknown view in SESSION_ARGS '$words'" }
 }
 if {[llength $words] != $count} {
   error "expected $count arguments in SESSION_ARGS, got '$words'"
 }
 set view [lindex $words 0]
-set corner [lindex $words end-1]
+set corner [lindex $words end-2]
+set mode [lindex $words end-1]
 set table [lindex $words end]
-set libraries [dict create slow SLOW_LIB_FILES fast FAST_LIB_FILES]
+
+# The typical corner is none of the flow's corners, so its cell libraries come from the
+# platform and its macro views from TYPICAL_MACRO_LIBS, as for the models.
+set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) typical $::env(TC_NLDM_LIB_FILES)]
+if {[info exists ::env(TYPICAL_MACRO_LIBS)]} {
+  dict lappend libraries typical {*}$::env(TYPICAL_MACRO_LIBS)
+}
 if {![dict exists $libraries $corner]} {
   error "unknown corner '$corner'"
 }
+set test_pins [dict create func 0 shift 1]
+if {![dict exists $test_pins $mode]} {
+  error "unknown mode '$mode'"
+}
 
 # The kit's cells give the port drivers in both views.
-foreach lib $::env([dict get $libraries $corner]) {
+foreach lib [dict get $libraries $corner] {
   read_liberty $lib
 }
 
@@ -43,16 +54,17 @@ if {$view eq "layout"} {
 }
 
 # CONSTRAINTS
-# The same in both views: the core clock at the clock pin, functional case analysis, the 5%
+# The same in both views: one clock at the clock pin, the mode's case analysis, the 5%
 # derates of every mode, the drivers and loads of the port budgets, and every port at zero
-# delay from the clock edge at the pin. The period moves slack only, never an arc. The model
-# holds the block's derates in its check arcs already; those fall under -cell_check, which is
-# left at 1, so only its delay arcs are derated here, as at the level above.
+# delay from the clock edge at the pin. Both modes take the core period, since the period
+# moves slack only, never an arc. The model holds the block's derates in its check arcs
+# already; those fall under -cell_check, which is left at 1, so only its delay arcs are
+# derated here, as at the level above.
 set period 714
 create_clock -name clk_core -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis [dict get $test_pins $mode] [get_ports scan_en]
+set_case_analysis [dict get $test_pins $mode] [get_ports test_mode]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -121,4 +133,4 @@ foreach port [all_outputs] {
 }
 close $out
 file rename -force $table.tmp $table
-puts "PORTS $view $corner ports [expr {[llength $inputs] + [llength [all_outputs]]}] arcs $timed to $table"
+puts "PORTS $view $corner $mode ports [expr {[llength $inputs] + [llength [all_outputs]]}] arcs $timed to $table"
