@@ -53,33 +53,41 @@ handoff-gds-fails: top-gds
 	grep "^GDS fault: fakeregfile_128x64 has no layout" $(HANDOFF_BUILD)/gds_fails.txt
 
 # PORT TIMING
-# Each level's ports timed on its routed database and on its functional Liberty model, at the
-# slow and fast corners; an arc more than PORT_TOLERANCE_PS apart fails.
+# Each level's ports timed on its routed database and on its Liberty model of each mode, at
+# every corner; an arc more than PORT_TOLERANCE_PS apart fails. A case is LEVEL_CORNER for
+# the functional model and LEVEL_CORNER_shift for the shift model.
 PORT_BUILD := $(HANDOFF_BUILD)/ports
-PORT_CORNERS := slow fast
+PORT_CORNERS := slow typical fast
 PORT_TOLERANCE_PS := 3.0
 
-# $(call port_check,SESSION,LEVEL,DATABASE,LIBERTY,CORNER,TAG)
+# $(call port_check,SESSION,LEVEL,DATABASE,LIBERTY,CORNER,MODE,CASE)
 define port_check
 	mkdir -p $(PORT_BUILD)
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/port_timing.py wrapper $(4) $(2) $(PORT_BUILD)/$(2)_$(5)$(6)_wrapper.v
-	$(call $(1),scripts/port_timing.tcl,layout $(3) $(5) $(PORT_BUILD)/$(2)_$(5)_layout.txt)
-	$(call $(1),scripts/port_timing.tcl,model $(4) $(PORT_BUILD)/$(2)_$(5)$(6)_wrapper.v $(5) $(PORT_BUILD)/$(2)_$(5)$(6)_model.txt)
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/port_timing.py compare $(2) $(5) $(PORT_TOLERANCE_PS) \
-	  $(PORT_BUILD)/$(2)_$(5)_layout.txt $(PORT_BUILD)/$(2)_$(5)$(6)_model.txt > $(PORT_BUILD)/$(2)_$(5)$(6).txt; \
-	  status=$$?; cat $(PORT_BUILD)/$(2)_$(5)$(6).txt; exit $$status
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/port_timing.py wrapper $(4) $(2) $(PORT_BUILD)/$(7)_wrapper.v
+	$(call $(1),scripts/port_timing.tcl,layout $(3) $(5) $(6) $(PORT_BUILD)/$(2)_$(5)_$(6)_layout.txt)
+	$(call $(1),scripts/port_timing.tcl,model $(4) $(PORT_BUILD)/$(7)_wrapper.v $(5) $(6) $(PORT_BUILD)/$(7)_model.txt)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/port_timing.py compare $(2) $(5) $(6) $(PORT_TOLERANCE_PS) \
+	  $(PORT_BUILD)/$(2)_$(5)_$(6)_layout.txt $(PORT_BUILD)/$(7)_model.txt > $(PORT_BUILD)/$(7).txt; \
+	  status=$$?; cat $(PORT_BUILD)/$(7).txt; exit $$status
 endef
 
-PORT_CASES := $(foreach level,lidar_tile lidar_top,$(foreach corner,$(PORT_CORNERS),$(level)_$(corner)))
+PORT_CASES := $(foreach level,lidar_tile lidar_top,$(foreach corner,$(PORT_CORNERS),$(level)_$(corner) $(level)_$(corner)_shift))
+case_corner = $(word 1,$(subst _, ,$(1)))
+case_mode = $(or $(word 2,$(subst _, ,$(1))),func)
+
+# $(call port_case,SESSION,LEVEL,DATABASE,FOLDER,CORNER[_shift])
+port_case = $(call port_check,$(1),$(2),$(3),$(4)/$(2)_$(call case_mode,$(5))_$(call case_corner,$(5)).lib,$(call case_corner,$(5)),$(call case_mode,$(5)),$(2)_$(5))
 
 port-timing-lidar_tile_%:
-	$(call port_check,tile_session,lidar_tile,$(TILE_BUILD)/final.odb,$(HANDOFF_TILE)/lidar_tile_func_$*.lib,$*,)
+	$(call port_case,tile_session,lidar_tile,$(TILE_BUILD)/final.odb,$(HANDOFF_TILE),$*)
 
+# The top's layout at the typical corner reads the tile and bank views that its typical models took.
+port-timing-lidar_top_%: export TYPICAL_MACRO_LIBS = $(TOP_TYPICAL_MACRO_LIBS)
 port-timing-lidar_top_%:
-	$(call port_check,top_session,lidar_top,$(TOP_BUILD)/final.odb,$(HANDOFF_TOP)/lidar_top_func_$*.lib,$*,)
+	$(call port_case,top_session,lidar_top,$(TOP_BUILD)/final.odb,$(HANDOFF_TOP),$*)
 
-# Every level and corner is compared on views written afresh; the target fails after them if
-# any failed or gave no verdict.
+# Every level, corner and mode is compared on views written afresh; the target fails after them
+# if any failed or gave no verdict.
 handoff-ports: handoff
 	rm -f $(addprefix $(PORT_BUILD)/,$(addsuffix .txt,$(PORT_CASES))) $(PORT_BUILD)/summary.txt
 	-$(MAKE) --no-print-directory -k $(addprefix port-timing-,$(PORT_CASES))
@@ -102,4 +110,5 @@ handoff-ports-fails: handoff-tile
 	grep "^PORTS lidar_tile slow .* FAIL$$" $(PORT_BUILD)/lidar_tile_slow_shifted.txt
 
 port-timing-shifted:
-	$(call port_check,tile_session,lidar_tile,$(TILE_BUILD)/final.odb,$(PORT_BUILD)/lidar_tile_shifted.lib,slow,_shifted)
+	$(call port_check,tile_session,lidar_tile,$(TILE_BUILD)/final.odb,$(PORT_BUILD)/lidar_tile_shifted.lib,slow,func,lidar_tile_slow_shifted)
+
