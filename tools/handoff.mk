@@ -23,7 +23,8 @@ define handoff_views
 	$(foreach mode,$(HANDOFF_MODES),$(call $(1),flow/common/write_handoff.tcl,$(2) $(3) sdc $(mode)) &&) true
 endef
 
-.PHONY: handoff handoff-tile handoff-top handoff-gds-fails handoff-ports handoff-ports-fails port-timing-shifted
+.PHONY: handoff handoff-tile handoff-top handoff-gds-fails handoff-ports handoff-ports-fails port-timing-shifted \
+  handoff-figures handoff-figures-fails
 
 handoff: handoff-tile handoff-top
 	cd $(HANDOFF_BUILD) && ls -l lidar_tile lidar_top
@@ -112,3 +113,21 @@ handoff-ports-fails: handoff-tile
 port-timing-shifted:
 	$(call port_check,tile_session,lidar_tile,$(TILE_BUILD)/final.odb,$(PORT_BUILD)/lidar_tile_shifted.lib,slow,func,lidar_tile_slow_shifted)
 
+# MODEL FIGURES
+# Minimum period and clock insertion from each level's functional models, widest input hold
+# and latest clock-to-output from the model tables of the port comparison, at every corner,
+# into build/handoff/figures.txt. The comparison runs first, so every figure is of views
+# written afresh and held to the layouts.
+FIGURE_ROWS = $(foreach level,lidar_tile lidar_top,$(foreach corner,$(PORT_CORNERS), \
+  $(level) $(corner) $(HANDOFF_BUILD)/$(level)/$(level)_func_$(corner).lib $(PORT_BUILD)/$(level)_$(corner)_model.txt))
+
+handoff-figures: handoff-ports
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/handoff_figures.py $(FIGURE_ROWS) > $(HANDOFF_BUILD)/figures.txt; \
+	  status=$$?; cat $(HANDOFF_BUILD)/figures.txt; exit $$status
+
+# A model whose clock pin has no minimum_period group (tests/cases/liberty_no_period.lib) must fail.
+handoff-figures-fails:
+	mkdir -p $(HANDOFF_BUILD)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/handoff_figures.py lidar_tile slow $(PROJECT_ROOT)/tests/cases/liberty_no_period.lib \
+	  $(PROJECT_ROOT)/tests/cases/port_arcs_model.txt > $(HANDOFF_BUILD)/figures_fails.txt; test $$? -eq 2
+	grep "^FIGURES error: .* no minimum_period group" $(HANDOFF_BUILD)/figures_fails.txt
