@@ -205,36 +205,41 @@ The SDC files time the block from its netlist and SPEF, as sign-off does. They n
 pins (the control clock's gate and the mean-arrival register), so they serve a flat or
 hierarchical run on the netlist, not a run on the Liberty model.
 
-The models' figures are below. They were read by hand from the models written at commit
-1680283, before the top's tile clock balance (run top-11), so the top's insertion and hold
-figures are those of the earlier layout. Minimum period and insertion are read from the
-tables at no slew on the clock pin. Hold and clock-to-output are the port arcs as ``make handoff-ports``
-times them, with a ``BUFx2_ASAP7_75t_R`` driver on every input, ``clk`` included, and 4 fF on
-every output. The top's minimum period rests on the bank macro's typical-only view and is
-an estimate. No port arc of the top passes a bank: on the routed top, no timed path from an
-input or to an output goes through any of the 32 banks.
+The models' figures below were produced by ``make handoff-figures`` on the release 1.0
+layouts (commit 8975963). The target runs ``make handoff-ports`` first and writes the
+figures of both levels at the three corners to ``build/handoff/figures.txt``, and the table
+is refreshed from that file at each release. Minimum period and insertion are the
+functional models' own, insertion from the tables of the rising clock edge at no slew on
+the clock pin. Hold and clock-to-output are the port arcs of the functional models as the
+port comparison times them, with a ``BUFx2_ASAP7_75t_R`` driver on every input, ``clk``
+included, and 4 fF on every output. The top's minimum period rests on the bank macro's
+typical-only view and is an estimate. No port arc of the top passes a bank: on the routed
+top, no timed path from an input or to an output goes through any of the 32 banks.
 
-.. list-table:: Figures of the functional models
+.. list-table:: Figures of the functional models, in ps
    :header-rows: 1
 
    * - figure
      - ``lidar_tile`` slow / typical / fast
      - ``lidar_top`` slow / typical / fast
-   * - minimum period, ps
+   * - minimum period
      - 699.6 / 499.2 / 392.9
-     - 710.6 / 579.4 / 523.5 (estimate)
-   * - clock insertion, earliest to latest, ps
+     - 702.8 / 578.3 / 522.4 (estimate)
+   * - clock insertion, earliest to latest
      - 154.1-175.9 / 113.3-129.4 / 90.3-104.7
-     - 267.1-481.0 / 204.3-354.8 / 165.8-285.8
-   * - widest input hold, ps
-     - 136.9 / - / 84.4
-     - 363.4 / - / 224.4
-   * - latest clock-to-output at 4 fF, ps
-     - 424.2 / - / 216.1
-     - 1683.5 / - / 872.4
+     - 268.1-481.0 / 205.4-354.4 / 166.5-285.2
+   * - widest input hold
+     - 136.9 / 102.5 / 84.4
+     - 369.8 / 282.3 / 230.3
+   * - latest clock-to-output at 4 fF
+     - 424.2 / 289.7 / 216.1
+     - 1713.7 / 1179.6 / 886.7
+   * - latest clock-to-output at 4 fF, functional ports
+     - 424.2 / 289.7 / 216.1
+     - 750.9 / 532.8 / 409.9
 
-The latest clock-to-output of the top is at ``scan_out``. Functional outputs leave by
-801.3 ps (``col_grant``) at the slow corner.
+The latest clock-to-output of the top is at ``scan_out``, and that of its functional ports
+at ``col_grant``.
 
 Using the Liberty models
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -258,7 +263,7 @@ Using the Liberty models
   clock enable allows.
 - The functional model of the top keeps the late clock-to-output arcs of ``scan_out``,
   whose setup the functional mode does not time, because the model leaves out exceptions
-  with ``-to``. Its latest arc there is 1683.5 ps at the slow corner, longer than the core
+  with ``-to``. Its latest arc there is 1713.7 ps at the slow corner, longer than the core
   period, so the chip's functional constraints must take the setup of paths from
   ``scan_out`` off, as the block's own do.
 
