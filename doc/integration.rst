@@ -247,15 +247,22 @@ Using the Liberty models
 - The models hold the block's own 5% derates in their setup and hold arcs, but not in
   their clock-to-output arcs. Time the instance with the chip's ``-cell_delay`` and
   ``-net_delay`` derates, as for any cell, and with no ``-cell_check`` derate. Timed so,
-  the functional models agree with the routed layouts within 1.5 ps at every port, at the
-  slow and fast corners (``make handoff-ports``, recorded in Hand-off views of both
-  levels).
+  the models of both modes agree with the routed layouts within 1.8 ps at every port, at
+  the slow, typical and fast corners (``make handoff-ports``, recorded in Hand-off views
+  in both modes at three corners). The largest gaps are at the scan ports, and the
+  functional ports agree within 1.2 ps.
 - Choose the model of the chip's mode. The two modes of ``lidar_top`` have the same pins
-  and, at the slow corner, agree at every port arc but two. Only the ``shift`` models have
+  and, at every corner, agree at every port arc but two. Only the ``shift`` models have
   setup arcs at ``scan_in``, which the functional mode does not time, and in ``shift`` the
-  setup arcs of ``rst_core_n`` and ``rst_ctrl_n`` are 3 to 5 ps longer, since test mode
-  takes the reset pins straight to the registers. The two modes of ``lidar_tile`` agree at
-  every port arc there.
+  setup arcs of ``rst_core_n`` and ``rst_ctrl_n`` are 1.6 to 4.7 ps longer, since test
+  mode takes the reset pins straight to the registers. The two modes of ``lidar_tile``
+  agree at every port arc at every corner.
+- The top's ``shift`` models, like its functional ones, are written with the tile's
+  functional models in place of the tiles, and the comparison times the top's layout with
+  the same tile models. It shows that each top model matches the top's own layout, not
+  that a functional model stands for a tile in shift. That rests on the tile's own
+  comparison, in which its two modes' models agree at every port arc and each matches
+  the tile's layout.
 - The arcs relate every port to ``clk``, including ``ctrl_phase`` and the ``axil_``
   ports. The block drives and samples the ``axil_`` ports on every second core edge only,
   marked by ``ctrl_phase``, which no Liberty arc can express. Time those paths at the chip
@@ -295,8 +302,8 @@ Status
 Both levels are routed to GDS from the frozen RTL, and their views are written from those
 layouts (release 1.0). The tile is signed off. The top is not: its sign-off passes every
 check but mutants, which the check cannot decide at this size (README, Release 1.0). Flat
-timing across the hierarchy passes in every mode and corner, and each level's functional
-models agree with its layout within 1.5 ps at every port.
+timing across the hierarchy passes in every mode and corner, and each level's models of both
+modes agree with its layout within 1.8 ps at every port and corner.
 The bank macros have no layout in the kit, so the top's GDS holds an empty cell for each,
 and the chip must merge the memory's own layout before any physical check. Until then the
 views are not for tape-out use.
