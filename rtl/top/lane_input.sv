@@ -42,8 +42,8 @@ module lane_input
   assign event_bin = ev_data[BIN_W-1:0];
 
   // CLOCK GATE
-  // Ready rises one cycle after valid, so the register is clocked in every cycle
-  // in which an event can enter or leave.
+  // The enable is registered, so ready rises two cycles after valid, and the register
+  // is clocked in every cycle in which an event can enter or leave.
   always_ff @(posedge clk) begin
     enable_q <= !rst_n || ev_valid;
   end
