@@ -71,3 +71,7 @@ min = 15840
 [[goal]]
 figure = "die_area_um2"
 max = 88153.72
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4350
