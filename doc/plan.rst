@@ -226,18 +226,62 @@ Core signals that the control domain reads change only in the core cycle that en
 a control edge. Core logic acts on a control signal once, in the core cycle after a
 control edge.
 
-The tree builder sees each tile clock pin as a leaf, so without help the tile
-registers would be clocked one tile insertion delay after the pin, about 20 ps (fast)
-and 33 ps (slow) ahead of the top registers. Flat, that moves the mean arrival that
-port budgets count from, and the input ports missed hold by up to 7.2 ps (flat timing
-run 02). After the tree is built, each tile clock pin therefore gets ``BUFx4f`` stages
-until the tile registers, at the insertion delay of the routed tile's own tree, reach
-the mean arrival of the top registers at the fast corner (section Tile clock balance
-and hold margins). The macro clock pins, behind their read and write gates, are
-balanced ahead of the bank registers, which also covers the 50 ps hold of the macro
-inputs. Before the tree is built the macro clock pins are taken off the clock net and
-joined to the register tree afterwards, so that the tree builder does not put them on
-a separate macro tree.
+The core clock is distributed by a trunk of our own design (section Clock trunk), and the
+tree builder makes only the trees below its taps. The macro clock pins, behind their read
+and write gates, are balanced ahead of the bank registers, which also covers the 50 ps
+hold of the macro inputs. Before the tree is built the macro clock pins are taken off the
+clock net and joined to the register tree afterwards, so that the tree builder does not
+put them on a separate macro tree.
+
+Clock trunk
+-----------
+
+The tiles' registers are clocked one tile insertion delay after the tile clock pin
+(179.9 ps early and 218.4 ps late at the slow corner, 101.4 and 120.5 ps at the fast
+one, from the routed tile's own report). Port budgets count from the mean arrival at all
+registers, so the top's registers must arrive at the tiles' mean, and the top's latency is
+the trunk's delay to the farthest tile pin plus the tile's insertion. The trunk is therefore
+built for the least delay to the tile pins, and the top's registers are then delayed to
+meet the tiles.
+
+- The root buffer sits at the clock pin in the middle of the south edge. Its net rises
+  48 um through the channel between tiles 3 and 4 to the trunk row, in the gap band
+  midway between the banks' top and the tiles' bottom.
+- Along the trunk row the clock splits as a binary tree in one dimension: the centre
+  drives the quarter points at two tile pitches either side (205.6 um, with a repeater
+  at half way), each quarter drives the midpoints of its two tile pairs (102.8 um), and
+  each pair buffer drives the clock pins of its two tiles (51.4 um each way). Every tile
+  pin is 5 stages and 408 um of wire from the clock pin.
+- The trunk cells are super-low-Vt buffers (``BUFx24`` at the root, centre, quarters and
+  pairs, ``BUFx16f`` as repeaters), fixed where the script puts them and kept from
+  repair. The trunk nets route on M6 and M7. Low Vt keeps the 26 ps a stage that wire
+  and cell take at the fast corner nearly the same at the slow corner. A 2x wider rule
+  was tried and not kept: the kit's width table allows 0.032 um or 0.16 um on M6 and M7,
+  the router tapered the 2x rule to the minimum width, and the 0.16 um rule gained 11 ps
+  at the fast corner and nothing at the slow one.
+- Beside each tile pin a slice tap (``BUFx12f``) starts the tree of the top's registers,
+  gates and bank gates over that tile's width. A spine tap on the root net does the same
+  for the shared logic of the spine (register bus, readout control and halves, frame
+  controller, control port, clock and reset unit), whose gates have trees up to 530 um
+  long that would arrive late behind the trunk.
+- The tree builder makes the trees below the taps and below every clock gate.
+
+Balance. After the tree, the top's registers are brought onto the tiles' mean late
+arrival at the slow corner, which sets the skew and latency figures. Each tap first gets a
+common chain of ``BUFx4f`` stages (low Vt, about 16 ps at the slow corner) for the median
+group of its slice. Then each clock gate whose registers are late is moved up its chain
+of clock nets (onto a trunk net only within 20 um of that net's pins), and each that is
+early gets stages ahead of its clock pin; the registers without a gate in a slice share
+one ``BUFx8`` and are treated as one group. The placement estimate reads the trunk and
+the long trees early by 15 to 50 ps, so the balance runs three times: the first two
+passes go on through routing, and the extracted layout's offset for the tiles and for each
+group steers the next pass. The bank gates are hung after the balance, 30 ps ahead of
+their registers at the fast corner, as before.
+
+The stage counts follow from the numbers above. At about 26 ps a stage at the fast corner
+and 40 ps at the slow one, the tile pins come at about 125 ps and 190 ps, and the tiles'
+registers at about 226 ps (fast, early) and 410 ps (slow, late). The top's registers
+wait the same, which is 2 to 5 stages of delay behind each slice tap.
 
 Resets
 ------

@@ -52,6 +52,9 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAIN_PATTERN = scan_in
 export SCAN_SYNC_PATTERN = *.stage1$$*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+# After the tree each own chain is put in clock order, in bins of about half a balance step at
+# the slow corner (scan_order.tcl).
+export SCAN_ORDER_BIN_PS = 8
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -64,7 +67,6 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/hold_room.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
@@ -76,14 +78,28 @@ export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export BANK_CLOCK_LEAD_PS = 30
-# Delay ahead of each tile's clock pin: a BUFx4f stage gives about 10 ps at the fast corner.
-export TILE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
-export TILE_CLOCK_STEP_PS = 10
-export TILE_CLOCK_MAX_STAGES = 6
+# The top's registers are brought onto the tiles' mean late arrival at the slow corner, which
+# sets the skew and latency, in steps of one low-Vt BUFx4f stage, about 16 ps there
+# (clock_balance.tcl). Low Vt keeps the stages' slow-to-fast ratio near that of the tile's
+# own tree. The registers without a gate in each slice hang on one BUFx8.
+export CLOCK_BALANCE_CORNER = slow
+export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_BALANCE_GROUP_BUFFER = BUFx8_ASAP7_75t_L
+export CLOCK_BALANCE_STEP_PS = 16
+export CLOCK_BALANCE_ROUNDS = 6
+export CLOCK_BALANCE_OFFSET_PS = 0
+# A gate may hang on a trunk net only this close to the net's pins.
+export CLOCK_BALANCE_REACH_UM = 20
+# The first pass writes its estimate; the second reads the offsets measured on the first
+# pass's routed layout (top-cts in the make include).
+export CLOCK_BALANCE_ESTIMATE ?= $(TOP_BUILD)/reports/cts/clock_estimate.txt
+export CLOCK_BALANCE_BIAS ?=
 
 # GLOBAL ROUTE
-# Repair of setup, hold and slew runs again on the global routes before detailed routing.
+# Repair of setup and slew runs again on the global routes before detailed routing; hold has
+# sessions of its own.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_setup.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
@@ -91,12 +107,16 @@ export OR_SEED = 11
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # HOLD ECO
-# After routing, each mode is timed alone at the fast corner on extracted wires with via
-# resistance, and every endpoint whose hold slack is under the margin gets one buffer. The
-# margin covers the largest gap measured between this timing and the sign-off's on the same
-# layout (see the design plan, section Hold margins).
+# Hold is repaired only after routing: the placement estimate misplaces the clock arrivals by
+# up to 30 ps, and repair on it padded thousands of paths that the routed layout meets. Each
+# mode is timed alone at the fast corner on extracted wires with via resistance, and every
+# endpoint whose hold slack is under the margin gets one BUFx2 for each 8 ps it is short, up
+# to four a round. The margin covers the largest gap measured between this timing and the
+# sign-off's on the same layout (design plan, section Hold margins).
 export ECO_HOLD_MARGIN_PS = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_HOLD_BUFFER_PS = 8
+export ECO_HOLD_MAX_CHAIN = 4
 
 # FILL
 # Plain fillers of one and two sites close every row; decaps are left out, since added after

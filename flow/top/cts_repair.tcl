@@ -19,6 +19,8 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # BANK GATES AHEAD OF THE BANK REGISTERS
 # The macro's inputs need 50 ps of hold after rclk and wclk, and most come straight from the
 # engine registers. Each bank's read and write gates are therefore hung on one net of the
@@ -40,7 +42,7 @@ proc ::clock_driver {net} {
   return ""
 }
 
-# The nets of the register tree from this one up to the root, through buffers only.
+# The nets of the register tree from this one up to the slice tap, through buffers only.
 proc ::tree_chain {net} {
   set chain [list $net]
   while 1 {
@@ -49,7 +51,7 @@ proc ::tree_chain {net} {
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
     set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} break
+    if {$net eq "NULL" || [string match clock_trunk_* [$net getName]]} break
     lappend chain $net
   }
   return $chain
@@ -129,7 +131,7 @@ foreach bank $banks {
   set macro_time [expr {max([::fast_arrival $name/rclk], [::fast_arrival $name/wclk])}]
   set gate_delay [expr {$macro_time - [::net_arrival [lindex $chain 0]]}]
   set level 0
-  while {$level < [llength $chain] - 2 && [::net_arrival [lindex $chain $level]] + $gate_delay > $target} {
+  while {$level < [llength $chain] - 1 && [::net_arrival [lindex $chain $level]] + $gate_delay > $target} {
     incr level
   }
   ::hang_gates $gates [lindex $chain $level]
@@ -145,7 +147,7 @@ for {set round 0} {$round < 2} {incr round} {
     set level [lindex $levels $index]
     set target [expr {[::mean_register_arrival $prefix] - $lead}]
     set macro_time [expr {max([::fast_arrival $name/rclk], [::fast_arrival $name/wclk])}]
-    if {$macro_time > $target && $level < [llength $chain] - 2} {
+    if {$macro_time > $target && $level < [llength $chain] - 1} {
       incr level
       ::hang_gates $gates [lindex $chain $level]
       lset levels $index $level
@@ -181,94 +183,26 @@ foreach bank $banks {
   incr index
 }
 
-# TILE CLOCK PINS ON THE TOP'S MEAN ARRIVAL
-# The tree builder sees a tile's clock pin as a leaf, so the tile's registers come one tile
-# insertion delay after it and land ahead of the top's registers. Flat, that moves the mean
-# arrival that port budgets count from. Each tile's pin gets buffers in series until its
-# registers, at the insertion delay of the tile's own routed tree, reach the mean arrival of the
-# top's registers at the fast corner; the slow corner is reported beside it.
-proc ::read_insertion {corner} {
-  set path [file join [file dirname $::env(TILE_SLOW_LIB)] lidar_tile_insertion_$corner.txt]
-  if {![file readable $path]} {
-    utl::error FLW 946 "clock tree: no tile insertion report $path"
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# CLOCK NETWORK KEPT
+# Setup repair may otherwise move sinks along the tree, which undoes the balance above.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  set driver [::driver_of $net]
+  if {$driver ne ""} {
+    [$driver getInst] setDoNotTouch 1
+    incr kept
   }
-  set stream [open $path]
-  set line [read $stream]
-  close $stream
-  if {![regexp {early_mean_ps ([-0-9.]+) late_mean_ps ([-0-9.]+)} $line -> early late]} {
-    utl::error FLW 947 "clock tree: cannot read $path"
-  }
-  return [list $early $late]
 }
+utl::info FLW 944 "Clock tree: $kept clock drivers and their nets kept from repair"
 
-proc ::top_register_means {} {
-  set early {}
-  set late {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match SDF* [get_property $cell ref_name]]} continue
-    lappend early [get_property $pin arrival_min_rise]
-    lappend late [get_property $pin arrival_max_rise]
-  }
-  set count [expr {double([llength $early])}]
-  list [expr {[tcl::mathop::+ {*}$early] / $count}] [expr {[tcl::mathop::+ {*}$late] / $count}]
-}
-
-lassign [::read_insertion fast] tile_fast_early tile_fast_late
-lassign [::read_insertion slow] tile_slow_early tile_slow_late
-set tile_buffer [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
-set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lidar_tile"} continue
-  $inst getName
-}]]
-set stages [dict create]
-foreach name $tiles {
-  dict set stages $name 0
-}
-
-# One stage a round on every tile still short by more than half a stage.
-for {set round 0} {$round < $::env(TILE_CLOCK_MAX_STAGES)} {incr round} {
-  lassign [::top_register_means] top_fast top_slow
-  set added 0
-  foreach name $tiles {
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm clk]
-    set pin [get_full_name [get_cells $name]]/clk
-    set short [expr {$top_fast - ([::fast_arrival $pin] + $tile_fast_early)}]
-    if {$short < $::env(TILE_CLOCK_STEP_PS) / 2.0} continue
-    set stage [dict get $stages $name]
-    set index [regsub -all {[^0-9]} $name ""]
-    set buffer [odb::dbInst_create $block $tile_buffer tile_clock_delay_${index}_$stage]
-    set out [odb::dbNet_create $block tile_clock_delay_net_${index}_$stage]
-    $out setSigType CLOCK
-    set net [$iterm getNet]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $iterm connect $out
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation [expr {(($x - 1080 * ($stage + 1)) / 54) * 54}] [expr {(($y - 2160) / 270) * 270}]
-    $buffer setPlacementStatus PLACED
-    dict incr stages $name
-    incr added
-  }
-  if {$added == 0} break
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-lassign [::top_register_means] top_fast top_slow
-foreach name $tiles {
-  set pin [get_full_name [get_cells $name]]/clk
-  set fast_pin [::fast_arrival $pin]
-  set slow_pin [get_property [get_pins $pin] arrival_max_rise]
-  utl::info FLW 948 [format "Clock tree: %s, %d stages: tile registers %.1f ps against the top's %.1f ps (fast),\
-    %.1f ps against %.1f ps (slow)" $name [dict get $stages $name] [expr {$fast_pin + $tile_fast_early}] $top_fast \
-    [expr {$slow_pin + $tile_slow_late}] $top_slow]
-}
-
-# SETUP AND HOLD REPAIR
-repair_timing_helper
+# SETUP REPAIR
+# Setup only, with both corners loaded. Hold is repaired after routing, one mode at the fast
+# corner a session, as sign-off times it (eco_hold.tcl).
+repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
 utl::info FLW 941 "Placement violations after the tree: [check_placement -verbose]"

@@ -55,3 +55,5 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 934 "Clock tree: [llength $::bank_clock_pins] bank clock pins taken off their gates"
+
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -90,13 +90,22 @@ foreach list [lrange $words 4 end] {
   set stream [open $list]
   foreach line [split [read $stream] "\n"] {
     switch [lindex $line 0] {
-      pin { lappend pins [lrange $line 1 2] }
+      pin { lappend pins [lrange $line 1 3] }
       port { utl::error FLW 985 "ECO: hold miss at output port [lindex $line 1], which no buffer here mends" }
     }
   }
   close $stream
 }
-set pins [lsort -unique $pins]
+# One record a pin, with the worst slack of the lists.
+set worst [dict create]
+foreach record $pins {
+  lassign $record inst_name term slack
+  set key [list $inst_name $term]
+  if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+    dict set worst $key $slack
+  }
+}
+set pins [lmap key [dict keys $worst] {list {*}$key [dict get $worst $key]}]
 if {[llength $pins] == 0} {
   file copy -force $odb $output
   close [open $drc_report w]
@@ -121,21 +130,28 @@ global_route -start_incremental
 
 set added {}
 set touched {}
-set index 0
+set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_hold_*]]
+# A pin short by more than one buffer's delay gets as many buffers in a row, up to
+# ECO_HOLD_MAX_CHAIN a round; the next round times it again.
+set margin $::env(ECO_HOLD_MARGIN_PS)
+set step $::env(ECO_HOLD_BUFFER_PS)
 foreach record $pins {
-  lassign $record inst_name term
+  lassign $record inst_name term slack
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
     utl::error FLW 981 "ECO: no instance pin $inst_name/$term"
   }
   set iterm [$inst findITerm $term]
-  set pin [sta::db_to_sta_pin $iterm]
-  lappend touched [[$iterm getNet] getName]
+  set count [expr {min($::env(ECO_HOLD_MAX_CHAIN), max(1, int(ceil(($margin - $slack) / $step))))}]
   lassign [$iterm getAvgXY] found x y
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$index \
-    -net_name eco_hold_net_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-  lappend added [get_full_name $buffer]
-  incr index
+  for {set stage 0} {$stage < $count} {incr stage} {
+    lappend touched [[$iterm getNet] getName]
+    set pin [sta::db_to_sta_pin $iterm]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    lappend added [get_full_name $buffer]
+    incr index
+  }
 }
 utl::info FLW 982 "ECO: [llength $added] hold buffers on [llength $pins] endpoints"
 
