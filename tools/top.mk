@@ -50,7 +50,8 @@ $(TOP_BANK_LEF): $(PROJECT_ROOT)/scripts/bank_lef.py $(BANK_LEF)
 # The platform overwrites DONT_USE_CELLS, so the flow gets it on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_*
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it. 25 ps keeps the
-# port registers inside sign-off's window of 5% of the period around the mean arrival.
+# port registers inside sign-off's window of 5% of the period around the mean arrival. The
+# trunk hook adds -clk_nets with the taps and gated nets that the builder takes.
 TOP_CTS_ARGS := -max_skew 25
 
 top_flow = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' \
@@ -129,10 +130,20 @@ top-place-run:
 	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/reports/placed/counts.txt)
 
 # CLOCK TREE
-# Tree from the clock pin at the south middle, bank gates hung ahead of their registers, port
-# budgets read again, setup and hold repaired at both corners; insertion and skew per corner.
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/config.mk flow/top/cts_setup.tcl flow/top/cts_repair.tcl \
-  flow/top/report_clock.tcl flow/common/save_def.tcl flow/common/report_timing.tcl \
+# Trunk from the clock pin at the south middle, slice and spine taps, the tree builder below the
+# taps, the top's registers balanced onto the tiles' mean arrival and the bank gates hung ahead
+# of their registers, then setup repair. The balance runs in three passes: the first two go on
+# through routing, and the extracted layout's offsets against each pass's estimate steer the
+# next. Each own scan chain is then put in clock order. Hold waits for the routed layout.
+TOP_CLOCK = $(TOP_BUILD)/reports/clock
+top_clock_pass = $(call top_flow,do-cts $(2) CLOCK_BALANCE_ESTIMATE=$(TOP_CLOCK)/estimate_$(1).txt \
+  CLOCK_BALANCE_BIAS=$(if $(3),$(TOP_CLOCK)/bias_$(3).txt))
+top_clock_bias = $(call top_session,flow/top/clock_bias.tcl,$(TOP_RESULTS)/5_2_route.odb $(TOP_CLOCK)/estimate_$(1).txt \
+  $(TOP_CLOCK)/bias_$(1).txt)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/config.mk flow/top/cts_setup.tcl flow/top/clock_trunk.tcl \
+  flow/top/clock_groups.tcl flow/top/clock_balance.tcl flow/top/clock_bias.tcl flow/top/cts_repair.tcl \
+  flow/top/scan_order.tcl flow/top/grt_setup.tcl flow/top/report_clock.tcl flow/common/save_def.tcl \
+  flow/common/report_timing.tcl flow/top/count_hold.tcl \
   $(TILE_ABSTRACT)/lidar_tile_insertion_slow.txt $(TILE_ABSTRACT)/lidar_tile_insertion_fast.txt
 top-cts: top-place
 	@if $(STAMP) check $(TOP_STAMPS)/cts '$(TOP_DONT_USE) $(TOP_CTS_ARGS)' $(TOP_CTS_INPUTS); then \
@@ -142,17 +153,24 @@ top-cts: top-place
 	fi
 
 top-cts-run:
-	$(call top_flow,do-cts)
+	rm -rf $(TOP_CLOCK) && mkdir -p $(TOP_CLOCK)
+	$(call top_clock_pass,1,do-grt do-5_2_route,)
+	$(call top_clock_bias,1)
+	$(call top_clock_pass,2,do-grt do-5_2_route,1)
+	$(call top_clock_bias,2)
+	$(call top_clock_pass,3,,2)
+	grep -h "FLW-09[78]" $(TOP_LOGS)/4_1_cts.log > $(TOP_CLOCK)/balance.txt
 	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts)
 	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts tree)
 	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts/counts.txt)
+	$(call top_session,flow/top/count_hold.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts/hold_classes.txt)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/4_cts.odb slow $(TOP_BUILD)/reports/cts/clock_slow.txt)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/4_cts.odb fast $(TOP_BUILD)/reports/cts/clock_fast.txt)
 
 # GLOBAL ROUTE
 # Judged before detailed routing: overflow, the spine's use of each layer, and timing on the
 # global routes after the repair there.
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/top/config.mk flow/top/report_congestion.tcl flow/common/save_def.tcl \
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/top/config.mk flow/top/grt_setup.tcl flow/top/report_congestion.tcl flow/common/save_def.tcl \
   flow/common/report_timing.tcl
 top-grt: top-cts
 	@if $(STAMP) check $(TOP_STAMPS)/grt '$(TOP_DONT_USE)' $(TOP_GRT_INPUTS); then \
@@ -188,12 +206,18 @@ top-route-run:
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb fast $(TOP_BUILD)/reports/routed/clock_fast.txt extracted)
 
 # HOLD ECO
-# Each mode is timed alone at the fast corner, as sign-off times it; every endpoint under the
-# margin gets a delay buffer, and the touched nets are routed again. The stage fails if a hold
-# miss at the fast corner or a setup miss at the slow one is left.
+# Hold is repaired here, on the routed layout, and nowhere before it. Each mode is timed alone at
+# the fast corner on extracted wires, as sign-off times it; every endpoint under the margin gets
+# buffers for its shortfall, and the touched nets are routed again, for up to six rounds. The
+# stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 TOP_ECO = $(TOP_BUILD)/reports/eco
 top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) $(4) $(TOP_ECO)/$(5).txt)
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl
+TOP_ECO_ROUNDS := 1 2 3 4 5 6
+# One round: each mode timed alone at the fast corner, and the endpoints under the margin buffered.
+top_eco_round = $(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,margin,$(mode)_fast_$(1)) &&) \
+  $(call top_session,flow/top/eco_hold.tcl,apply $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb \
+  $(TOP_ECO)/drc_$(1).rpt $(TOP_ECO)/func_fast_$(1).txt $(TOP_ECO)/shift_fast_$(1).txt)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl flow/top/count_hold.tcl
 top-eco: top-route
 	@if $(STAMP) check $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' $(TOP_ECO_INPUTS); then \
 	  echo "top-eco: up to date"; \
@@ -203,9 +227,9 @@ top-eco: top-route
 
 top-eco-run:
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
-	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_4_routed.odb,$(mode),fast,margin,$(mode)_fast_before) &&) true
-	$(call top_session,flow/top/eco_hold.tcl,apply $(TOP_RESULTS)/5_4_routed.odb $(TOP_RESULTS)/5_5_eco.odb \
-	  $(TOP_ECO)/drc.rpt $(TOP_ECO)/func_fast_before.txt $(TOP_ECO)/shift_fast_before.txt)
+	cp $(TOP_RESULTS)/5_4_routed.odb $(TOP_RESULTS)/5_5_eco.odb
+	$(foreach round,$(TOP_ECO_ROUNDS),$(call top_eco_round,$(round)) &&) true
+	cat $(TOP_REPORTS)/5_route_drc.rpt $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_ECO)/drc_$(round).rpt) > $(TOP_ECO)/drc.rpt
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,0,$(mode)_fast_after) &&) true
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),slow,0,$(mode)_slow_after) &&) true
 	@if cat $(TOP_ECO)/*_after.txt | grep -q .; then \
@@ -215,6 +239,7 @@ top-eco-run:
 	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed)
 	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_ECO) tree extracted)
 	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/5_route.odb $(TOP_ECO)/counts.txt)
+	$(call top_session,flow/top/count_hold.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_ECO)/hold_classes.txt)
 
 # HOLD GAP
 # The hold slack of the worst fast-corner endpoints under the sign-off's parasitics against the
