@@ -39,8 +39,9 @@ ci-top-function:
 
 ci-column-sizes: column-sizes column-sizes-fails
 
-# BENCH CASES: broken copies of the RTL that the gating assertions and the tile bench must catch
-ci-bench-cases: gating-assertions-fail tile-bench-fails
+# BENCH CASES: broken copies of the RTL that the gating assertions and the tile bench must catch,
+# and the broken model that the hand-off figures must refuse
+ci-bench-cases: gating-assertions-fail tile-bench-fails handoff-figures-fails
 
 # SUPPORTED SIZES
 # COLS_PER_TILE is a package constant, which no parameter override reaches, so each size is
@@ -115,8 +116,8 @@ check-stage-fails:
 # Runs outside CI: the whole sign-off of the tile, then of the top, then the checks that
 # the sign-off command does not make. Each step runs; the target fails if any failed.
 SIGNOFF_STEPS := tile-signoff top-signoff top-hold-gap tile-scan-shift top-scan-shift tile-shares top-shares \
-  xcheck power-reports flat-timing tile-equivalence top-equivalence handoff-ports handoff-ports-fails \
-  handoff-gds-fails
+  xcheck power-reports flat-timing tile-equivalence top-equivalence handoff-figures handoff-ports-fails \
+  handoff-figures-fails handoff-gds-fails
 
 .PHONY: signoff
 signoff:

@@ -316,8 +316,8 @@ Modes and scan
 - ``func`` and ``shift`` are timed as separate modes, each with a constraint file
   at each level. In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 by case
   analysis, and only ``clk_shift`` is defined.
-- The flow leaves ``scan_en`` and ``test_mode`` free, so that shift paths are timed and
-  get hold repair beside the functional ones.
+- The flow's own timing before routing leaves ``scan_en`` and ``test_mode`` free. Hold is
+  repaired after routing in each mode on its own constraints (section Hold margins).
 - Flops are swapped to scan flops after the floorplan and stitched by location after
   the first global placement. The scan flops of the kit have only an inverted output,
   so chains invert. No chain ends on the first stage of a synchronizer, and
@@ -738,48 +738,38 @@ pin.
   write the tile views from a constraint file without driving cells, and a flat timing
   script of the project times both levels together.
 
-Tile clock balance and hold margins
------------------------------------
+Hold margins
+------------
 
-The tile views report the insertion delay of the routed tile on its extracted wires:
-on average 101.4 ps early and 120.5 ps late at the fast corner, and 179.9 ps and
-218.4 ps at the slow corner. After the tree, the top adds one ``BUFx4f`` stage of
-about 10 ps at a time ahead of each tile clock pin until the tile registers are less
-than half a stage short of the top's mean arrival at the fast corner. Tiles 2 and 4,
-whose pins the tree reaches earliest, take two stages and the others one (run
-top-11). The slow corner is reported beside it and is not balanced on its own.
+Hold is repaired on the routed layout only, in the flow's ECO, and nowhere before it. The
+placement estimate puts the clock arrivals up to 30 ps off the extracted layout, and a
+hold repair on it padded thousands of paths that the routed layout meets. Before this
+scheme the top had 7,361 hold buffers (release 1.0): a repair before routing with both
+corners in one session, where the control clock took the slow corner's latency up to its
+gate at the fast corner too, a margin of 10 ps, and the functional constraints without
+their case analysis.
 
-Measured flat on the layout of run top-11, the tile and top registers now see the
-clock at the same mean time:
+- After the tree, each of the top's own scan chains is put in clock order: from its
+  latest clocked flops to its earliest, in bins of 8 ps at the slow corner, by placed
+  order within a bin. A shift path then never ends on a flop clocked much later than the
+  one that launches it. No chain crosses from the top's tree into a tile's, because the
+  tiles' chains have ports of their own, so no lockup latch is needed.
+- After routing, the clock ECO finishes the balance on extracted wires, and setup is
+  repaired again on them.
+- The hold ECO then times each mode alone at the fast corner, as sign-off does, on its own
+  extraction with the platform's via resistances, and gives every endpoint under 3 ps one
+  ``BUFx2`` for each 8 ps that it is short, up to four a round, for up to six rounds. The
+  stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 
-.. list-table:: Mean clock arrival at the registers, flat (ps)
-   :header-rows: 1
-
-   * - corner
-     - tiles, early / late
-     - top, early / late
-   * - fast
-     - 238.7 / 277.3
-     - 241.6 / 282.6
-   * - slow
-     - 397.3 / 467.5
-     - 397.2 / 468.5
-
-Hold at the tile column inputs is padded at the top, by 0 to 3 buffers a pin, since
-the tile's own repair pads only 32 of its input paths and its views carry no clock
-uncertainty (a view written with the uncertainty at zero had the same hold arcs). Each
-path is therefore padded once. Moving that padding next to the capture registers, by a
-negative minimum input delay in the tile, would pad all eight copies for the worst
-position and raise the count, so we keep it at the top.
-
-The flow repairs hold with a margin of 10 ps before routing, but detailed routing moves
-a few paths below it. After routing, a hold ECO times each mode alone at the fast
-corner, as sign-off does, on its own extraction with the platform's via resistances,
-and gives every endpoint under 3 ps one ``BUFx2`` (run top-11: 20 endpoints). The 3 ps
-covers the largest gap that we measured between this timing and the sign-off's
+The 3 ps covers the largest gap that we measured between this timing and the sign-off's
 parasitics on the same layout, +1.23 ps (func) and +1.30 ps (shift) over the worst 50
-fast-corner endpoints, and ``make signoff`` fails if a later layout widens the gap past
-the margin.
+fast-corner endpoints (release 1.0), and ``make signoff`` fails if a later layout widens
+the gap past the margin (``make top-hold-gap``).
+
+Hold at the tile column inputs is padded at the top, where needed, since the tile's own
+repair pads only 32 of its input paths and its views carry no clock uncertainty. Each path
+is therefore padded once. Moving that padding next to the capture registers, by a negative
+minimum input delay in the tile, would pad all eight copies for the worst position.
 
 Known risks and what we do
 --------------------------

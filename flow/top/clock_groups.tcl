@@ -1,6 +1,6 @@
 # Clock groups of the top: each register's head is the first clock gate above it that hangs on
-# a tap's tree, or the tap's own buffer for a register without a gate. Shared by the balance after
-# the tree and by the measurement of its estimate against the routed layout.
+# a tap's tree, or the buffer of its tap's registers without a gate. Shared by the balance after
+# the tree and by the clock ECO after routing.
 proc ::read_insertion {corner} {
   set path [file join [file dirname $::env(TILE_SLOW_LIB)] lidar_tile_insertion_$corner.txt]
   if {![file readable $path]} {
@@ -114,15 +114,21 @@ proc ::is_register {inst} {
 proc ::head_of {inst} {
   set iterm [$inst findITerm CLK]
   set head ""
+  set inner ""
+  set tap ""
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [::driver_of [$iterm getNet]]
     if {$driver eq ""} break
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
     if {[string match clock_tap_buffer_* [$cell getName]] || [string match clock_ungated_* [$cell getName]]} {
-      return [expr {$head eq "" ? $cell : $head}]
+      set tap $cell
+      break
     }
     if {[string match ICG* $master]} {
+      if {$inner eq ""} {
+        set inner $cell
+      }
       set head $cell
       set iterm [$cell findITerm CLK]
     } elseif {[string match BUF* $master] || [string match clock_trunk_* [$cell getName]]} {
@@ -131,11 +137,39 @@ proc ::head_of {inst} {
       break
     }
   }
+  if {$head eq ""} {
+    return $tap
+  }
+  # A register right behind a gate that also clocks other gates (the control clock's) is its
+  # own head: moving that gate would move the others too.
+  if {[::clocks_gates $inner]} {
+    return $inst
+  }
   return $head
 }
 
+# Whether a gate's output tree, through buffers, reaches another gate.
+proc ::clocks_gates {gate} {
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        return 1
+      }
+      if {[string match BUF* $master]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 proc ::head_pin {head} {
-  if {[string match ICG* [[$head getMaster] getName]]} {
+  set master [[$head getMaster] getName]
+  if {[string match ICG* $master] || [string match SDF* $master]} {
     return [$head findITerm CLK]
   }
   return [$head findITerm A]
@@ -162,3 +196,103 @@ proc ::group_mean {registers} {
   expr {$sum / [llength $registers]}
 }
 
+
+# The tiles' registers: their pins' mean arrival plus the tile's own insertion.
+proc ::tiles_target {} {
+  set insertion [::tile_insertion]
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "lidar_tile"} continue
+    set sum [expr {$sum + [::pin_arrival [$inst findITerm clk]] + $insertion}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# A delay stage right ahead of a pin, driving that pin alone, is taken out again.
+proc ::drop_stage {iterm} {
+  set net [$iterm getNet]
+  set driver [::driver_of $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match clock_*_delay_* [$inst getName]] || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  set upper [[$inst findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  $iterm connect $upper
+  return $upper
+}
+
+# ONE ROUND OF THE BALANCE
+# Each group more than half a step from the target: an early one gets stages ahead of its head,
+# a late one loses a stage that stands ahead of its head, or else its head moves up its chain of
+# clock nets to the lowest that is early enough. A trunk net takes a head only within reach of
+# its wire, so that the trunk's stages keep their loads, and the port's own net takes none.
+# Returns the count of groups changed, the new cells and the nets whose pins changed.
+proc ::balance_round {target step master prefix} {
+  set changed 0
+  set added {}
+  set touched {}
+  dict for {head registers} [::groups] {
+    set pin [::head_pin $head]
+    set late [expr {[::group_mean $registers] - $target}]
+    if {abs($late) <= $step / 2.0} continue
+    set old [$pin getNet]
+    if {$late < 0} {
+      lappend touched $old
+      set stages [expr {int(round(-$late / $step))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [::stage_ahead $pin $master ${prefix}_[incr ::clock_serial]]
+        lappend added $buffer
+      }
+    } elseif {[set upper [::drop_stage $pin]] ne ""} {
+      lappend touched $upper
+    } else {
+      set own [expr {[::group_mean $registers] - [::pin_arrival $pin]}]
+      set wanted [expr {$target - $own}]
+      lappend touched $old
+      foreach net [lrange [::nets_above $pin] 1 end] {
+        if {[llength [$net getBTerms]] > 0} break
+        if {[string match clock_trunk_* [$net getName]] && ![::within_reach $head $net]} break
+        ::move_pin $pin $net
+        lappend touched $net
+        if {[::net_time $net] <= $wanted + $step / 2.0} break
+      }
+    }
+    incr changed
+  }
+  list $changed $added $touched
+}
+
+# Stages left without loads by a move go; returns the nets that lost a load.
+proc ::drop_unloaded_stages {} {
+  set touched {}
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clock_*_delay_* [$inst getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {[llength [$out getITerms]] > 1} continue
+      lappend touched [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      set again 1
+    }
+  }
+  return $touched
+}
+
+proc ::group_spread {} {
+  set means {}
+  dict for {head registers} [::groups] {
+    lappend means [::group_mean $registers]
+  }
+  list [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]
+}

@@ -4,18 +4,18 @@
 # in one dimension: the centre splits to the quarter points, these to the tile pairs and
 # these to each tile's clock pin. Every tile pin is the same length of wire and the same
 # number of stages from the root. A repeater halves each run between the centre and a
-# quarter point. Beside each tile pin a tap buffer starts the slice's own tree, which the
-# tree builder makes for the top's registers and gates in that slice (clock_tap_N).
+# quarter point. Beside each tile pin a slice tap starts the tree of the top's registers and
+# gates over that tile's width (clock_tap_N), and a tap on the root net does so for the
+# spine's shared logic (clock_tap_spine).
 #
 # Stage, wire per branch and cell (design plan, section Clock trunk):
-#   root     pin to centre, 50 um up    BUFx24
+#   root     pin to centre, 48 um up    BUFx24, super-low Vt
 #   centre   2 x 103 um                 BUFx24
 #   repeater 103 um                     BUFx16f
 #   quarter  2 x 103 um                 BUFx24
-#   pair     2 x 51 um                  BUFx16f
-#   tile     tile pin and slice tap     BUFx12f
-# Trunk nets route on M6 and M7 at twice the width and spacing. Their cells are fixed and
-# kept from repair.
+#   pair     2 x 51 um, two tile pins   BUFx24
+#   taps     slice or spine tree        BUFx12f, low Vt
+# Trunk nets route on M6 and M7. Their cells are fixed and kept from repair.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set site 54
@@ -170,8 +170,9 @@ $spine_net setSigType CLOCK
 set spine_pattern {^(u_register_bus|u_readout_control|u_frame_control|u_axil_slave|u_ctrl_clock_gate|u_clock_reset|g_half)}
 
 # REGISTERS WITHOUT A GATE
-# Each tap's registers without a gate hang on one buffer of their own, whose tree the tree
-# builder makes, so that the balance can delay them as one group.
+# Each slice tap's registers without a gate hang on one buffer of their own, whose tree the
+# tree builder makes, so that the balance can delay them as one group. Those of the spine go
+# to the slice tap nearest in x too: one tree over the whole spine spread them by 100 ps.
 set ::ungated {}
 proc ::ungated_net {index tap_net} {
   set block [ord::get_db_block]
@@ -195,7 +196,7 @@ proc ::ungated_net {index tap_net} {
   return $net
 }
 
-# Tiles on their pair net, the spine's logic on the spine tap, every other sink on the
+# Tiles on their pair net, the spine's gates on the spine tap, every other sink on the
 # nearest slice tap.
 set moved 0
 foreach iterm $sinks {
@@ -207,8 +208,8 @@ foreach iterm $sinks {
     continue
   }
   set register [string match SDF* [[$inst getMaster] getName]]
-  if {[regexp $spine_pattern [$inst getName]]} {
-    $iterm connect [expr {$register ? [::ungated_net spine $spine_net] : $spine_net}]
+  if {!$register && [regexp $spine_pattern [$inst getName]]} {
+    $iterm connect $spine_net
     incr moved
     continue
   }
@@ -230,9 +231,7 @@ foreach iterm $sinks {
 }
 
 # FIXED AND RULED
-create_ndr -name clock_trunk_rule -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 foreach net $::trunk_nets {
-  assign_ndr -ndr clock_trunk_rule -net [$net getName]
   set_net_routing -layers M6-M7 [get_nets [$net getName]]
 }
 detailed_placement

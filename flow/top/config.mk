@@ -79,21 +79,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export BANK_CLOCK_LEAD_PS = 30
 # The top's registers are brought onto the tiles' mean late arrival at the slow corner, which
-# sets the skew and latency, in steps of one low-Vt BUFx4f stage, about 16 ps there
-# (clock_balance.tcl). Low Vt keeps the stages' slow-to-fast ratio near that of the tile's
-# own tree. The registers without a gate in each slice hang on one BUFx8.
+# sets the skew and latency figures (clock_balance.tcl, clock_eco.tcl). The steps are
+# super-low-Vt BUFx4f stages, about 14 ps there: with low-Vt stages the top's tree slowed
+# 1.68 times from the fast corner to the slow one against 1.57 for the tile pins' path and
+# the tile's own tree, and its registers came 16 ps early at the fast corner (run top-12).
+# The registers without a gate of each tap hang on one BUFx8.
 export CLOCK_BALANCE_CORNER = slow
-export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
-export CLOCK_BALANCE_GROUP_BUFFER = BUFx8_ASAP7_75t_L
-export CLOCK_BALANCE_STEP_PS = 16
+export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_BALANCE_STEP_PS = 14
 export CLOCK_BALANCE_ROUNDS = 6
 export CLOCK_BALANCE_OFFSET_PS = 0
 # A gate may hang on a trunk net only this close to the net's pins.
 export CLOCK_BALANCE_REACH_UM = 20
-# The first pass writes its estimate; the second reads the offsets measured on the first
-# pass's routed layout (top-cts in the make include).
-export CLOCK_BALANCE_ESTIMATE ?= $(TOP_BUILD)/reports/cts/clock_estimate.txt
-export CLOCK_BALANCE_BIAS ?=
 
 # GLOBAL ROUTE
 # Repair of setup and slew runs again on the global routes before detailed routing; hold has
@@ -105,6 +102,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # DETAILED ROUTE
 export OR_SEED = 11
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# SETUP ECO
+# After the clock ECO, setup is repaired on extracted wires towards 20 ps: the sign-off aims
+# at 15 ps at the slow corner, and the hold buffers that follow take a few ps.
+export SETUP_ECO_MARGIN_PS = 20
 
 # HOLD ECO
 # Hold is repaired only after routing: the placement estimate misplaces the clock arrivals by

@@ -9,16 +9,7 @@ source [file dirname [info script]]/../common/load.tcl
 set words [session_args 3]
 set step [lindex $words 0]
 
-proc via_resistances {} {
-  set technology [ord::get_db_tech]
-  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
-      [$technology findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-    }
-  }
-  close $stream
-}
+source [file join [file dirname [info script]] extract.tcl]
 
 # SELECT
 if {$step eq "select"} {
@@ -32,13 +23,7 @@ if {$step eq "select"} {
     # Another extraction of the same layout, such as the sign-off's, for comparison.
     read_spef $given_spef
   } else {
-    via_resistances
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file rootname $list].spef
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    ::extract_layout [file rootname $list].spef
   }
 
   set ::clock_tree_built 1
@@ -86,16 +71,45 @@ if {$step ne "apply"} {
 }
 lassign $words step odb output drc_report
 set pins {}
+set ports {}
 foreach list [lrange $words 4 end] {
   set stream [open $list]
   foreach line [split [read $stream] "\n"] {
     switch [lindex $line 0] {
       pin { lappend pins [lrange $line 1 3] }
-      port { utl::error FLW 985 "ECO: hold miss at output port [lindex $line 1], which no buffer here mends" }
+      port { lappend ports [lrange $line 1 2] }
     }
   }
   close $stream
 }
+if {[llength $pins] + [llength $ports] == 0} {
+  file copy -force $odb $output
+  close [open $drc_report w]
+  utl::info FLW 986 "ECO: no endpoint under the margin, $odb copied"
+  exit 0
+}
+
+load_tile_database $odb $::env(TOP_SDC_FILE)
+set block [ord::get_db_block]
+
+# An output port is padded at the input of its port buffer, which stays at the pin.
+foreach record $ports {
+  lassign $record name slack
+  set bterm [$block findBTerm $name]
+  set driver ""
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::error FLW 985 "ECO: hold miss at output port $name, which has no port buffer to pad ahead of"
+  }
+  lappend pins [list [$driver getName] A $slack]
+}
+
 # One record a pin, with the worst slack of the lists.
 set worst [dict create]
 foreach record $pins {
@@ -106,15 +120,8 @@ foreach record $pins {
   }
 }
 set pins [lmap key [dict keys $worst] {list {*}$key [dict get $worst $key]}]
-if {[llength $pins] == 0} {
-  file copy -force $odb $output
-  close [open $drc_report w]
-  utl::info FLW 986 "ECO: no endpoint under the margin, $odb copied"
-  exit 0
-}
 
-load_tile_database $odb $::env(TOP_SDC_FILE)
-set block [ord::get_db_block]
+
 set cell $::env(ECO_HOLD_BUFFER)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -142,6 +149,9 @@ foreach record $pins {
     utl::error FLW 981 "ECO: no instance pin $inst_name/$term"
   }
   set iterm [$inst findITerm $term]
+  # A port buffer is kept from repair; the mark is lifted while its input is padded.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set count [expr {min($::env(ECO_HOLD_MAX_CHAIN), max(1, int(ceil(($margin - $slack) / $step))))}]
   lassign [$iterm getAvgXY] found x y
   for {set stage 0} {$stage < $count} {incr stage} {
@@ -152,6 +162,7 @@ foreach record $pins {
     lappend added [get_full_name $buffer]
     incr index
   }
+  $inst setDoNotTouch $kept
 }
 utl::info FLW 982 "ECO: [llength $added] hold buffers on [llength $pins] endpoints"
 

@@ -1,0 +1,112 @@
+# Clock balance on the routed top, one round a session: the groups of the top's registers are
+# timed on extracted wires at the balance's corner and brought onto the tiles' mean arrival as
+# after the tree (clock_groups.tcl); only the new stages are placed, and the nets whose pins
+# changed are routed again.
+# SESSION_ARGS: INPUT OUTPUT ROUND REPORT
+source [file join [file dirname [info script]] .. common load.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
+lassign [session_args 4] input output round report
+
+set ::env(CORNERS) $::env(CLOCK_BALANCE_CORNER)
+set ::clock_tree_built 1
+load_tile_database $input
+::extract_layout [file rootname $report]_$round.spef
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set step $::env(CLOCK_BALANCE_STEP_PS)
+set stage_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+set ::clock_serial 0
+set target [expr {[::tiles_target] + $::env(CLOCK_BALANCE_OFFSET_PS)}]
+lassign [::group_spread] count least most
+set line [format "round %s before: %d groups from %.1f to %.1f ps against %.1f ps" $round $count $least $most $target]
+puts $line
+set stream [open $report a]
+puts $stream $line
+
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# The clock network is kept from repair by dont-touch marks, which also bar these edits; they
+# are lifted for the round and set again after it.
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept_insts [$inst getName]
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets [$net getName]
+  }
+}
+
+lassign [::balance_round $target $step $stage_master clock_eco${round}_delay] changed added touched
+set touched [concat $touched [::drop_unloaded_stages]]
+foreach name $kept_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach inst $added {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+foreach name $kept_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+puts $stream "round $round: $changed groups changed, [llength $added] stages added"
+close $stream
+utl::info FLW 996 "Clock ECO, round $round: $changed groups changed, [llength $added] stages added"
+if {$changed == 0} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $output
+  exit 0
+}
+
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    lappend fixed $inst
+  }
+}
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 997 "Clock ECO: [check_placement -verbose]"
+
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -or_seed $::env(OR_SEED) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc [file rootname $report]_drc_$round.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $output
