@@ -131,19 +131,12 @@ top-place-run:
 
 # CLOCK TREE
 # Trunk from the clock pin at the south middle, slice and spine taps, the tree builder below the
-# taps, the top's registers balanced onto the tiles' mean arrival and the bank gates hung ahead
-# of their registers, then setup repair. The balance runs in three passes: the first two go on
-# through routing, and the extracted layout's offsets against each pass's estimate steer the
-# next. Each own scan chain is then put in clock order. Hold waits for the routed layout.
-TOP_CLOCK = $(TOP_BUILD)/reports/clock
-top_clock_pass = $(call top_flow,do-cts $(2) CLOCK_BALANCE_ESTIMATE=$(TOP_CLOCK)/estimate_$(1).txt \
-  CLOCK_BALANCE_BIAS=$(if $(3),$(TOP_CLOCK)/bias_$(3).txt))
-top_clock_bias = $(call top_session,flow/top/clock_bias.tcl,$(TOP_RESULTS)/5_2_route.odb $(TOP_CLOCK)/estimate_$(1).txt \
-  $(TOP_CLOCK)/bias_$(1).txt)
+# taps, the top's registers balanced near the tiles' mean arrival on the placement estimate, the
+# bank gates hung ahead of their registers and each own scan chain put in clock order; then setup
+# repair. The balance is finished after routing, in the clock ECO, and hold waits for it.
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/top/config.mk flow/top/cts_setup.tcl flow/top/clock_trunk.tcl \
-  flow/top/clock_groups.tcl flow/top/clock_balance.tcl flow/top/clock_bias.tcl flow/top/cts_repair.tcl \
-  flow/top/scan_order.tcl flow/top/grt_setup.tcl flow/top/report_clock.tcl flow/common/save_def.tcl \
-  flow/common/report_timing.tcl flow/top/count_hold.tcl \
+  flow/top/clock_groups.tcl flow/top/clock_balance.tcl flow/top/cts_repair.tcl flow/top/scan_order.tcl \
+  flow/top/report_clock.tcl flow/common/save_def.tcl flow/common/report_timing.tcl flow/top/count_hold.tcl \
   $(TILE_ABSTRACT)/lidar_tile_insertion_slow.txt $(TILE_ABSTRACT)/lidar_tile_insertion_fast.txt
 top-cts: top-place
 	@if $(STAMP) check $(TOP_STAMPS)/cts '$(TOP_DONT_USE) $(TOP_CTS_ARGS)' $(TOP_CTS_INPUTS); then \
@@ -153,17 +146,11 @@ top-cts: top-place
 	fi
 
 top-cts-run:
-	rm -rf $(TOP_CLOCK) && mkdir -p $(TOP_CLOCK)
-	$(call top_clock_pass,1,do-grt do-5_2_route,)
-	$(call top_clock_bias,1)
-	$(call top_clock_pass,2,do-grt do-5_2_route,1)
-	$(call top_clock_bias,2)
-	$(call top_clock_pass,3,,2)
-	grep -h "FLW-09[78]" $(TOP_LOGS)/4_1_cts.log > $(TOP_CLOCK)/balance.txt
+	$(call top_flow,do-cts)
+	mkdir -p $(TOP_BUILD)/reports/cts && grep -h "FLW-09[79]" $(TOP_LOGS)/4_1_cts.log > $(TOP_BUILD)/reports/cts/balance.txt
 	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts)
 	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts tree)
 	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts/counts.txt)
-	$(call top_session,flow/top/count_hold.tcl,$(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts/hold_classes.txt)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/4_cts.odb slow $(TOP_BUILD)/reports/cts/clock_slow.txt)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/4_cts.odb fast $(TOP_BUILD)/reports/cts/clock_fast.txt)
 
@@ -205,19 +192,24 @@ top-route-run:
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb slow $(TOP_BUILD)/reports/routed/clock_slow.txt extracted)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb fast $(TOP_BUILD)/reports/routed/clock_fast.txt extracted)
 
-# HOLD ECO
-# Hold is repaired here, on the routed layout, and nowhere before it. Each mode is timed alone at
+# CLOCK AND HOLD ECO
+# The clock balance is finished on the routed layout, in up to three rounds on extracted wires
+# (clock_eco.tcl), and setup is repaired again on the extracted wires. Hold is repaired then,
+# and nowhere before it. Each mode is timed alone at
 # the fast corner on extracted wires, as sign-off times it; every endpoint under the margin gets
 # buffers for its shortfall, and the touched nets are routed again, for up to six rounds. The
 # stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 TOP_ECO = $(TOP_BUILD)/reports/eco
 top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) $(4) $(TOP_ECO)/$(5).txt)
+TOP_CLOCK_ECO_ROUNDS := 1 2 3
 TOP_ECO_ROUNDS := 1 2 3 4 5 6
 # One round: each mode timed alone at the fast corner, and the endpoints under the margin buffered.
 top_eco_round = $(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,margin,$(mode)_fast_$(1)) &&) \
   $(call top_session,flow/top/eco_hold.tcl,apply $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb \
   $(TOP_ECO)/drc_$(1).rpt $(TOP_ECO)/func_fast_$(1).txt $(TOP_ECO)/shift_fast_$(1).txt)
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl flow/top/count_hold.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl flow/top/count_hold.tcl \
+  flow/top/clock_eco.tcl flow/top/clock_groups.tcl flow/top/extract.tcl flow/top/setup_eco.tcl \
+  flow/top/report_clock.tcl
 top-eco: top-route
 	@if $(STAMP) check $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' $(TOP_ECO_INPUTS); then \
 	  echo "top-eco: up to date"; \
@@ -228,8 +220,14 @@ top-eco: top-route
 top-eco-run:
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/5_4_routed.odb $(TOP_RESULTS)/5_5_eco.odb
+	$(foreach round,$(TOP_CLOCK_ECO_ROUNDS),$(call top_session,flow/top/clock_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb \
+	  $(TOP_RESULTS)/5_5_eco.odb $(round) $(TOP_ECO)/clock.txt) &&) true
+	$(call top_session,flow/top/setup_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb)
+	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb slow $(TOP_ECO)/clock_slow.txt extracted)
+	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb fast $(TOP_ECO)/clock_fast.txt extracted)
 	$(foreach round,$(TOP_ECO_ROUNDS),$(call top_eco_round,$(round)) &&) true
-	cat $(TOP_REPORTS)/5_route_drc.rpt $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_ECO)/drc_$(round).rpt) > $(TOP_ECO)/drc.rpt
+	cat $(TOP_REPORTS)/5_route_drc.rpt $$(ls $(TOP_ECO)/clock_drc_*.rpt 2>/dev/null) \
+	  $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_ECO)/drc_$(round).rpt) > $(TOP_ECO)/drc.rpt
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,0,$(mode)_fast_after) &&) true
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),slow,0,$(mode)_slow_after) &&) true
 	@if cat $(TOP_ECO)/*_after.txt | grep -q .; then \
