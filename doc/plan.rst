@@ -254,34 +254,41 @@ meet the tiles.
   pin is 5 stages and 408 um of wire from the clock pin.
 - The trunk cells are super-low-Vt buffers (``BUFx24`` at the root, centre, quarters and
   pairs, ``BUFx16f`` as repeaters), fixed where the script puts them and kept from
-  repair. The trunk nets route on M6 and M7. Low Vt keeps the 26 ps a stage that wire
-  and cell take at the fast corner nearly the same at the slow corner. A 2x wider rule
-  was tried and not kept: the kit's width table allows 0.032 um or 0.16 um on M6 and M7,
-  the router tapered the 2x rule to the minimum width, and the 0.16 um rule gained 11 ps
-  at the fast corner and nothing at the slow one.
-- Beside each tile pin a slice tap (``BUFx12f``) starts the tree of the top's registers,
-  gates and bank gates over that tile's width. A spine tap on the root net does the same
-  for the shared logic of the spine (register bus, readout control and halves, frame
-  controller, control port, clock and reset unit), whose gates have trees up to 530 um
-  long that would arrive late behind the trunk.
-- The tree builder makes the trees below the taps and below every clock gate.
+  repair. The trunk nets route on M6 and M7 at the minimum width. The kit's width table
+  allows only 0.032 um or 0.16 um there, and the 0.16 um wire gained 11 ps at the fast
+  corner, nothing at the slow one, and M6 spacing markers (run top-12).
+- Beside each tile pin a slice tap (``BUFx12f``) starts the tree of the top's gates and
+  registers over that tile's width. A spine tap on the root net does the same for the
+  gates of the spine's shared logic (register bus, readout control and halves, frame
+  controller, control port), whose trees run up to 530 um and would arrive late behind
+  the trunk. The registers without a gate of each slice, the spine's included, hang on a
+  ``BUFx8`` of their own behind the slice tap.
+- The tree builder makes the trees below the taps, below those buffers and below every
+  clock gate.
 
-Balance. After the tree, the top's registers are brought onto the tiles' mean late
-arrival at the slow corner, which sets the skew and latency figures. Each tap first gets a
-common chain of ``BUFx4f`` stages (low Vt, about 16 ps at the slow corner) for the median
-group of its slice. Then each clock gate whose registers are late is moved up its chain
-of clock nets (onto a trunk net only within 20 um of that net's pins), and each that is
-early gets stages ahead of its clock pin; the registers without a gate in a slice share
-one ``BUFx8`` and are treated as one group. The placement estimate reads the trunk and
-the long trees early by 15 to 50 ps, so the balance runs three times: the first two
-passes go on through routing, and the extracted layout's offset for the tiles and for each
-group steers the next pass. The bank gates are hung after the balance, 30 ps ahead of
-their registers at the fast corner, as before.
+Balance. The top's registers are brought onto the tiles' mean late arrival at the slow
+corner, which sets the skew and latency figures, in steps of one super-low-Vt ``BUFx4f``
+stage, about 14 ps there. A group is the registers behind one gate (the outermost where
+gates nest, as behind the control clock's gate), or a slice's registers without a gate. An
+early group gets stages ahead of its gate's clock pin. A late one first loses such a stage
+and otherwise moves up its chain of clock nets, onto a trunk net only within 20 um of that
+net's pins, so that the trunk's stages keep their loads. After the tree this runs on the
+placement estimate, first with a common chain of stages ahead of each tap for its median
+group. The estimate reads the trunk and the long trees 15 to 50 ps early, so the balance
+is finished after routing by the clock ECO, in three rounds on extracted wires, and setup
+is repaired again on them. The bank gates are hung after the balance, 30 ps ahead of their
+registers at the fast corner, as before.
 
-The stage counts follow from the numbers above. At about 26 ps a stage at the fast corner
-and 40 ps at the slow one, the tile pins come at about 125 ps and 190 ps, and the tiles'
-registers at about 226 ps (fast, early) and 410 ps (slow, late). The top's registers
-wait the same, which is 2 to 5 stages of delay behind each slice tap.
+The stages are super-low Vt because their slow-to-fast ratio then matches that of the
+tile pins' path and the tile's own tree (1.57). Low-Vt stages slowed 1.68 times, and the
+top's registers, balanced at the slow corner, came 16 ps early at the fast one (run
+top-12).
+
+Latency. At about 26 ps a stage at the fast corner and 40 ps at the slow one, the tile
+pins come at about 140 ps and 195 ps (mid), and the tiles' registers, one tile insertion
+later, at about 250 ps and 395 ps. The top's registers wait the same. A top latency of
+360 ps at the slow corner would need the tile pins at 160 ps, which no trunk of this
+geometry reaches (run top-12, section Trunk).
 
 Resets
 ------
@@ -756,15 +763,18 @@ their case analysis.
   tiles' chains have ports of their own, so no lockup latch is needed.
 - After routing, the clock ECO finishes the balance on extracted wires, and setup is
   repaired again on them.
-- The hold ECO then times each mode alone at the fast corner, as sign-off does, on its own
-  extraction with the platform's via resistances, and gives every endpoint under 3 ps one
+- The hold ECO then times each mode alone at the fast corner, as sign-off does, on the
+  parasitics that the open extractor writes from a DEF of the layout with the platform's
+  via resistances, as sign-off's are made. The layout tool's own extraction read paths
+  across trunk branches up to 11 ps better than sign-off (run top-12). It gives every
+  endpoint under 3 ps one
   ``BUFx2`` for each 8 ps that it is short, up to four a round, for up to six rounds. The
   stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 
-The 3 ps covers the largest gap that we measured between this timing and the sign-off's
-parasitics on the same layout, +1.23 ps (func) and +1.30 ps (shift) over the worst 50
-fast-corner endpoints (release 1.0), and ``make signoff`` fails if a later layout widens
-the gap past the margin (``make top-hold-gap``).
+The 3 ps margin stays from release 1.0, where it covered the largest gap measured between
+the flow's timing and the sign-off's parasitics. ``make signoff`` fails if a layout widens
+the gap between the ECO's parasitics and the sign-off's past the margin (``make
+top-hold-gap``).
 
 Hold at the tile column inputs is padded at the top, where needed, since the tile's own
 repair pads only 32 of its input paths and its views carry no clock uncertainty. Each path

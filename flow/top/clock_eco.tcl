@@ -2,16 +2,21 @@
 # timed on extracted wires at the balance's corner and brought onto the tiles' mean arrival as
 # after the tree (clock_groups.tcl); only the new stages are placed, and the nets whose pins
 # changed are routed again.
-# SESSION_ARGS: INPUT OUTPUT ROUND REPORT
+# SESSION_ARGS: INPUT OUTPUT ROUND REPORT [SPEF]
 source [file join [file dirname [info script]] .. common load.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
-lassign [session_args 4] input output round report
+lassign [session_args 4] input output round report spef
 
 set ::env(CORNERS) $::env(CLOCK_BALANCE_CORNER)
 set ::clock_tree_built 1
 load_tile_database $input
-::extract_layout [file rootname $report]_$round.spef
+if {$spef ne ""} {
+  # The open extractor's parasitics of the same layout, which sign-off reads.
+  read_spef $spef
+} else {
+  ::extract_layout [file rootname $report]_$round.spef
+}
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -19,9 +24,15 @@ set block [ord::get_db_block]
 set step $::env(CLOCK_BALANCE_STEP_PS)
 set stage_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set ::clock_serial 0
-set target [expr {[::tiles_target] + $::env(CLOCK_BALANCE_OFFSET_PS)}]
+# The target is the tiles' mean, or the latest group that cannot come earlier if that is later;
+# the tiles then get stages ahead of their clock pins. On the routed layout groups only gain or
+# lose stages of their own: a move up the tree would change the loads, and so the arrivals, of
+# the groups that stay on it.
+set tiles [expr {[::tiles_target] + $::env(CLOCK_BALANCE_OFFSET_PS)}]
+set target [expr {max($tiles, [::latest_fixed_group] - $step / 2.0)}]
 lassign [::group_spread] count least most
-set line [format "round %s before: %d groups from %.1f to %.1f ps against %.1f ps" $round $count $least $most $target]
+set line [format "round %s before: %d groups from %.1f to %.1f ps against %.1f ps, tiles at %.1f ps" \
+  $round $count $least $most $target $tiles]
 puts $line
 set stream [open $report a]
 puts $stream $line
@@ -48,7 +59,20 @@ foreach net [$block getNets] {
   }
 }
 
-lassign [::balance_round $target $step $stage_master clock_eco${round}_delay] changed added touched
+lassign [::balance_round $target $step $stage_master clock_eco${round}_delay 0] changed added touched
+set tile_stages [expr {int(round(($target - $tiles) / $step))}]
+if {$tile_stages > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lidar_tile"} continue
+    set pin [$inst findITerm clk]
+    lappend touched [[$pin getNet] getName]
+    for {set stage 0} {$stage < $tile_stages} {incr stage} {
+      lappend added [::stage_ahead $pin $stage_master clock_eco${round}_delay_tile_[incr ::clock_serial]]
+    }
+  }
+  lappend ::balance_actions "tiles [format %.1f [expr {$tiles - $target}]] add $tile_stages"
+  incr changed
+}
 set touched [concat $touched [::drop_unloaded_stages]]
 foreach name $kept_insts {
   set inst [$block findInst $name]
@@ -67,6 +91,9 @@ foreach name $kept_nets {
   }
 }
 puts $stream "round $round: $changed groups changed, [llength $added] stages added"
+foreach action $::balance_actions {
+  puts $stream "  $action"
+}
 close $stream
 utl::info FLW 996 "Clock ECO, round $round: $changed groups changed, [llength $added] stages added"
 if {$changed == 0} {
@@ -95,12 +122,13 @@ utl::info FLW 997 "Clock ECO: [check_placement -verbose]"
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
-      lappend touched [$iterm getNet]
+      lappend touched [[$iterm getNet] getName]
     }
   }
 }
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

@@ -74,6 +74,10 @@ proc ::move_pin {iterm net} {
 # A buffer between a clock pin and its net, placed at the pin.
 proc ::stage_ahead {iterm master name} {
   set block [ord::get_db_block]
+  set base $name
+  for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr copy} {
+    set name ${base}_$copy
+  }
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_net]
@@ -231,11 +235,13 @@ proc ::drop_stage {iterm} {
 
 # ONE ROUND OF THE BALANCE
 # Each group more than half a step from the target: an early one gets stages ahead of its head,
-# a late one loses a stage that stands ahead of its head, or else its head moves up its chain of
-# clock nets to the lowest that is early enough. A trunk net takes a head only within reach of
+# a late one loses a stage that stands ahead of its head, or else, where moves are allowed, its
+# head moves up its chain of clock nets to the lowest that is early enough. A trunk net takes a head only within reach of
 # its wire, so that the trunk's stages keep their loads, and the port's own net takes none.
-# Returns the count of groups changed, the new cells and the nets whose pins changed.
-proc ::balance_round {target step master prefix} {
+# Returns the count of groups changed, the new cells and the names of the nets whose pins
+# changed.
+proc ::balance_round {target step master prefix {moves 1}} {
+  set ::balance_actions {}
   set changed 0
   set added {}
   set touched {}
@@ -245,23 +251,28 @@ proc ::balance_round {target step master prefix} {
     if {abs($late) <= $step / 2.0} continue
     set old [$pin getNet]
     if {$late < 0} {
-      lappend touched $old
+      lappend touched [$old getName]
       set stages [expr {int(round(-$late / $step))}]
+      lappend ::balance_actions [format "%s %.1f add %d" [$head getName] $late $stages]
       for {set stage 0} {$stage < $stages} {incr stage} {
         set buffer [::stage_ahead $pin $master ${prefix}_[incr ::clock_serial]]
         lappend added $buffer
       }
     } elseif {[set upper [::drop_stage $pin]] ne ""} {
-      lappend touched $upper
+      lappend ::balance_actions [format "%s %.1f drop" [$head getName] $late]
+      lappend touched [$upper getName]
+    } elseif {!$moves} {
+      continue
     } else {
       set own [expr {[::group_mean $registers] - [::pin_arrival $pin]}]
       set wanted [expr {$target - $own}]
-      lappend touched $old
+      lappend ::balance_actions [format "%s %.1f up" [$head getName] $late]
+      lappend touched [$old getName]
       foreach net [lrange [::nets_above $pin] 1 end] {
         if {[llength [$net getBTerms]] > 0} break
         if {[string match clock_trunk_* [$net getName]] && ![::within_reach $head $net]} break
         ::move_pin $pin $net
-        lappend touched $net
+        lappend touched [$net getName]
         if {[::net_time $net] <= $wanted + $step / 2.0} break
       }
     }
@@ -270,7 +281,7 @@ proc ::balance_round {target step master prefix} {
   list $changed $added $touched
 }
 
-# Stages left without loads by a move go; returns the nets that lost a load.
+# Stages left without loads by a move go; returns the names of the nets that lost a load.
 proc ::drop_unloaded_stages {} {
   set touched {}
   set again 1
@@ -280,7 +291,7 @@ proc ::drop_unloaded_stages {} {
       if {![string match clock_*_delay_* [$inst getName]]} continue
       set out [[$inst findITerm Y] getNet]
       if {[llength [$out getITerms]] > 1} continue
-      lappend touched [[$inst findITerm A] getNet]
+      lappend touched [[[$inst findITerm A] getNet] getName]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
       set again 1
@@ -295,4 +306,20 @@ proc ::group_spread {} {
     lappend means [::group_mean $registers]
   }
   list [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]
+}
+
+# The latest group that no dropped stage can bring earlier.
+proc ::latest_fixed_group {} {
+  set latest ""
+  dict for {head registers} [::groups] {
+    set pin [::head_pin $head]
+    set driver [::driver_of [$pin getNet]]
+    if {$driver ne "" && [string match clock_*_delay_* [[$driver getInst] getName]] &&
+        [llength [[$pin getNet] getITerms]] == 2} continue
+    set mean [::group_mean $registers]
+    if {$latest eq "" || $mean > $latest} {
+      set latest $mean
+    }
+  }
+  return $latest
 }

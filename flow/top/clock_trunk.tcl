@@ -14,7 +14,7 @@
 #   repeater 103 um                     BUFx16f
 #   quarter  2 x 103 um                 BUFx24
 #   pair     2 x 51 um, two tile pins   BUFx24
-#   taps     slice or spine tree        BUFx12f, low Vt
+#   taps     slice or spine tree        BUFx12f
 # Trunk nets route on M6 and M7. Their cells are fixed and kept from repair.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -99,6 +99,18 @@ set clock_net [[$block findBTerm clk] getNet]
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 
+# CLOCK GATES
+# The gates of the top's registers take the super-low-Vt flavour of the same cell, as the tree
+# does (see the tree cells in cts_setup.tcl).
+set swapped 0
+set gate_master [::trunk_master ICGx1_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  $inst swapMaster $gate_master
+  incr swapped
+}
+utl::info FLW 970 "Clock trunk: $swapped clock gates in super-low Vt"
+
 # SINKS
 # Every load of the clock port moves to a tap: the tiles' pins to their tile buffer, all else
 # to the slice tap nearest in x.
@@ -144,7 +156,7 @@ foreach side {0 1} {
 
     foreach tile_index [list [expr {2 * $pair_index}] [expr {2 * $pair_index + 1}]] {
       set tile_x [lindex $tile_pins $tile_index]
-      set tap [::trunk_buffer clock_tap_buffer_$tile_index BUFx12f_ASAP7_75t_L \
+      set tap [::trunk_buffer clock_tap_buffer_$tile_index BUFx12f_ASAP7_75t_SL \
         [expr {$tile_x + 2 * $row}] [expr {$trunk_y - $row}]]
       ::trunk_load $tap $pair_net
       set tap_net [odb::dbNet_create $block clock_tap_$tile_index]
@@ -161,7 +173,7 @@ foreach side {0 1} {
 # control port and the clock and reset unit) spreads over the middle half of the die from
 # beside the clock pin. Its gates take the clock from a tap on the root net, so that their
 # long trees start early; slice taps would reach them only after the trunk.
-set spine [::trunk_buffer clock_tap_buffer_spine BUFx12f_ASAP7_75t_L \
+set spine [::trunk_buffer clock_tap_buffer_spine BUFx12f_ASAP7_75t_SL \
   [expr {$pin_x + 8 * $site * 4}] [expr {[$core yMin] + 3 * $row}]]
 ::trunk_load $spine [[$root findITerm Y] getNet]
 set spine_net [odb::dbNet_create $block clock_tap_spine]
@@ -180,7 +192,7 @@ proc ::ungated_net {index tap_net} {
   if {$net ne "NULL"} {
     return $net
   }
-  set buffer [odb::dbInst_create $block [::trunk_master BUFx8_ASAP7_75t_L] clock_ungated_$index]
+  set buffer [odb::dbInst_create $block [::trunk_master BUFx8_ASAP7_75t_SL] clock_ungated_$index]
   set net [odb::dbNet_create $block clock_ungated_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $tap_net

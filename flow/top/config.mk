@@ -88,7 +88,10 @@ export CLOCK_BALANCE_CORNER = slow
 export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP_PS = 14
 export CLOCK_BALANCE_ROUNDS = 6
-export CLOCK_BALANCE_OFFSET_PS = 0
+# The tile's insertion report comes from the tile's own constraints, with a BUFx2 driving its
+# clock pin. Driven by the trunk's BUFx24, the tile's registers come 23.7 ps sooner at the
+# slow corner (flat timing on the layout of run top-12), and the target moves with them.
+export CLOCK_BALANCE_OFFSET_PS = -24
 # A gate may hang on a trunk net only this close to the net's pins.
 export CLOCK_BALANCE_REACH_UM = 20
 

@@ -5,10 +5,12 @@
 set_wire_rc -clock -layer M5
 
 # TREE CELLS
-# Strong low-Vt buffers and no inverters. The trunk runs 400 um each way along the spine from
-# the clock pin at the south middle, so its buffers have to drive long wires.
-set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# Strong super-low-Vt buffers and no inverters. Below the trunk the top's registers must wait
+# one tile insertion delay behind the tile pins at both corners; super-low-Vt tree cells and
+# gates slow from the fast corner to the slow one about as much as the tile pins' path and
+# the tile's own tree do (design plan, section Clock trunk).
+set_cts_config -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
