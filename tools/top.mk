@@ -200,16 +200,24 @@ top-route-run:
 # buffers for its shortfall, and the touched nets are routed again, for up to six rounds. The
 # stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 TOP_ECO = $(TOP_BUILD)/reports/eco
-top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) $(4) $(TOP_ECO)/$(5).txt)
+top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) $(4) $(TOP_ECO)/$(5).txt $(6))
+# The ECO's timing reads the parasitics that the open extractor writes from a DEF of the layout,
+# as sign-off's do: the layout tool's own extraction read the trunk's wires up to 11 ps apart.
+TOP_ECO_SPEF = $(TOP_ECO)/layout.spef
+top_open_extract = $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_ECO)/layout) && \
+  cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_ECO)/layout.def $(TOP_ECO_SPEF)' \
+  RUN_LOG_NAME_STEM=extract_def run)
 TOP_CLOCK_ECO_ROUNDS := 1 2 3
 TOP_ECO_ROUNDS := 1 2 3 4 5 6
 # One round: each mode timed alone at the fast corner, and the endpoints under the margin buffered.
-top_eco_round = $(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,margin,$(mode)_fast_$(1)) &&) \
+top_eco_round = $(top_open_extract) && \
+  $(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,margin,$(mode)_fast_$(1),$(TOP_ECO_SPEF)) &&) \
   $(call top_session,flow/top/eco_hold.tcl,apply $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb \
   $(TOP_ECO)/drc_$(1).rpt $(TOP_ECO)/func_fast_$(1).txt $(TOP_ECO)/shift_fast_$(1).txt)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl flow/top/count_hold.tcl \
   flow/top/clock_eco.tcl flow/top/clock_groups.tcl flow/top/extract.tcl flow/top/setup_eco.tcl \
-  flow/top/report_clock.tcl
+  flow/top/extract_def.tcl flow/common/save_def.tcl flow/top/report_clock.tcl
 top-eco: top-route
 	@if $(STAMP) check $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' $(TOP_ECO_INPUTS); then \
 	  echo "top-eco: up to date"; \
@@ -220,16 +228,17 @@ top-eco: top-route
 top-eco-run:
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/5_4_routed.odb $(TOP_RESULTS)/5_5_eco.odb
-	$(foreach round,$(TOP_CLOCK_ECO_ROUNDS),$(call top_session,flow/top/clock_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb \
-	  $(TOP_RESULTS)/5_5_eco.odb $(round) $(TOP_ECO)/clock.txt) &&) true
+	$(foreach round,$(TOP_CLOCK_ECO_ROUNDS),$(top_open_extract) && $(call top_session,flow/top/clock_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb \
+	  $(TOP_RESULTS)/5_5_eco.odb $(round) $(TOP_ECO)/clock.txt $(TOP_ECO_SPEF)) &&) true
 	$(call top_session,flow/top/setup_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb slow $(TOP_ECO)/clock_slow.txt extracted)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb fast $(TOP_ECO)/clock_fast.txt extracted)
 	$(foreach round,$(TOP_ECO_ROUNDS),$(call top_eco_round,$(round)) &&) true
 	cat $(TOP_REPORTS)/5_route_drc.rpt $$(ls $(TOP_ECO)/clock_drc_*.rpt 2>/dev/null) \
 	  $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_ECO)/drc_$(round).rpt) > $(TOP_ECO)/drc.rpt
-	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,0,$(mode)_fast_after) &&) true
-	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),slow,0,$(mode)_slow_after) &&) true
+	$(top_open_extract)
+	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,0,$(mode)_fast_after,$(TOP_ECO_SPEF)) &&) true
+	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),slow,0,$(mode)_slow_after,$(TOP_ECO_SPEF)) &&) true
 	@if cat $(TOP_ECO)/*_after.txt | grep -q .; then \
 	  echo "top-eco: timing misses left after the ECO"; cat $(TOP_ECO)/*_after.txt | head -20; exit 1; \
 	fi
@@ -241,16 +250,21 @@ top-eco-run:
 
 # HOLD GAP
 # The hold slack of the worst fast-corner endpoints under the sign-off's parasitics against the
-# flow's own extraction of the same final layout, in the same session setup; it fails where the
-# flow reads a path better than sign-off by more than the ECO's margin. Run after a sign-off run.
+# extraction that the ECO times with (the open extractor on the final layout's DEF), in the same
+# session setup; it fails where the flow reads a path better than sign-off by more than the
+# ECO's margin. Run after a sign-off run.
 TOP_HOLD_GAP = $(TOP_BUILD)/reports/hold_gap
 TOP_SIGNOFF_SPEF ?= $(BUILD_ROOT)/signoff/lidar_top/parasitics/FF.spef
 TOP_HOLD_GAP_COUNT ?= 50
 top-hold-gap:
 	rm -rf $(TOP_HOLD_GAP) && mkdir -p $(TOP_HOLD_GAP)
+	cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_BUILD)/final.def $(TOP_HOLD_GAP)/flow.spef' \
+	  RUN_LOG_NAME_STEM=extract_def run)
 	$(foreach mode,func shift,$(call top_session,flow/top/eco_hold.tcl,select $(TOP_BUILD)/final.odb $(mode) fast 40 \
 	  $(TOP_HOLD_GAP)/$(mode)_signoff.txt $(TOP_SIGNOFF_SPEF)) && \
-	  $(call top_session,flow/top/eco_hold.tcl,select $(TOP_BUILD)/final.odb $(mode) fast 40 $(TOP_HOLD_GAP)/$(mode)_flow.txt) &&) true
+	  $(call top_session,flow/top/eco_hold.tcl,select $(TOP_BUILD)/final.odb $(mode) fast 40 $(TOP_HOLD_GAP)/$(mode)_flow.txt \
+	  $(TOP_HOLD_GAP)/flow.spef) &&) true
 	$(foreach mode,func shift,python3 $(PROJECT_ROOT)/scripts/hold_gap.py $(TOP_HOLD_GAP)/$(mode)_signoff.txt \
 	  $(TOP_HOLD_GAP)/$(mode)_flow.txt $(TOP_HOLD_GAP_COUNT) $$(sed -n 's/^export ECO_HOLD_MARGIN_PS = //p' $(TOP_CONFIG)) \
 	  > $(TOP_HOLD_GAP)/$(mode).txt || { tail -3 $(TOP_HOLD_GAP)/$(mode).txt; exit 1; }; tail -1 $(TOP_HOLD_GAP)/$(mode).txt;)
