@@ -294,3 +294,114 @@ sign-off and flat timing runs and from the mutants that the benches left alive.
      - ``make power-ir``
      - measured; 1.371% (VDD) and 1.282% (VSS) together against 3% (estimate, release 1.0); the tile alone reads 0.395% against its 0.375% share at that power
 
+
+Clock trunk and hold scheme
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The designed clock trunk of the top and the hold repair on the routed layout change the
+clock plan, so the plan was reviewed again by a reviewer who had no part in it and read
+only the requirements and the plan (rows T1 to T7). Rows L1 to L5 are the findings of the
+review of release 1.0 that led to this work.
+
+.. list-table:: Review findings, clock trunk and release 1.0
+   :header-rows: 1
+   :widths: 5 34 8 27 16 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - At 40 ps a stage at the slow corner the tile pins come at about 200 ps, and the
+       tiles' registers, 179.9 to 218.4 ps later, near 400 ps; the top's registers must
+       meet them, so a 360 ps top latency needs the trunk at 142 ps, under what its wire
+       alone allows.
+     - high
+     - None within the tile as released; the arithmetic is in the plan, and the target
+       stands in the pending list with its figure.
+     - sign-off's clock figures, ``flow/top/report_clock.tcl``
+     - open; see runs/top_12_clock_trunk.rst
+   * - T2
+     - After the last clock change hold got one ``BUFx2`` an endpoint; a group moved by
+       26 ps leaves a -16 ps path at -6 ps.
+     - high
+     - Hold is repaired only after the clock ECO, each endpoint getting buffers for its
+       whole shortfall, for up to six rounds, at the fast and slow corners.
+     - the ECO stage, ``make top-hold-gap``
+     - fixed; no endpoint under 3 ps in either mode after the ECO (run top-12)
+   * - T3
+     - The spine tap shares only the root buffer with the tiles: 5% OCV on 368 ps of
+       unshared path and a different slow-to-fast ratio put the spine groups 16 to 36 ps
+       off at the fast corner.
+     - moderate
+     - The spine's registers without a gate hang on the slice taps; the spine's gates stay
+       on the spine tap, whose trees run up to 530 um; the clock ECO balances every group
+       on extracted wires.
+     - sign-off hold and clock figures, flat timing
+     - measured in run top-12 and the release run
+   * - T4
+     - Balanced at the slow corner only, low-Vt stages (ratio 1.6) against the tile's tree
+       (1.81) leave the top 16 ps late or early at the fast corner.
+     - moderate
+     - Super-low-Vt tree cells, gates and stages below the trunk; the flat arrivals are
+       reported at both corners.
+     - ``make flat-timing``
+     - measured; fast-corner means within 3 ps in run top-12
+   * - T5
+     - The plan gave two opposite balances: tile pins delayed onto the top at the fast
+       corner, and the top delayed onto the tiles at the slow one.
+     - moderate
+     - The old section is gone; only the top is balanced onto the tiles.
+     - the design plan
+     - fixed
+   * - T6
+     - One port latency cannot serve both corners (about 408 ps slow, 245 ps fast).
+     - moderate
+     - No change: the constraints take the reference from sign-off's helper, which puts
+       a reference pin on the mean arrival at each corner separately.
+     - sign-off's port skew and slack items
+     - not a fault
+   * - T7
+     - Chains stitched by place before the tree cross groups 44 to 64 ps apart, which need
+       2 to 4 hold buffers each.
+     - moderate
+     - Each own chain is put in clock order after the tree. No chain crosses into a tile's
+       tree, since the tile chains have ports of their own, so no lockup latch is needed.
+     - the scan shift simulation, ``flow/top/count_hold.tcl``
+     - fixed; scan-shift hold buffers 2,120 (release 1.0) to about 100 (run top-12)
+   * - L1
+     - 7,361 hold buffers at the top, from a repair with both corners in one session, a
+       10 ps margin and the functional constraints without their case analysis.
+     - moderate
+     - Hold repaired on the routed layout only, one mode and corner a session.
+     - ``flow/top/count_hold.tcl`` in the ECO stage
+     - fixed; about 330 in run top-12
+   * - L2
+     - The stock tree gave 450 ps of latency and 88 ps of skew at the top's registers.
+     - moderate
+     - The designed trunk and the balance (section Clock trunk of the plan).
+     - sign-off's clock figures
+     - skew met; latency open (T1)
+   * - L3
+     - The Liberty figures of the integration notes were read by hand from views of an
+       older commit.
+     - minor
+     - ``scripts/handoff_figures.py`` writes them from the hand-off views.
+     - ``make handoff-figures``, ``make handoff-figures-fails``
+     - fixed
+   * - L4
+     - The hand-off's typical corner and shift-mode views were not compared with the
+       layouts.
+     - minor
+     - ``make handoff-ports`` compares both modes at all three corners.
+     - ``make handoff-ports``
+     - fixed; every port within 1.8 ps (runs/handoff_views_02.rst)
+   * - L5
+     - A comment in the lane input unit said that ready rises one cycle after valid; the
+       RTL raises it two cycles after.
+     - minor
+     - The comment was corrected; the top's synthesized netlist is byte-identical.
+     - ``cmp`` of the netlists
+     - fixed

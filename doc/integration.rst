@@ -75,8 +75,17 @@ Clocks, resets and modes. The control clock ``clk_ctrl`` is made
 inside the block by a clock gate that passes every second core edge, so no second
 clock is brought in and there is no crossing to constrain at the chip level.
 
-The clock enters at the middle of the south edge. The insertion delay of the block is
-given by its Liberty view at each corner.
+The clock enters at the middle of the south edge. Inside, a trunk of our own design
+carries it to the eight tiles' clock pins, all at the same number of stages and length of
+wire, and taps beside each tile and at the root start the trees of the top's own
+registers, which are balanced onto the tiles' registers (design plan, section Clock
+trunk). The insertion delay of the block is given by its Liberty view at each corner; it
+is set by the tile's own tree behind the trunk, about 395 ps at the slow corner.
+
+Hold is repaired on the routed layout only, in each mode at the fast and slow corners on
+the open extractor's parasitics, as sign-off times it (design plan, section Hold
+margins). A chip that re-extracts the block with another tool should leave the few ps
+that separate extractors on the block's boundary paths.
 
 Resets
 ------

@@ -269,20 +269,28 @@ meet the tiles.
 Balance. The top's registers are brought onto the tiles' mean late arrival at the slow
 corner, which sets the skew and latency figures, in steps of one super-low-Vt ``BUFx4f``
 stage, about 14 ps there. A group is the registers behind one gate (the outermost where
-gates nest, as behind the control clock's gate), or a slice's registers without a gate. An
-early group gets stages ahead of its gate's clock pin. A late one first loses such a stage
-and otherwise moves up its chain of clock nets, onto a trunk net only within 20 um of that
-net's pins, so that the trunk's stages keep their loads. After the tree this runs on the
-placement estimate, first with a common chain of stages ahead of each tap for its median
-group. The estimate reads the trunk and the long trees 15 to 50 ps early, so the balance
-is finished after routing by the clock ECO, in three rounds on extracted wires, and setup
-is repaired again on them. The bank gates are hung after the balance, 30 ps ahead of their
-registers at the fast corner, as before.
+gates nest; a register right behind the control clock's gate, which also clocks the control
+port's gate, is a group of its own), or a slice's registers without a gate.
 
-The stages are super-low Vt because their slow-to-fast ratio then matches that of the
-tile pins' path and the tile's own tree (1.57). Low-Vt stages slowed 1.68 times, and the
-top's registers, balanced at the slow corner, came 16 ps early at the fast one (run
-top-12).
+- After the tree, on the placement estimate, each tap first gets a common chain of stages
+  for its median group. Then an early group gets stages ahead of its gate's clock pin, and
+  a late one loses such a stage or moves up its chain of clock nets, onto a trunk net only
+  within 20 um of that net's pins, so that the trunk's stages keep their loads.
+- The estimate reads the trunk and the long trees 15 to 50 ps early, so the clock ECO
+  finishes the balance on the routed layout, in four rounds on extracted wires. There a
+  slice whose median group is late first drops stages of its common chain, and a group
+  then only gains or loses stages of its own, since a move up the tree would change the
+  arrivals of the groups that stay on it. The target is the tiles' mean. Setup is
+  repaired again on the extracted wires afterwards.
+- The bank gates are hung after the first balance, 30 ps ahead of their registers at the
+  fast corner, as before.
+
+The tile's insertion report comes from the tile's own constraints, with a ``BUFx2`` driving
+its clock pin. Driven by the trunk's ``BUFx24``, the tile's registers come 23.7 ps sooner at
+the slow corner (flat timing, run top-12), and the target is moved by that much. The tree
+cells, gates and stages below the trunk are super-low Vt, so that they slow from the fast
+corner to the slow one about as much as the tile's own tree. With low-Vt stages and tree
+cells the top's registers, balanced at the slow corner, came 16 ps early at the fast one.
 
 Latency. At about 26 ps a stage at the fast corner and 40 ps at the slow one, the tile
 pins come at about 140 ps and 195 ps (mid), and the tiles' registers, one tile insertion

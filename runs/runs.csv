@@ -33,3 +33,6 @@ tile-10,lidar_tile,8a9c9c8,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,SIG
 flat-03,both,8a9c9c8,flat,10.2,,1.0,,,,,,flat timing passes in every mode and corner on the top-11 layout; tile and top mean arrivals within 5 ps
 release-1.0,lidar_tile,8975963,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,make signoff from a clean clone: SIGNOFF PASS with --record; SIGNOFF PASS with --release
 release-1.0,lidar_top,8975963,signoff,15.8,0.0,2.1,0,0,49744.9,37197,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); --release: SIGNOFF FAIL on mutants alone; all own checks pass; 71 minutes
+top-12a,lidar_top,fd52e63,routed,2.6,0.0,3.0,0,0,49290.7,31626,832.90x105.84,trunk C and balance passes steered by the routed layout's offsets; hold only in the ECO: 524 hold buffers; SS spread 43 ps; flat SS top 24 ps late; sign-off hold -8.3 ps from the extractors' gap
+top-12b,lidar_top,6c72b91,routed,13.0,0.0,3.0,0,0,,,832.90x105.84,clock ECO with stages ahead of the tile pins; ECO timing on the open extractor's parasitics; 383 hold buffers; flat FF balanced, flat SS top 13 ps late
+top-12c,lidar_top,f39a09f,routed,0.5,0.0,3.0,0,0,,,832.90x105.84,clock ECO drops common stages of late slices; 323 hold buffers; SS spread 43 ps; hold at the slow corner -6.8 ps at ro_data_q, which the ECO did not yet time

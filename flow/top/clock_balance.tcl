@@ -16,17 +16,8 @@ utl::info FLW 975 [format "Clock balance: tiles' registers at %.1f ps (%s corner
   $target $::env(CLOCK_BALANCE_CORNER)]
 
 # COMMON DELAY AHEAD OF EACH TAP
-set tap_times [dict create]
-dict for {head registers} [::groups] {
-  foreach net [::nets_above [::head_pin $head]] {
-    if {[string match clock_tap_* [$net getName]]} {
-      dict lappend tap_times [$net getName] [::group_mean $registers]
-      break
-    }
-  }
-}
 set added 0
-dict for {tap_net times} $tap_times {
+dict for {tap_net times} [::tap_times] {
   set times [lsort -real $times]
   set median [lindex $times [expr {[llength $times] / 2}]]
   set stages [expr {int(round(($target - $median) / $step))}]

@@ -24,15 +24,13 @@ set block [ord::get_db_block]
 set step $::env(CLOCK_BALANCE_STEP_PS)
 set stage_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set ::clock_serial 0
-# The target is the tiles' mean, or the latest group that cannot come earlier if that is later;
-# the tiles then get stages ahead of their clock pins. On the routed layout groups only gain or
-# lose stages of their own: a move up the tree would change the loads, and so the arrivals, of
-# the groups that stay on it.
-set tiles [expr {[::tiles_target] + $::env(CLOCK_BALANCE_OFFSET_PS)}]
-set target [expr {max($tiles, [::latest_fixed_group] - $step / 2.0)}]
+# The target is the tiles' mean. On the routed layout a slice first drops stages of its common
+# chain when its median group is late, and groups then only gain or lose stages of their own:
+# a move up the tree would change the arrivals of the groups that stay on it.
+set target [expr {[::tiles_target] + $::env(CLOCK_BALANCE_OFFSET_PS)}]
 lassign [::group_spread] count least most
-set line [format "round %s before: %d groups from %.1f to %.1f ps against %.1f ps, tiles at %.1f ps" \
-  $round $count $least $most $target $tiles]
+set line [format "round %s before: %d groups from %.1f to %.1f ps against %.1f ps" \
+  $round $count $least $most $target]
 puts $line
 set stream [open $report a]
 puts $stream $line
@@ -59,19 +57,28 @@ foreach net [$block getNets] {
   }
 }
 
-lassign [::balance_round $target $step $stage_master clock_eco${round}_delay 0] changed added touched
-set tile_stages [expr {int(round(($target - $tiles) / $step))}]
-if {$tile_stages > 0} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "lidar_tile"} continue
-    set pin [$inst findITerm clk]
-    lappend touched [[$pin getNet] getName]
-    for {set stage 0} {$stage < $tile_stages} {incr stage} {
-      lappend added [::stage_ahead $pin $stage_master clock_eco${round}_delay_tile_[incr ::clock_serial]]
-    }
+set ::balance_actions {}
+set changed 0
+set added {}
+set touched {}
+dict for {tap times} [::tap_times] {
+  set times [lsort -real $times]
+  set late [expr {[lindex $times [expr {[llength $times] / 2}]] - $target}]
+  set stages [expr {int(round($late / $step))}]
+  set buffer [[ord::get_db_block] findInst [regsub {^clock_tap_} $tap clock_tap_buffer_]]
+  set dropped 0
+  foreach stage [::tap_stages $buffer] {
+    if {$dropped >= $stages} break
+    lappend touched [::bypass_stage $stage]
+    incr dropped
   }
-  lappend ::balance_actions "tiles [format %.1f [expr {$tiles - $target}]] add $tile_stages"
-  incr changed
+  if {$dropped > 0} {
+    lappend ::balance_actions [format "%s median %.1f drop %d common" $tap $late $dropped]
+    incr changed
+  }
+}
+if {$changed == 0} {
+  lassign [::balance_round $target $step $stage_master clock_eco${round}_delay 0] changed added touched
 }
 set touched [concat $touched [::drop_unloaded_stages]]
 foreach name $kept_insts {

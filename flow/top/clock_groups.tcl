@@ -308,18 +308,49 @@ proc ::group_spread {} {
   list [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]
 }
 
-# The latest group that no dropped stage can bring earlier.
-proc ::latest_fixed_group {} {
-  set latest ""
-  dict for {head registers} [::groups] {
-    set pin [::head_pin $head]
-    set driver [::driver_of [$pin getNet]]
-    if {$driver ne "" && [string match clock_*_delay_* [[$driver getInst] getName]] &&
-        [llength [[$pin getNet] getITerms]] == 2} continue
-    set mean [::group_mean $registers]
-    if {$latest eq "" || $mean > $latest} {
-      set latest $mean
+# A delay stage taken out of a chain: whatever it drove moves up to the net that drives it.
+# Returns the name of that net.
+proc ::bypass_stage {inst} {
+  set upper [[$inst findITerm A] getNet]
+  set lower [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$lower getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  return $latest
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upper
+  }
+  odb::dbNet_destroy $lower
+  return [$upper getName]
+}
+
+# The common stages ahead of a tap buffer, nearest the tap first.
+proc ::tap_stages {tap} {
+  set stages {}
+  set net [[$tap findITerm A] getNet]
+  while {1} {
+    set driver [::driver_of $net]
+    if {$driver eq "" || ![string match clock_slice_delay_* [[$driver getInst] getName]]} break
+    lappend stages [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $stages
+}
+
+# The mean arrival of each group, by the tap whose tree it hangs on.
+proc ::tap_times {} {
+  set times [dict create]
+  dict for {head registers} [::groups] {
+    foreach net [::nets_above [::head_pin $head]] {
+      if {[string match clock_tap_* [$net getName]]} {
+        dict lappend times [$net getName] [::group_mean $registers]
+        break
+      }
+    }
+  }
+  return $times
 }
