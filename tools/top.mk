@@ -193,7 +193,7 @@ top-route-run:
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb fast $(TOP_BUILD)/reports/routed/clock_fast.txt extracted)
 
 # CLOCK AND HOLD ECO
-# The clock balance is finished on the routed layout, in up to three rounds on extracted wires
+# The clock balance is finished on the routed layout, in up to four rounds on extracted wires
 # (clock_eco.tcl), and setup is repaired again on the extracted wires. Hold is repaired then,
 # and nowhere before it. Each mode is timed alone at
 # the fast corner on extracted wires, as sign-off times it; every endpoint under the margin gets
@@ -208,7 +208,7 @@ top_open_extract = $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_
   cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_ECO)/layout.def $(TOP_ECO_SPEF)' \
   RUN_LOG_NAME_STEM=extract_def run)
-TOP_CLOCK_ECO_ROUNDS := 1 2 3
+TOP_CLOCK_ECO_ROUNDS := 1 2 3 4
 TOP_ECO_ROUNDS := 1 2 3 4 5 6
 # One round: each mode timed alone at the fast corner, and the endpoints under the margin buffered.
 top_eco_round = $(top_open_extract) && \
