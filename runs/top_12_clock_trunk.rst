@@ -97,3 +97,76 @@ endpoints (2,854 with the delay cells freed) and broke setup by 41 ps, since one
 of the fast corner does not see the slow one. Putting each own chain in clock order
 after the tree brought the scan endpoints from 802 to 421, and the ECO that gives each
 endpoint one ``BUFx2`` for each 8 ps that it is short closed them in one round.
+
+Clock ECO
+---------
+
+Three versions of the clock ECO were run on the routed layout (``make top-gds``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - groups before the last round (slow, late)
+     - finding
+   * - moves up the tree allowed
+     - 356 to 442 ps against 408 ps
+     - each move changed the load, and so the arrival, of the groups left on the net;
+       rounds did not converge
+   * - stages only, tiles delayed to the latest group
+     - 436 to 472 ps against 443 ps
+     - converged, but the stages ahead of the tile pins changed the tile's insertion in
+       place, and flat timing had the top 13 ps late at the slow corner
+   * - stages only, late slices drop common stages (kept)
+     - 400 to 442 ps against 408 ps
+     - converged in four rounds
+
+The layout tool's own extraction read hold on paths across trunk branches up to 11 ps
+better than sign-off's parasitics (a trial sign-off run found -8.3 ps at
+``g_tile[3].u_readout_tile_node.read_valid_q[3]`` where the ECO read +3.0 ps). Timed on the
+open extractor's parasitics of a DEF of the same layout, made as sign-off makes them, the
+ECO read -8.12 ps at that endpoint, the same as sign-off; the ECO now times on those.
+
+Result
+------
+
+.. list-table:: Before and after (slow corner mid arrivals from ``flow/top/report_clock.tcl``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run 12
+     - target
+   * - hold buffers at the top
+     - 7,361
+     - 323
+     - at most 3,000
+   * - of which tile column inputs / scan shift / control to core / other
+     - 3,695 / 2,120 / 0 / 1,546
+     - 36 / 85 / 0 / 202
+     -
+   * - placed cells of the top
+     - 37,197
+     - 31,077
+     -
+   * - register arrival at the slow corner, mean / spread
+     - 434 / 95 ps
+     - 381 / 43 ps
+     - at most 360 / 50 ps
+   * - flow's setup after the ECO, slow
+     - +10.0 ps
+     - +0.5 ps
+     - sign-off +15 ps
+   * - flat: mean late arrival, top against tiles, fast / slow
+     - 282.6 against 277.3 / 468.5 against 467.5 ps
+     - 259.2 against 259.9 / 410.4 against 399.3 ps
+     - within 5 ps
+   * - flat hold, function and shift, fast corner
+     - +1.9 / +1.0 ps
+     - +2.4 / +2.5 ps
+     - at least +3 ps
+
+What failed or went unchecked: the slow-corner hold of three readout data registers fed
+from ``ro_ready`` (about -7 ps, in signoff/pending); the latency and setup margin; flat
+timing at the slow corner; the power reports, the drop at 1.25 times full-load power and
+the hand-off views were not run on this layout.
