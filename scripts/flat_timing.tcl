@@ -56,7 +56,8 @@ proc extract_top {} {
 }
 
 # ONE MODE AT ONE CORNER
-proc time_mode {} {
+# The design, parasitics and constraints of one mode at one corner.
+proc load_mode {} {
   set folder [need FLAT_FOLDER]
   set mode [need FLAT_MODE]
   set corner [need FLAT_CORNER]
@@ -111,6 +112,13 @@ proc time_mode {} {
     read_sdc [need_file $overlay]
   }
   set_propagated_clock [all_clocks]
+}
+
+proc time_mode {} {
+  set folder [need FLAT_FOLDER]
+  set mode [need FLAT_MODE]
+  set corner [need FLAT_CORNER]
+  load_mode
 
   # CLOCK ARRIVALS
   # Mean arrival at the tiles' registers and at the top's own, early and late, and the worst
@@ -176,11 +184,18 @@ proc time_mode {} {
 }
 
 # STEPS
-# "extract" writes the top's netlist and SPEF; "time" runs one mode at one corner.
+# "extract" writes the top's netlist and SPEF; "time" runs one mode at one corner; "pad" loads
+# one mode at one corner and hands it to the procedure pad_mode of FLAT_PAD_SCRIPT, which
+# chooses hold buffers for the top's layout.
 if {[catch {
   switch [need FLAT_STEP] {
     extract { extract_top; set verdict PASS }
     time { set verdict [time_mode] }
+    pad {
+      load_mode
+      source [need_file [need FLAT_PAD_SCRIPT]]
+      set verdict [pad_mode]
+    }
     default { error "unknown step $::env(FLAT_STEP)" }
   }
 } message]} {

@@ -114,14 +114,36 @@ export SETUP_ECO_MARGIN_PS = 20
 # HOLD ECO
 # Hold is repaired only after routing: the placement estimate misplaces the clock arrivals by
 # up to 30 ps, and repair on it padded thousands of paths that the routed layout meets. Each
-# mode is timed alone at the fast corner on extracted wires with via resistance, and every
-# endpoint whose hold slack is under the margin gets one BUFx2 for each 8 ps it is short, up
-# to four a round. The margin covers the largest gap measured between this timing and the
-# sign-off's on the same layout (design plan, section Hold margins).
+# mode is timed alone at each corner on extracted wires with via resistance, and every
+# endpoint whose hold slack is under the margin (3 ps at the fast corner, FLAT_PAD_SS_MARGIN_PS
+# at the slow one) gets one BUFx2 for each 8 ps it is short at the fast corner (16 ps at the
+# slow one), up to four a round, at the pin of its path nearest the endpoint whose setup
+# slack keeps FLAT_PAD_SETUP_PS (flow/top/eco_flat.tcl): padding at the register's own pin
+# took 52 ps of setup from the ro_ready paths of the readout registers (run top-12). The
+# margin covers the largest gap measured between this timing and the sign-off's on the same
+# layout (design plan, section Hold margins).
 export ECO_HOLD_MARGIN_PS = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PS = 8
 export ECO_HOLD_MAX_CHAIN = 4
+
+# FLAT HOLD ECO
+# The top's own timing reads each tile through its timing view, which holds the tile's
+# insertion as it was measured alone; in place, behind the trunk's drivers, the tile's
+# registers sit up to 11 ps earlier at the slow corner against the top's than the view says
+# (flat timing of run top-12). Two last rounds therefore time the top with the tiles' routed
+# netlists and parasitics, each mode alone at each corner, and pad the misses on the top's
+# side (flow/top/eco_flat.tcl): towards 4 ps at the fast corner, 1 ps above the flat target
+# of 3 ps for the gap between the flow's extraction and the sign-off's, and towards 2 ps at
+# the slow corner. A pin is padded only if its slow-corner setup slack keeps 15 ps, the
+# sign-off's setup margin, after 30 ps a buffer (BUFx2 at the slow corner, loaded, with the
+# 5% derate); at the slow corner a buffer counts as 16 ps of hold (24 ps by the library at
+# the lightest load, less the derate and a margin for slew).
+export FLAT_PAD_FF_MARGIN_PS = 4
+export FLAT_PAD_SS_MARGIN_PS = 2
+export FLAT_PAD_SETUP_PS = 15
+export FLAT_PAD_SLOW_SETUP_PS = 30
+export FLAT_PAD_SLOW_HOLD_PS = 16
 
 # FILL
 # Plain fillers of one and two sites close every row; decaps are left out, since added after

@@ -1,5 +1,6 @@
 # Hold repair on the routed top by ECO, one endpoint at a time.
 # SESSION_ARGS: select DATABASE MODE CORNER MARGIN_PS LIST [SPEF]
+#               pad DATABASE MODE CORNER LIST SPEF [CANDIDATES...]
 #               apply DATABASE OUTPUT DRC_REPORT LIST...
 # "select" times one mode at one corner alone, as sign-off does, on extracted wires with the
 # via resistances of the platform, and lists each endpoint whose hold slack is under the margin
@@ -10,6 +11,24 @@ set words [session_args 3]
 set step [lindex $words 0]
 
 source [file join [file dirname [info script]] extract.tcl]
+
+# PAD
+# One mode at one corner, timed as "select" times it, handed to pad_mode of eco_flat.tcl, which
+# lists the hold misses as candidates or, in the slow corner's functional session, chooses for
+# each the pin nearest its endpoint whose setup keeps its margin after the added delay.
+# SESSION_ARGS: pad DATABASE MODE CORNER LIST SPEF [CANDIDATES...]
+if {$step eq "pad"} {
+  lassign $words step odb mode corner list spef
+  set ::env(FLAT_MODE) $mode
+  set ::env(FLAT_CORNER) [dict get {slow SS fast FF} $corner]
+  set ::env(FLAT_PAD_MARGIN_PS) [dict get [list slow $::env(FLAT_PAD_SS_MARGIN_PS) fast $::env(ECO_HOLD_MARGIN_PS)] $corner]
+  set ::env(FLAT_PAD_LIST) $list
+  set ::env(FLAT_PAD_CANDIDATES) [lrange $words 6 end]
+  set ::env(FLAT_PAD_CHOOSE) [expr {[llength [lrange $words 6 end]] > 0}]
+  # The select step below loads and times; it hands over here.
+  set words [list select $odb $mode $corner pad $list $spef]
+  set step select
+}
 
 # SELECT
 if {$step eq "select"} {
@@ -37,6 +56,16 @@ if {$step eq "select"} {
     read_sdc $file
   }
   set_propagated_clock [all_clocks]
+
+  if {$margin eq "pad"} {
+    source [file join [file dirname [info script]] eco_flat.tcl]
+    set ::env(FLAT_PAD_LABEL) "ECO pad"
+    pad_mode
+    set summary [open [file join [file dirname $list] select.txt] a]
+    puts $summary $::pad_summary
+    close $summary
+    exit 0
+  }
 
   if {$corner eq "fast"} {
     set kind min
@@ -76,7 +105,7 @@ foreach list [lrange $words 4 end] {
   set stream [open $list]
   foreach line [split [read $stream] "\n"] {
     switch [lindex $line 0] {
-      pin { lappend pins [lrange $line 1 3] }
+      pin { lappend pins [lrange $line 1 4] }
       port { lappend ports [lrange $line 1 2] }
     }
   }
@@ -110,16 +139,23 @@ foreach record $ports {
   lappend pins [list [$driver getName] A $slack]
 }
 
-# One record a pin, with the worst slack of the lists.
+# One record a pin, with the worst slack of the lists. A record may name its number of
+# buffers (chosen on flat timing, flow/top/eco_flat.tcl); the most named for a pin stands.
 set worst [dict create]
+set named [dict create]
 foreach record $pins {
-  lassign $record inst_name term slack
+  lassign $record inst_name term slack buffers
   set key [list $inst_name $term]
   if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
     dict set worst $key $slack
   }
+  if {$buffers ne "" && (![dict exists $named $key] || $buffers > [dict get $named $key])} {
+    dict set named $key $buffers
+  }
 }
-set pins [lmap key [dict keys $worst] {list {*}$key [dict get $worst $key]}]
+set pins [lmap key [dict keys $worst] {
+  list {*}$key [dict get $worst $key] [expr {[dict exists $named $key] ? [dict get $named $key] : ""}]
+}]
 
 
 set cell $::env(ECO_HOLD_BUFFER)
@@ -143,7 +179,7 @@ set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getNa
 set margin $::env(ECO_HOLD_MARGIN_PS)
 set step $::env(ECO_HOLD_BUFFER_PS)
 foreach record $pins {
-  lassign $record inst_name term slack
+  lassign $record inst_name term slack buffers
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
     utl::error FLW 981 "ECO: no instance pin $inst_name/$term"
@@ -152,7 +188,11 @@ foreach record $pins {
   # A port buffer is kept from repair; the mark is lifted while its input is padded.
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  set count [expr {min($::env(ECO_HOLD_MAX_CHAIN), max(1, int(ceil(($margin - $slack) / $step))))}]
+  if {$buffers ne ""} {
+    set count $buffers
+  } else {
+    set count [expr {min($::env(ECO_HOLD_MAX_CHAIN), max(1, int(ceil(($margin - $slack) / $step))))}]
+  }
   lassign [$iterm getAvgXY] found x y
   for {set stage 0} {$stage < $count} {incr stage} {
     lappend touched [[$iterm getNet] getName]
