@@ -196,9 +196,11 @@ top-route-run:
 # The clock balance is finished on the routed layout, in up to four rounds on extracted wires
 # (clock_eco.tcl), and setup is repaired again on the extracted wires. Hold is repaired then,
 # and nowhere before it. Each mode is timed alone at
-# the fast corner on extracted wires, as sign-off times it; every endpoint under the margin gets
-# buffers for its shortfall, and the touched nets are routed again, for up to six rounds. The
-# stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
+# each corner on extracted wires, as sign-off times it; every endpoint under the margin gets
+# buffers for its shortfall at the pin nearest it whose slow-corner setup keeps its margin,
+# and the touched nets are routed again, for up to six rounds; two more rounds do the same
+# on flat timing. The stage fails if a hold miss at the fast corner or a setup miss at the
+# slow one is left.
 TOP_ECO = $(TOP_BUILD)/reports/eco
 top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) $(4) $(TOP_ECO)/$(5).txt $(6))
 # The ECO's timing reads the parasitics that the open extractor writes from a DEF of the layout,
@@ -210,12 +212,51 @@ top_open_extract = $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_
   RUN_LOG_NAME_STEM=extract_def run)
 TOP_CLOCK_ECO_ROUNDS := 1 2 3 4
 TOP_ECO_ROUNDS := 1 2 3 4 5 6
-# One round: each mode timed alone at the fast corner, and the endpoints under the margin buffered.
+# One round: each mode timed alone at each corner; the hold misses of three sessions are
+# candidates, and the slow corner's functional session picks for each, and for its own, the
+# pin nearest the endpoint whose setup keeps its margin (flow/top/eco_flat.tcl); then the
+# chosen pins are buffered.
+# $(call top_eco_pad,MODE,CORNER,ROUND,CANDIDATES)
+top_eco_pad = $(call top_session,flow/top/eco_hold.tcl,pad $(TOP_RESULTS)/5_5_eco.odb $(1) $(2) \
+  $(TOP_ECO)/$(1)_$(2)_$(3).txt $(TOP_ECO_SPEF) $(4))
 top_eco_round = $(top_open_extract) && \
-  $(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,margin,$(mode)_fast_$(1),$(TOP_ECO_SPEF)) &&) \
+  $(call top_eco_pad,func,fast,$(1),) && $(call top_eco_pad,shift,fast,$(1),) && \
+  $(call top_eco_pad,shift,slow,$(1),) && \
+  $(call top_eco_pad,func,slow,$(1),$(TOP_ECO)/func_fast_$(1).txt $(TOP_ECO)/shift_fast_$(1).txt $(TOP_ECO)/shift_slow_$(1).txt) && \
   $(call top_session,flow/top/eco_hold.tcl,apply $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb \
-  $(TOP_ECO)/drc_$(1).rpt $(TOP_ECO)/func_fast_$(1).txt $(TOP_ECO)/shift_fast_$(1).txt)
+  $(TOP_ECO)/drc_$(1).rpt $(TOP_ECO)/func_slow_$(1).txt)
+# Flat rounds: the top with the tiles' routed netlist and parasitics of the tile's views, each
+# mode alone at each corner (scripts/flat_timing.tcl, step pad); three sessions list their
+# misses as candidates, and the slow corner's functional session picks each one's pin by its
+# setup slack together with its own misses.
+TOP_FLAT_ECO = $(TOP_ECO)/flat
+TOP_FLAT_ROUNDS := 1 2
+top_flat_env = FLAT_FOLDER=$(TOP_FLAT_ECO) FLAT_TILE_MODULE=lidar_tile FLAT_TILE_COPIES=8 \
+  FLAT_LEFS='$(SYNTH_LEFS) $(BANK_LEF)' FLAT_SS_LIBS='$(slow_libs) $(BANK_LIB)' \
+  FLAT_FF_LIBS='$(subst _SS_,_FF_,$(slow_libs)) $(BANK_LIB)' \
+  FLAT_func_SDC='$(PROJECT_ROOT)/flow/top/constraints/func.sdc $(PROJECT_ROOT)/flow/top/constraints/func_case.sdc' \
+  FLAT_shift_SDC='$(PROJECT_ROOT)/flow/top/constraints/shift.sdc' \
+  FLAT_TILE_NETLIST=$(TILE_BUILD)/handoff/lidar_tile.v FLAT_PAD_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_flat.tcl
+top_flat_session = cd $(PROJECT_ROOT) && $(top_flat_env) $(1) $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$(2) run) > $(TOP_FLAT_ECO)/$(2).log 2>&1 || \
+  { tail -20 $(TOP_FLAT_ECO)/$(2).log; exit 1; }
+# $(call top_flat_pad,MODE,CORNER,ROUND,CANDIDATES): with candidates, the session chooses the pins.
+top_flat_pad = $(call top_flat_session,FLAT_STEP=pad FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_PAD_CHOOSE=$(if $(4),1,0) \
+  FLAT_TILE_SPEF=$(TILE_BUILD)/handoff/lidar_tile_$(if $(filter SS,$(2)),slow,fast).spef \
+  FLAT_PAD_LIST=$(TOP_FLAT_ECO)/$(1)_$(2)_$(3).txt \
+  FLAT_PAD_CANDIDATES='$(4)',pad_$(1)_$(2)_$(3))
+top_flat_round = mkdir -p $(TOP_FLAT_ECO) && \
+  $(call top_flat_session,FLAT_STEP=extract FLAT_TOP_ODB=$(TOP_RESULTS)/5_5_eco.odb \
+    FLAT_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl FLAT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,extract_$(1)) && \
+  $(call top_flat_pad,func,FF,$(1),) && $(call top_flat_pad,shift,FF,$(1),) && \
+  $(call top_flat_pad,shift,SS,$(1),) && \
+  $(call top_flat_pad,func,SS,$(1),$(TOP_FLAT_ECO)/func_FF_$(1).txt $(TOP_FLAT_ECO)/shift_FF_$(1).txt \
+    $(TOP_FLAT_ECO)/shift_SS_$(1).txt) && \
+  grep -h "^FLAT pad" $(TOP_FLAT_ECO)/pad_*_$(1).log >> $(TOP_ECO)/select.txt && \
+  $(call top_session,flow/top/eco_hold.tcl,apply $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb \
+  $(TOP_ECO)/drc_flat_$(1).rpt $(TOP_FLAT_ECO)/func_SS_$(1).txt)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl flow/top/count_hold.tcl \
+  flow/top/eco_flat.tcl scripts/flat_timing.tcl \
   flow/top/clock_eco.tcl flow/top/clock_groups.tcl flow/top/extract.tcl flow/top/setup_eco.tcl \
   flow/top/extract_def.tcl flow/common/save_def.tcl flow/top/report_clock.tcl
 top-eco: top-route
@@ -234,8 +275,10 @@ top-eco-run:
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb slow $(TOP_ECO)/clock_slow.txt extracted)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb fast $(TOP_ECO)/clock_fast.txt extracted)
 	$(foreach round,$(TOP_ECO_ROUNDS),$(call top_eco_round,$(round)) &&) true
+	$(foreach round,$(TOP_FLAT_ROUNDS),$(call top_flat_round,$(round)) &&) true
 	cat $(TOP_REPORTS)/5_route_drc.rpt $$(ls $(TOP_ECO)/clock_drc_*.rpt 2>/dev/null) \
-	  $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_ECO)/drc_$(round).rpt) > $(TOP_ECO)/drc.rpt
+	  $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_ECO)/drc_$(round).rpt) \
+	  $(foreach round,$(TOP_FLAT_ROUNDS),$(TOP_ECO)/drc_flat_$(round).rpt) > $(TOP_ECO)/drc.rpt
 	$(top_open_extract)
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,0,$(mode)_fast_after,$(TOP_ECO_SPEF)) &&) true
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),slow,0,$(mode)_slow_after,$(TOP_ECO_SPEF)) &&) true
