@@ -83,8 +83,9 @@ trunk). The insertion delay of the block is given by its Liberty view at each co
 is set by the tile's own tree behind the trunk, about 395 ps at the slow corner.
 
 Hold is repaired on the routed layout only, in each mode at the fast and slow corners on
-the open extractor's parasitics, as sign-off times it (design plan, section Hold
-margins). A chip that re-extracts the block with another tool should leave the few ps
+the open extractor's parasitics, as sign-off times it, and then on flat timing with the
+tiles' routed netlists, each buffer on a pin whose setup keeps its margin (design plan,
+section Hold margins). A chip that re-extracts the block with another tool should leave the few ps
 that separate extractors on the block's boundary paths.
 
 Resets

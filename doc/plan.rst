@@ -771,13 +771,25 @@ their case analysis.
   tiles' chains have ports of their own, so no lockup latch is needed.
 - After routing, the clock ECO finishes the balance on extracted wires, and setup is
   repaired again on them.
-- The hold ECO then times each mode alone at the fast corner, as sign-off does, on the
+- The hold ECO then times each mode alone at each corner, as sign-off does, on the
   parasitics that the open extractor writes from a DEF of the layout with the platform's
   via resistances, as sign-off's are made. The layout tool's own extraction read paths
-  across trunk branches up to 11 ps better than sign-off (run top-12). It gives every
-  endpoint under 3 ps one
-  ``BUFx2`` for each 8 ps that it is short, up to four a round, for up to six rounds. The
-  stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
+  across trunk branches up to 11 ps better than sign-off (run top-12). Every endpoint
+  under 3 ps at the fast corner, or under 2 ps at the slow one, gets one ``BUFx2`` for
+  each 8 ps (fast) or 16 ps (slow) that it is short, up to four a round, for up to six
+  rounds.
+- A buffer goes on the pin of the miss's path nearest its endpoint whose setup slack at
+  the slow corner, in the functional mode, keeps 15 ps after 30 ps a buffer. Setup is
+  timed only in the slow corner's functional session, so the other three sessions list
+  their misses with the eligible pins of each path, and that session chooses. Padding at
+  the register's own pin, as run top-12 did, took 52 ps of setup from the readout data
+  registers, whose long setup path and short hold path both start at ``ro_ready``.
+- Two last rounds do the same on flat timing: the top with each tile's routed netlist and
+  the parasitics of its views, as the flat timing check reads it, padded on the top's side
+  only, towards 4 ps at the fast corner and 2 ps at the slow one. The tile's views hold
+  its insertion as measured alone; in place the tiles' registers sit 10 to 11 ps earlier
+  against the top's at the slow corner, which the top's own timing cannot see.
+- The stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 
 The 3 ps margin stays from release 1.0, where it covered the largest gap measured between
 the flow's timing and the sign-off's parasitics. ``make signoff`` fails if a layout widens
