@@ -301,7 +301,8 @@ Clock trunk and hold scheme
 The designed clock trunk of the top and the hold repair on the routed layout change the
 clock plan, so the plan was reviewed again by a reviewer who had no part in it and read
 only the requirements and the plan (rows T1 to T7). Rows L1 to L5 are the findings of the
-review of release 1.0 that led to this work.
+review of release 1.0 that led to this work, and rows F1 and F2 weaknesses that our own runs
+found.
 
 .. list-table:: Review findings, clock trunk and release 1.0
    :header-rows: 1
@@ -322,7 +323,7 @@ review of release 1.0 that led to this work.
      - None within the tile as released; the arithmetic is in the plan, and the target
        stands in the pending list with its figure.
      - sign-off's clock figures, ``flow/top/report_clock.tcl``
-     - open; see runs/top_12_clock_trunk.rst
+     - open: 381.8 ps by sign-off (run top-13); see runs/top_12_clock_trunk.rst
    * - T2
      - After the last clock change hold got one ``BUFx2`` an endpoint; a group moved by
        26 ps leaves a -16 ps path at -6 ps.
@@ -330,7 +331,7 @@ review of release 1.0 that led to this work.
      - Hold is repaired only after the clock ECO, each endpoint getting buffers for its
        whole shortfall, for up to six rounds, at the fast and slow corners.
      - the ECO stage, ``make top-hold-gap``
-     - fixed; no endpoint under 3 ps in either mode after the ECO (run top-12)
+     - fixed; sign-off hold +3.2 ps (FF) and +5.7 ps (SS) in run top-13
    * - T3
      - The spine tap shares only the root buffer with the tiles: 5% OCV on 368 ps of
        unshared path and a different slow-to-fast ratio put the spine groups 16 to 36 ps
@@ -340,7 +341,7 @@ review of release 1.0 that led to this work.
        on the spine tap, whose trees run up to 530 um; the clock ECO balances every group
        on extracted wires.
      - sign-off hold and clock figures, flat timing
-     - measured in run top-12 and the release run
+     - measured: sign-off skew 44.2 ps and hold +3.2 ps in run top-13
    * - T4
      - Balanced at the slow corner only, low-Vt stages (ratio 1.6) against the tile's tree
        (1.81) leave the top 16 ps late or early at the fast corner.
@@ -348,7 +349,8 @@ review of release 1.0 that led to this work.
      - Super-low-Vt tree cells, gates and stages below the trunk; the flat arrivals are
        reported at both corners.
      - ``make flat-timing``
-     - measured; fast-corner means within 3 ps in run top-12
+     - open: fast-corner means 0.7 ps apart, slow-corner 11.1 ps (run top-13), in the
+       pending list
    * - T5
      - The plan gave two opposite balances: tile pins delayed onto the top at the fast
        corner, and the top delayed onto the tiles at the slow one.
@@ -377,13 +379,13 @@ review of release 1.0 that led to this work.
      - moderate
      - Hold repaired on the routed layout only, one mode and corner a session.
      - ``flow/top/count_hold.tcl`` in the ECO stage
-     - fixed; about 330 in run top-12
+     - fixed; 364 in run top-13
    * - L2
      - The stock tree gave 450 ps of latency and 88 ps of skew at the top's registers.
      - moderate
      - The designed trunk and the balance (section Clock trunk of the plan).
      - sign-off's clock figures
-     - skew met; latency open (T1)
+     - skew met (44.2 ps, run top-13); latency open (T1)
    * - L3
      - The Liberty figures of the integration notes were read by hand from views of an
        older commit.
@@ -405,3 +407,21 @@ review of release 1.0 that led to this work.
      - The comment was corrected; the top's synthesized netlist is byte-identical.
      - ``cmp`` of the netlists
      - fixed
+   * - F1
+     - Found in run top-12: the hold ECO padded at the register's D pin, where the short
+       hold path from ``ro_ready`` and the long setup path meet, and took 52 ps of setup;
+       timing only the fast corner, it also left slow-corner hold at -7 ps.
+     - high
+     - Each miss is padded at the pin of its path nearest the endpoint whose slow-corner
+       functional setup keeps 15 ps; every mode is timed at both corners.
+     - the ECO stage, sign-off slack
+     - fixed; sign-off setup +19.6 ps (SS) in run top-13
+   * - F2
+     - Found in run top-12: the tiles' views hold their insertion as measured alone, so
+       the top's timing did not see flat slow-corner hold misses of -20 ps on ports into
+       the top's registers.
+     - high
+     - Two last ECO rounds pad on flat timing with the tiles' routed netlists, on the
+       top's side only.
+     - ``make flat-timing``
+     - fixed; flat hold +4.0 ps (FF) and +2.5 ps (SS) in run top-13

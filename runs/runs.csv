@@ -37,3 +37,4 @@ top-12a,lidar_top,fd52e63,routed,2.6,0.0,3.0,0,0,49290.7,31626,832.90x105.84,tru
 top-12b,lidar_top,6c72b91,routed,13.0,0.0,3.0,0,0,,,832.90x105.84,clock ECO with stages ahead of the tile pins; ECO timing on the open extractor's parasitics; 383 hold buffers; flat FF balanced, flat SS top 13 ps late
 top-12c,lidar_top,f39a09f,routed,0.5,0.0,3.0,0,0,,,832.90x105.84,clock ECO drops common stages of late slices; 323 hold buffers; SS spread 43 ps; hold at the slow corner -6.8 ps at ro_data_q, which the ECO did not yet time
 top-13,lidar_top,0d9cae2,signoff,19.6,0.0,3.2,0,0,4063.6,30751,832.90x105.84,hold padded at pins whose setup keeps 15 ps and on flat timing; 364 hold buffers; trial sign-off passes slack once the closed pending row is gone; flat passes; latency 381.8 ps; top power 12.95 mW
+top-14,lidar_top,6e12622,routed,12.0,0.0,3.0,0,0,,31096,832.90x105.84,power attempt: BUFx6f roots below the taps; top power 12.88 against 12.95 mW; 677 hold buffers; not kept

@@ -162,3 +162,52 @@ met, and stand in signoff/pending.
 
 What was not done: the corner balance (top 11.1 ps late at the slow corner in flat timing)
 is unchanged from run top-12, since the ECO changed no clock cell.
+
+Power attempt: smaller root buffers (run top-14, not kept)
+----------------------------------------------------------
+
+Run top-14 rebuilt the top from the tree on with ``set_cts_config -root_buf
+BUFx6f_ASAP7_75t_SL`` in place of ``BUFx16f`` (``make top-gds THREADS=4``, 13 minutes,
+then ``make power-reports`` and ``make flat-timing``; no sign-off run). The same count of
+the clock cells on its full-load activity gave::
+
+    BUFx6f_ASAP7_75t_SL   418  1.920 mW
+    ICGx4_ASAP7_75t_L      64  0.692 mW
+    BUFx12f_ASAP7_75t_SL  109  0.663 mW
+    BUFx4f_ASAP7_75t_SL   100  0.631 mW
+    BUFx24_ASAP7_75t_SL     8  0.343 mW
+    ICGx1_ASAP7_75t_SL     79  0.200 mW
+    BUFx8_ASAP7_75t_SL     11  0.085 mW
+    BUFx16f_ASAP7_75t_SL    2  0.056 mW
+    all clock cells             4.589 mW   (4.746 mW in run top-13)
+
+.. list-table:: Run top-14 against run top-13
+   :header-rows: 1
+
+   * - figure
+     - run top-13
+     - run top-14
+   * - top standard-cell power, full load (typical)
+     - 12.95 mW
+     - 12.88 mW
+   * - hold buffers (tile column inputs / scan / control to core / other)
+     - 364 (36 / 95 / 0 / 233)
+     - 677 (372 / 84 / 0 / 221)
+   * - register arrival spread, slow corner (flow)
+     - 42.6 ps
+     - 32.5 ps
+   * - setup after the ECO, slow corner (flow)
+     - +19.8 ps
+     - +12.0 ps
+   * - flat mean late arrival, top against tiles, FF / SS
+     - 259.2 / 259.9, 410.4 / 399.3 ps
+     - 256.5 / 261.0, 409.0 / 400.7 ps
+
+The tree builder answered the smaller root with 151 more leaf buffers, and the clock cells'
+power fell by 0.16 mW only: it follows the capacitance that the tree switches (wires and
+the registers' pins), not the size of the root. The top's registers moved 4.5 ps ahead of
+the tiles' at the fast corner, which put 336 more hold buffers on the tile column inputs,
+and setup lost 8 ps. Run top-13 stays the released layout. The power that the trunk adds
+is in the wires and stages that reach the tiles at matched delay; a smaller top would need
+fewer leaf buffers (larger clusters below the taps) or the trunk's wires on less
+capacitance, neither of which was tried.
