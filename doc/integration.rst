@@ -215,8 +215,8 @@ The SDC files time the block from its netlist and SPEF, as sign-off does. They n
 pins (the control clock's gate and the mean-arrival register), so they serve a flat or
 hierarchical run on the netlist, not a run on the Liberty model.
 
-The models' figures below were produced by ``make handoff-figures`` on the release 1.0
-layouts (commit 8975963). The target runs ``make handoff-ports`` first and writes the
+The models' figures below were produced by ``make handoff-figures`` on the release 1.1
+layouts (commit 6e12622, runs/release_1_1.rst). The target runs ``make handoff-ports`` first and writes the
 figures of both levels at the three corners to ``build/handoff/figures.txt``, and the table
 is refreshed from that file at each release. Minimum period and insertion are the
 functional models' own, insertion from the tables of the rising clock edge at no slew on
@@ -234,19 +234,19 @@ top, no timed path from an input or to an output goes through any of the 32 bank
      - ``lidar_top`` slow / typical / fast
    * - minimum period
      - 699.6 / 499.2 / 392.9
-     - 702.8 / 578.3 / 522.4 (estimate)
+     - 686.1 / 575.1 / 517.9 (estimate)
    * - clock insertion, earliest to latest
      - 154.1-175.9 / 113.3-129.4 / 90.3-104.7
-     - 268.1-481.0 / 205.4-354.4 / 166.5-285.2
+     - 282.7-404.7 / 222.4-304.4 / 190.0-260.1
    * - widest input hold
      - 136.9 / 102.5 / 84.4
-     - 369.8 / 282.3 / 230.3
+     - 328.9 / 244.8 / 211.0
    * - latest clock-to-output at 4 fF
      - 424.2 / 289.7 / 216.1
-     - 1713.7 / 1179.6 / 886.7
+     - 1652.6 / 1141.6 / 859.3
    * - latest clock-to-output at 4 fF, functional ports
      - 424.2 / 289.7 / 216.1
-     - 750.9 / 532.8 / 409.9
+     - 692.5 / 504.2 / 398.9
 
 The latest clock-to-output of the top is at ``scan_out``, and that of its functional ports
 at ``col_grant``.
@@ -259,7 +259,7 @@ Using the Liberty models
   ``-net_delay`` derates, as for any cell, and with no ``-cell_check`` derate. Timed so,
   the models of both modes agree with the routed layouts within 1.8 ps at every port, at
   the slow, typical and fast corners (``make handoff-ports``, recorded in Hand-off views
-  in both modes at three corners). The largest gaps are at the scan ports, and the
+  in both modes at three corners, and again at release 1.1). The largest gaps are at the scan ports, and the
   functional ports agree within 1.2 ps.
 - Choose the model of the chip's mode. The two modes of ``lidar_top`` have the same pins
   and, at every corner, agree at every port arc but two. Only the ``shift`` models have

@@ -38,3 +38,5 @@ top-12b,lidar_top,6c72b91,routed,13.0,0.0,3.0,0,0,,,832.90x105.84,clock ECO with
 top-12c,lidar_top,f39a09f,routed,0.5,0.0,3.0,0,0,,,832.90x105.84,clock ECO drops common stages of late slices; 323 hold buffers; SS spread 43 ps; hold at the slow corner -6.8 ps at ro_data_q, which the ECO did not yet time
 top-13,lidar_top,0d9cae2,signoff,19.6,0.0,3.2,0,0,4063.6,30751,832.90x105.84,hold padded at pins whose setup keeps 15 ps and on flat timing; 364 hold buffers; trial sign-off passes slack once the closed pending row is gone; flat passes; latency 381.8 ps; top power 12.95 mW
 top-14,lidar_top,6e12622,routed,12.0,0.0,3.0,0,0,,31096,832.90x105.84,power attempt: BUFx6f roots below the taps; top power 12.88 against 12.95 mW; 677 hold buffers; not kept
+release-1.1,lidar_tile,6e12622,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,make signoff from a clean clone: SIGNOFF PASS with --record; SIGNOFF PASS with --release; layout as at release 1.0
+release-1.1,lidar_top,6e12622,signoff,19.6,0.0,3.2,0,0,4063.6,30751,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); --release: SIGNOFF FAIL on mutants alone; all own checks pass; 364 hold buffers; latency 381.8 ps and power 12.95 mW open; 91 minutes
