@@ -20,8 +20,9 @@
 # A hold miss is padded on the top's side only, since the tile is released as it is: at the
 # pin nearest its endpoint, among the inputs of the top's own cells on the worst hold path,
 # whose slow-corner setup slack in the functional mode keeps FLAT_PAD_SETUP_PS after the added
-# delay. Setup is timed in the slow corner's functional session only (the shift mode's paths
-# run at the same period, and its setup is checked after the ECO), so every other session
+# delay. Setup is timed in the slow corner's functional session only (the shift clock's
+# period leaves shift setup more than 4 ns of slack, and the stage checks it after the ECO,
+# runs top-13), so every other session
 # writes its misses as candidates (every eligible pin of the path, nearest the endpoint
 # first), and that session picks their pins together with its own misses: each pin is chosen
 # against the functional setup, which padding at a register's D pin for a shift-mode miss
