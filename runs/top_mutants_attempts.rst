@@ -66,6 +66,20 @@ same figures and said why::
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
             note: survivors were not tried for differences that no output uses: the design is too large
 
+Retry with the sign-off command's version 1.6d
+-----------------------------------------------
+
+The check was run again on the release 1.1 sources with version 1.6d of the sign-off command
+(``signoff run signoff/lidar_top.toml --only mutants -j 4`` into a scratch folder, 671 s).
+It drew the same 30 and 20 mutants and gave the same verdicts, with the same note::
+
+    OPEN  mutants      1 of 2 items passed, 671 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            pass control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
+The survivors are again 9, 13, 16, 17 and 26 of the full draw.
+
 Standing
 --------
 
