@@ -47,7 +47,7 @@ power_env = PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.
   POWER_SCOPE=lidar_tb/dut POWER_TILES=8 POWER_BANK_FLOOR_MW=$(POWER_BANK_FLOOR_MW)
 power_session = cd $(PROJECT_ROOT) && $(power_env) $(1) $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit $(2)
 
-.PHONY: power-reports power-snapshot power-tables power-ratios power-ratios-fails power-ir power-ir-limit \
+.PHONY: power-reports power-snapshot power-clock-cells power-tables power-ratios power-ratios-fails power-ir power-ir-limit \
   power-ir-fails $(addprefix power-case-,$(POWER_CASES))
 
 # The snapshot is taken again first, so that no report rests on databases older than the build's.
@@ -123,6 +123,13 @@ power-sessions-$(1):
 	cat $(POWER_BUILD)/$(1)/top.txt $(POWER_BUILD)/$(1)/tiles.txt
 endef
 $(foreach case,$(POWER_CASES),$(eval $(call power_case,$(case))))
+
+# CLOCK CELLS
+# The top's clock cells by master on the full-load activity (scripts/power/clock_cells.tcl),
+# from the power sessions of the full case run again with that hook.
+power-clock-cells:
+	$(MAKE) --no-print-directory power-sessions-full POWER_EXTRA=scripts/power/clock_cells.tcl
+	cat $(POWER_BUILD)/full/clock_cells.txt
 
 # TABLES
 # By level, tile and group for each case.
