@@ -9,7 +9,6 @@ source [file join [file dirname [info script]] clock_groups.tcl]
 set block [ord::get_db_block]
 set step $::env(CLOCK_BALANCE_STEP_PS)
 set stage_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
-set slice_master [[ord::get_db] findMaster $::env(CLOCK_SLICE_BUFFER)]
 set ::clock_serial 0
 
 set target [expr {[::tiles_target] + $::env(CLOCK_BALANCE_OFFSET_PS)}]
@@ -21,11 +20,11 @@ set added 0
 dict for {tap_net times} [::tap_times] {
   set times [lsort -real $times]
   set median [lindex $times [expr {[llength $times] / 2}]]
-  set stages [expr {int(round(($target - $median) / $::env(CLOCK_SLICE_STEP_PS)))}]
+  set stages [expr {int(round(($target - $median) / $step))}]
   set index [regsub {^clock_tap_} $tap_net ""]
   set tap [$block findInst clock_tap_buffer_$index]
   for {set stage 0} {$stage < $stages} {incr stage} {
-    ::stage_ahead [$tap findITerm A] $slice_master clock_slice_delay_${index}_$stage
+    ::stage_ahead [$tap findITerm A] $stage_master clock_slice_delay_${index}_$stage
     incr added
   }
 }

@@ -64,7 +64,7 @@ set touched {}
 dict for {tap times} [::tap_times] {
   set times [lsort -real $times]
   set late [expr {[lindex $times [expr {[llength $times] / 2}]] - $target}]
-  set stages [expr {int(round($late / $::env(CLOCK_SLICE_STEP_PS)))}]
+  set stages [expr {int(round($late / $step))}]
   set buffer [[ord::get_db_block] findInst [regsub {^clock_tap_} $tap clock_tap_buffer_]]
   set dropped 0
   foreach stage [::tap_stages $buffer] {

@@ -80,20 +80,13 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export BANK_CLOCK_LEAD_PS = 30
 # The top's registers are brought onto the tiles' mean late arrival at the slow corner, which
 # sets the skew and latency figures (clock_balance.tcl, clock_eco.tcl). The steps are
-# super-low-Vt stages: with low-Vt stages the top's tree slowed 1.68 times from the fast corner
-# to the slow one against 1.57 for the tile pins' path and the tile's own tree, and its
-# registers came 16 ps early at the fast corner (run top-12). A group's stage drives one
-# gate's or buffer's clock pin, so it is the smallest buffer: a BUFx2 switches half the
-# internal energy of a BUFx4f for about the same delay there. The common chain ahead of each
-# tap later carries bank gates up to 40 um away (13 to 22 fF), which took a BUFx2 60 ps a stage
-# (run top-15), so it keeps the BUFx4f, about 14 ps a stage at the slow corner against some
-# 17 ps for a group's BUFx2.
+# super-low-Vt BUFx4f stages, about 14 ps there: with low-Vt stages the top's tree slowed
+# 1.68 times from the fast corner to the slow one against 1.57 for the tile pins' path and
+# the tile's own tree, and its registers came 16 ps early at the fast corner (run top-12).
 # The registers without a gate of each tap hang on one BUFx8.
 export CLOCK_BALANCE_CORNER = slow
-export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
-export CLOCK_BALANCE_STEP_PS = 17
-export CLOCK_SLICE_BUFFER = BUFx4f_ASAP7_75t_SL
-export CLOCK_SLICE_STEP_PS = 14
+export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_BALANCE_STEP_PS = 14
 export CLOCK_BALANCE_ROUNDS = 6
 # The tile's insertion report comes from the tile's own constraints, with a BUFx2 driving its
 # clock pin. Driven by the trunk's BUFx24, the tile's registers come 23.7 ps sooner at the
