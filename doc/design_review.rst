@@ -301,7 +301,7 @@ Clock trunk and hold scheme
 The designed clock trunk of the top and the hold repair on the routed layout change the
 clock plan, so the plan was reviewed again by a reviewer who had no part in it and read
 only the requirements and the plan (rows T1 to T7). Rows L1 to L5 are the findings of the
-review of release 1.0 that led to this work, and rows F1 and F2 weaknesses that our own runs
+review of release 1.0 that led to this work, and rows F1 to F3 weaknesses that our own runs
 found.
 
 .. list-table:: Review findings, clock trunk and release 1.0
@@ -425,3 +425,14 @@ found.
        top's side only.
      - ``make flat-timing``
      - fixed; flat hold +4.0 ps (FF) and +2.5 ps (SS) in run top-13
+   * - F3
+     - Found in run top-15: the clock balance times the top's groups at the slow corner
+       only. A tree whose cells speed up to the fast corner by other ratios (roots sized
+       by load, ``BUFx2`` stages) kept its slow-corner spread (41.0 ps) but spread 50.4 ps
+       at the fast corner, and sign-off read a skew of 59.1 ps against the 50 ps target.
+     - medium
+     - Run top-15 was not kept; the released tree keeps the ``BUFx16f`` roots and ``BUFx4f``
+       stages, whose fast-corner spread is 40.0 ps. A balance at both corners at once was
+       not written.
+     - sign-off's ``clock_skew_ns``, the flow's clock reports at both corners
+     - open for any new tree; release 1.1 meets skew (44.2 ps, run top-13)

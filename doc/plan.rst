@@ -268,7 +268,10 @@ meet the tiles.
 
 Balance. The top's registers are brought onto the tiles' mean late arrival at the slow
 corner, which sets the skew and latency figures, in steps of one super-low-Vt ``BUFx4f``
-stage, about 14 ps there. A group is the registers behind one gate (the outermost where
+stage, about 14 ps there. The balance times the slow corner only, so the fast-corner spread
+holds only while the tree's cells speed up alike: with roots sized by load and ``BUFx2``
+stages (run top-15, 0.73 mW less at full load) the slow spread stayed at 41 ps and the fast
+one grew from 40 to 50 ps, and that tree was not kept. A group is the registers behind one gate (the outermost where
 gates nest; a register right behind the control clock's gate, which also clocks the control
 port's gate, is a group of its own), or a slice's registers without a gate.
 

@@ -34,9 +34,13 @@ flat-03,both,8a9c9c8,flat,10.2,,1.0,,,,,,flat timing passes in every mode and co
 release-1.0,lidar_tile,8975963,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,make signoff from a clean clone: SIGNOFF PASS with --record; SIGNOFF PASS with --release
 release-1.0,lidar_top,8975963,signoff,15.8,0.0,2.1,0,0,49744.9,37197,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); --release: SIGNOFF FAIL on mutants alone; all own checks pass; 71 minutes
 top-12a,lidar_top,fd52e63,routed,2.6,0.0,3.0,0,0,49290.7,31626,832.90x105.84,trunk C and balance passes steered by the routed layout's offsets; hold only in the ECO: 524 hold buffers; SS spread 43 ps; flat SS top 24 ps late; sign-off hold -8.3 ps from the extractors' gap
-top-12b,lidar_top,6c72b91,routed,13.0,0.0,3.0,0,0,,,832.90x105.84,clock ECO with stages ahead of the tile pins; ECO timing on the open extractor's parasitics; 383 hold buffers; flat FF balanced, flat SS top 13 ps late
-top-12c,lidar_top,f39a09f,routed,0.5,0.0,3.0,0,0,,,832.90x105.84,clock ECO drops common stages of late slices; 323 hold buffers; SS spread 43 ps; hold at the slow corner -6.8 ps at ro_data_q, which the ECO did not yet time
+top-12b,lidar_top,6c72b91,routed,13.0,0.0,3.0,0,0,,,832.90x105.84,"clock ECO with stages ahead of the tile pins; ECO timing on the open extractor's parasitics; 383 hold buffers; flat FF balanced, flat SS top 13 ps late"
+top-12c,lidar_top,f39a09f,routed,0.5,0.0,3.0,0,0,,,832.90x105.84,"clock ECO drops common stages of late slices; 323 hold buffers; SS spread 43 ps; hold at the slow corner -6.8 ps at ro_data_q, which the ECO did not yet time"
 top-13,lidar_top,0d9cae2,signoff,19.6,0.0,3.2,0,0,4063.6,30751,832.90x105.84,hold padded at pins whose setup keeps 15 ps and on flat timing; 364 hold buffers; trial sign-off passes slack once the closed pending row is gone; flat passes; latency 381.8 ps; top power 12.95 mW
 top-14,lidar_top,6e12622,routed,12.0,0.0,3.0,0,0,,31096,832.90x105.84,power attempt: BUFx6f roots below the taps; top power 12.88 against 12.95 mW; 677 hold buffers; not kept
 release-1.1,lidar_tile,6e12622,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,make signoff from a clean clone: SIGNOFF PASS with --record; SIGNOFF PASS with --release; layout as at release 1.0
 release-1.1,lidar_top,6e12622,signoff,19.6,0.0,3.2,0,0,4063.6,30751,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); --release: SIGNOFF FAIL on mutants alone; all own checks pass; 364 hold buffers; latency 381.8 ps and power 12.95 mW open; 91 minutes
+top-15a,lidar_top,2442c52,cts,,,,,,,,832.90x105.84,power trial after the tree: roots sized by load; 55 ps slew aim; BUFx2 for every balance stage; 11.42 against 12.20 mW at the tree but groups 304 to 528 ps (common chains 60 ps a stage); not balanced
+top-15b,lidar_top,2442c52,cts,,,,,,,,832.90x105.84,as top-15a with BUFx4f common chains ahead of the taps; 11.56 mW at the tree; groups 391 to 448 ps
+top-15,lidar_top,6290207,signoff,30.9,0.0,2.9,0,0,4096.1,31327,832.90x105.84,as top-15b with leaves of up to 40 registers over 60 um; top power 12.22 mW (whole 88.70); 414 hold buffers; flat passes; SIGNOFF OPEN on mutants; skew 59.1 ps against 50 (fast-corner spread 50.4 ps); not kept
+top-16,lidar_top,6290207,routed,23.3,0.0,4.2,0,0,,31408,832.90x105.84,as top-15 with double spacing on every clock net; top power 12.18 mW; fast-corner spread 49.1 ps; not kept

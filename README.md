@@ -22,7 +22,7 @@ Figures are from the release 1.1 run at commit 6e12622 (`make signoff` from a cl
 | grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
 | static IR drop, sign-off | tile 0.3%, top 2.1% | tile 0.208%, top 0.74% (at the workload's average power) | release 1.1 |
 | static IR drop at 1.25 times full-load power | 3% for tile and top together | VDD 1.304%, VSS 1.366% (1.371% and 1.282%) (estimate) | release 1.1 (`make power-reports`) |
-| full-load standard-cell power | top at most 11.5 mW, whole design at most 88.0 mW | top 12.95 mW (12.46), whole 89.42 mW (88.97) (open, signoff/pending) | release 1.1 (`make power-reports`) |
+| full-load standard-cell power | top at most 11.5 mW, whole design at most 88.0 mW | top 12.95 mW (12.46), whole 89.42 mW (88.97) (open, signoff/pending; three attempts, the last 12.22 and 88.70 mW in run top-15, not kept for its skew) | release 1.1 (`make power-reports`); runs/top_15_power.rst |
 | idle power | at most 15% of full-load standard-cell power | 6.65% | release 1.1 |
 | one tile active | at most 30% of full-load standard-cell power | 18.66% | release 1.1 |
 | histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each (estimate) | release 1.1 |
@@ -61,7 +61,7 @@ Release 1.1 is commit 6e12622: the top with a designed clock trunk and hold repa
 | `lidar_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `lidar_top` | SIGNOFF OPEN: 28 checks pass, mutants open | SIGNOFF FAIL: 29 checks pass, mutants fail, since an open item fails at a release |
 
-Against the targets of this release: hold buffers 364 (at most 3,000), cell area 4,063.6 um2 (goal at most 4,350), skew 44.2 ps, setup +19.6 ps and hold +3.2 ps at sign-off, flat hold +4.0 ps and setup +19.0 ps are met. Three are not, and stand in signoff/pending with their figures, causes and attempts: the latency (381.8 ps against 360), the mean arrivals of the tiles' and the top's registers at the slow corner (11.1 ps apart against 5), and full-load power (top 12.95 mW against 11.5, whole design 89.42 mW against 88.0).
+Against the targets of this release: hold buffers 364 (at most 3,000), cell area 4,063.6 um2 (goal at most 4,350), skew 44.2 ps, setup +19.6 ps and hold +3.2 ps at sign-off, flat hold +4.0 ps and setup +19.0 ps are met. Three are not, and stand in signoff/pending with their figures, causes and attempts: the latency (381.8 ps against 360), the mean arrivals of the tiles' and the top's registers at the slow corner (11.1 ps apart against 5), and full-load power (top 12.95 mW against 11.5, whole design 89.42 mW against 88.0). After the release, a third power attempt (run top-15: tree roots sized by load, smaller balance stages) drew 12.22 mW at the top and 88.70 mW in all, but its clock skew at sign-off was 59.1 ps against 50, and it was not kept (runs/top_15_power.rst). The top's mutants check was tried again with version 1.6d of the sign-off command, with the same result (runs/top_mutants_attempts.rst).
 
 ## Release 1.0
 
@@ -84,7 +84,7 @@ The RTL was frozen at commit 203c6cd. Two changes followed, each with its reason
 
 Closed: both levels from the frozen RTL to GDS and hand-off views; the tile signed off; the top's slack, DRC, LVS, IR and every other sign-off check but mutants, at release 1.1 with the designed clock trunk; hold repair by mode and corner on the routed layout (364 hold buffers against 7,361) and the top's cell-area goal; flat timing across the hierarchy at its margins; the tile cases that the top's ports cannot reach, in a tile-level bench; the power reports and the drop at 1.25 times full-load power; the Liberty figures of the integration notes from a script, and the hand-off views compared with the layouts in both modes at three corners.
 
-Open: the top's mutants, as under Release 1.0; the top's clock latency, the slow-corner balance of the tiles' and the top's mean arrivals, and the full-load power targets of release 1.1, each in signoff/pending. The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
+Open: the top's mutants, as under Release 1.0; the top's clock latency, the slow-corner balance of the tiles' and the top's mean arrivals, and the full-load power targets of release 1.1, each in signoff/pending after three attempts. The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
 
 ## Tools
 
