@@ -80,6 +80,16 @@ It drew the same 30 and 20 mutants and gave the same verdicts, with the same not
 
 The survivors are again 9, 13, 16, 17 and 26 of the full draw.
 
+A second retry with version 1.6d, on the sources of commit 3075d32 (``--only mutants -j 4``
+into a scratch folder, 676 s), drew the same mutants and gave the same verdicts, survivors
+and note::
+
+    OPEN  mutants      1 of 2 items passed, 676 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
+and its report gives the control item as passed, 15 of 20 caught.
+
 Standing
 --------
 
