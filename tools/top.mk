@@ -52,7 +52,10 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* D
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it. 25 ps keeps the
 # port registers inside sign-off's window of 5% of the period around the mean arrival. The
 # trunk hook adds -clk_nets with the taps and gated nets that the builder takes.
-TOP_CTS_ARGS := -max_skew 25
+# -max_slew: the builder's own aim at the registers was 37.5 ps, against sign-off's limit of
+# 60 ps at the typical corner (28.6 ps measured); 55 ps leaves it room to size the roots and
+# leaves of its trees by their loads (run top-15).
+TOP_CTS_ARGS := -max_skew 25 -max_slew 55
 
 top_flow = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),DONT_USE_CELLS='$(TOP_DONT_USE)' \
   CTS_ARGS='$(TOP_CTS_ARGS)' $(1))
