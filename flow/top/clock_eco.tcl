@@ -1,5 +1,5 @@
 # Clock balance on the routed top, one round a session: the groups of the top's registers are
-# timed on extracted wires at the balance's corner and brought onto the tiles' mean arrival as
+# timed on extracted wires at the balance's corners and brought onto the tiles' mean arrival as
 # after the tree (clock_groups.tcl); only the new stages are placed, and the nets whose pins
 # changed are routed again.
 # SESSION_ARGS: INPUT OUTPUT ROUND REPORT [SPEF]
@@ -7,13 +7,17 @@ source [file join [file dirname [info script]] .. common load.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
 lassign [session_args 4] input output round report spef
+set ::env(CLOCK_BALANCE_CORNER) $::env(CLOCK_ECO_CORNER)
 
-set ::env(CORNERS) $::env(CLOCK_BALANCE_CORNER)
+set ::env(CORNERS) [::balance_corners]
 set ::clock_tree_built 1
 load_tile_database $input
 if {$spef ne ""} {
-  # The open extractor's parasitics of the same layout, which sign-off reads.
-  read_spef $spef
+  # The open extractor's parasitics of the same layout, which sign-off reads; the kit has one
+  # set of wire values, read for each corner.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 } else {
   ::extract_layout [file rootname $report]_$round.spef
 }
@@ -21,16 +25,15 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set step $::env(CLOCK_BALANCE_STEP_PS)
+set steps [::corner_steps group]
+set slice_steps [::corner_steps slice]
 set stage_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set ::clock_serial 0
 # The target is the tiles' mean. On the routed layout a slice first drops stages of its common
 # chain when its median group is late, and groups then only gain or lose stages of their own:
 # a move up the tree would change the arrivals of the groups that stay on it.
-set target [expr {[::tiles_target] + $::env(CLOCK_BALANCE_OFFSET_PS)}]
-lassign [::group_spread] count least most
-set line [format "round %s before: %d groups from %.1f to %.1f ps against %.1f ps" \
-  $round $count $least $most $target]
+set targets [::balance_targets]
+set line "round $round before: [::format_spread [::group_spread] $targets]"
 puts $line
 set stream [open $report a]
 puts $stream $line
@@ -62,23 +65,23 @@ set changed 0
 set added {}
 set touched {}
 dict for {tap times} [::tap_times] {
-  set times [lsort -real $times]
-  set late [expr {[lindex $times [expr {[llength $times] / 2}]] - $target}]
-  set stages [expr {int(round($late / $step))}]
+  set errors [::median_errors $times $targets]
   set buffer [[ord::get_db_block] findInst [regsub {^clock_tap_} $tap clock_tap_buffer_]]
+  set chain [::tap_stages $buffer]
+  set stages [expr {-[::best_stages $errors $slice_steps -[llength $chain] 0]}]
   set dropped 0
-  foreach stage [::tap_stages $buffer] {
+  foreach stage $chain {
     if {$dropped >= $stages} break
     lappend touched [::bypass_stage $stage]
     incr dropped
   }
   if {$dropped > 0} {
-    lappend ::balance_actions [format "%s median %.1f drop %d common" $tap $late $dropped]
+    lappend ::balance_actions [format "%s median %s drop %d common" $tap [::format_errors $errors] $dropped]
     incr changed
   }
 }
 if {$changed == 0} {
-  lassign [::balance_round $target $step $stage_master clock_eco${round}_delay 0] changed added touched
+  lassign [::balance_round $targets $steps $stage_master clock_eco${round}_delay 0] changed added touched
 }
 set touched [concat $touched [::drop_unloaded_stages]]
 foreach name $kept_insts {

@@ -24,29 +24,43 @@ proc ::driver_of {net} {
   return ""
 }
 
-# Arrivals are late ones at the slow corner or early ones at the fast corner, as
-# CLOCK_BALANCE_CORNER says; with both corners loaded, the latest and earliest are those.
-proc ::pin_arrival {iterm} {
+# The corners that the balance times: CLOCK_BALANCE_CORNER is slow, fast or both.
+proc ::balance_corners {} {
+  if {$::env(CLOCK_BALANCE_CORNER) eq "both"} {
+    return {slow fast}
+  }
+  return [list $::env(CLOCK_BALANCE_CORNER)]
+}
+
+# Arrivals are late ones at the slow corner or early ones at the fast corner, by default at the
+# balance's first corner; with both corners loaded, the latest and earliest are those.
+proc ::pin_arrival {iterm {corner ""}} {
+  if {$corner eq ""} {
+    set corner [lindex [::balance_corners] 0]
+  }
   set name [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]
-  if {$::env(CLOCK_BALANCE_CORNER) eq "slow"} {
+  if {$corner eq "slow"} {
     return [get_property [get_pins $name] arrival_max_rise]
   }
   get_property [get_pins $name] arrival_min_rise
 }
 
 # The tile's own insertion to its registers, late at the slow corner or early at the fast one.
-proc ::tile_insertion {} {
-  lassign [::read_insertion $::env(CLOCK_BALANCE_CORNER)] early late
-  expr {$::env(CLOCK_BALANCE_CORNER) eq "slow" ? $late : $early}
+proc ::tile_insertion {{corner ""}} {
+  if {$corner eq ""} {
+    set corner [lindex [::balance_corners] 0]
+  }
+  lassign [::read_insertion $corner] early late
+  expr {$corner eq "slow" ? $late : $early}
 }
 
 # Arrival on a net: at its driver's output, or zero at the clock port.
-proc ::net_time {net} {
+proc ::net_time {net {corner ""}} {
   set driver [::driver_of $net]
   if {$driver eq ""} {
     return 0.0
   }
-  ::pin_arrival $driver
+  ::pin_arrival $driver $corner
 }
 
 # The clock nets above a pin, through buffers only, lowest first.
@@ -192,39 +206,44 @@ proc ::groups {} {
   return $groups
 }
 
-proc ::group_mean {registers} {
+proc ::group_mean {registers {corner ""}} {
   set sum 0.0
   foreach inst $registers {
-    set sum [expr {$sum + [::pin_arrival [$inst findITerm CLK]]}]
+    set sum [expr {$sum + [::pin_arrival [$inst findITerm CLK] $corner]}]
   }
   expr {$sum / [llength $registers]}
 }
 
 
 # The tiles' registers: their pins' mean arrival plus the tile's own insertion.
-proc ::tiles_target {} {
-  set insertion [::tile_insertion]
+proc ::tiles_target {{corner ""}} {
+  set insertion [::tile_insertion $corner]
   set sum 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "lidar_tile"} continue
-    set sum [expr {$sum + [::pin_arrival [$inst findITerm clk]] + $insertion}]
+    set sum [expr {$sum + [::pin_arrival [$inst findITerm clk] $corner] + $insertion}]
     incr count
   }
   expr {$sum / $count}
 }
 
-# A delay stage right ahead of a pin, driving that pin alone, is taken out again.
-proc ::drop_stage {iterm} {
+# A delay stage right ahead of a pin, driving that pin alone, can be taken out again.
+proc ::droppable {iterm} {
   set net [$iterm getNet]
   set driver [::driver_of $net]
   if {$driver eq ""} {
+    return 0
+  }
+  expr {[string match clock_*_delay_* [[$driver getInst] getName]] && [llength [$net getITerms]] == 2}
+}
+
+proc ::drop_stage {iterm} {
+  if {![::droppable $iterm]} {
     return ""
   }
-  set inst [$driver getInst]
-  if {![string match clock_*_delay_* [$inst getName]] || [llength [$net getITerms]] != 2} {
-    return ""
-  }
+  set net [$iterm getNet]
+  set inst [[::driver_of $net] getInst]
   set upper [[$inst findITerm A] getNet]
   $iterm disconnect
   odb::dbInst_destroy $inst
@@ -233,40 +252,112 @@ proc ::drop_stage {iterm} {
   return $upper
 }
 
+# TARGETS AND STEPS BY CORNER
+# The target at each of the balance's corners is the tiles' mean there plus that corner's
+# offset (CLOCK_BALANCE_OFFSET_PS at the slow corner, CLOCK_BALANCE_FAST_OFFSET_PS at the
+# fast one). A stage moves a group by its step at each corner: CLOCK_BALANCE_STEP_PS and
+# CLOCK_BALANCE_FAST_STEP_PS for a group's stage, CLOCK_SLICE_STEP_PS and
+# CLOCK_SLICE_FAST_STEP_PS for a stage of a tap's common chain.
+proc ::balance_targets {} {
+  set targets {}
+  foreach corner [::balance_corners] {
+    set offset [expr {$corner eq "slow" ? $::env(CLOCK_BALANCE_OFFSET_PS) : $::env(CLOCK_BALANCE_FAST_OFFSET_PS)}]
+    lappend targets [expr {[::tiles_target $corner] + $offset}]
+  }
+  return $targets
+}
+
+proc ::corner_steps {kind} {
+  set prefix [expr {$kind eq "slice" ? "CLOCK_SLICE" : "CLOCK_BALANCE"}]
+  lmap corner [::balance_corners] {
+    expr {$corner eq "slow" ? $::env(${prefix}_STEP_PS) : $::env(${prefix}_FAST_STEP_PS)}
+  }
+}
+
+# The errors of a set of arrivals, one for each corner, against the targets.
+proc ::corner_errors {times targets} {
+  lmap time $times target $targets {expr {$time - $target}}
+}
+
+proc ::group_times {registers} {
+  lmap corner [::balance_corners] {::group_mean $registers $corner}
+}
+
+# The worse corner's error after n more stages (fewer where n is negative).
+proc ::stage_cost {errors steps n} {
+  set cost 0.0
+  foreach error $errors step $steps {
+    set cost [expr {max($cost, abs($error + $n * $step))}]
+  }
+  return $cost
+}
+
+# The count of stages from low to high, the smallest change first, that leaves the worse
+# corner's error least; with one corner that is the count nearest to cancelling the error.
+proc ::best_stages {errors steps low high} {
+  set best 0
+  set best_cost [::stage_cost $errors $steps 0]
+  for {set size 1} {$size <= max(-$low, $high)} {incr size} {
+    foreach n [list [expr {-$size}] $size] {
+      if {$n < $low || $n > $high} continue
+      set cost [::stage_cost $errors $steps $n]
+      if {$cost < $best_cost - 0.01} {
+        set best $n
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+proc ::format_errors {errors} {
+  join [lmap error $errors {format %.1f $error}] /
+}
+
 # ONE ROUND OF THE BALANCE
-# Each group more than half a step from the target: an early one gets stages ahead of its head,
-# a late one loses a stage that stands ahead of its head, or else, where moves are allowed, its
-# head moves up its chain of clock nets to the lowest that is early enough. A trunk net takes a head only within reach of
-# its wire, so that the trunk's stages keep their loads, and the port's own net takes none.
-# Returns the count of groups changed, the new cells and the names of the nets whose pins
-# changed.
-proc ::balance_round {target step master prefix {moves 1}} {
+# Each group gets the count of stages that leaves its worse corner's error least: an early one
+# gets stages ahead of its head, a late one loses a stage that stands ahead of its head, or
+# else, where moves are allowed, its head moves up its chain of clock nets to the lowest that
+# is early enough at the first corner. A trunk net takes a head only within reach of its wire,
+# so that the trunk's stages keep their loads, and the port's own net takes none. With one
+# corner a group within half a step of its target stays. Returns the count of groups changed,
+# the new cells and the names of the nets whose pins changed.
+proc ::balance_round {targets steps master prefix {moves 1}} {
   set ::balance_actions {}
   set changed 0
   set added {}
   set touched {}
+  set step [lindex $steps 0]
   dict for {head registers} [::groups] {
     set pin [::head_pin $head]
-    set late [expr {[::group_mean $registers] - $target}]
-    if {abs($late) <= $step / 2.0} continue
+    set errors [::corner_errors [::group_times $registers] $targets]
+    set droppable [::droppable $pin]
+    set low [expr {$droppable ? -1 : ($moves ? -16 : 0)}]
+    set stages [::best_stages $errors $steps $low 16]
+    if {$stages == 0} continue
     set old [$pin getNet]
-    if {$late < 0} {
+    if {$stages > 0} {
       lappend touched [$old getName]
-      set stages [expr {int(round(-$late / $step))}]
-      lappend ::balance_actions [format "%s %.1f add %d" [$head getName] $late $stages]
+      lappend ::balance_actions [format "%s %s add %d" [$head getName] [::format_errors $errors] $stages]
       for {set stage 0} {$stage < $stages} {incr stage} {
         set buffer [::stage_ahead $pin $master ${prefix}_[incr ::clock_serial]]
         lappend added $buffer
       }
-    } elseif {[set upper [::drop_stage $pin]] ne ""} {
-      lappend ::balance_actions [format "%s %.1f drop" [$head getName] $late]
+    } elseif {$droppable} {
+      set upper [::drop_stage $pin]
+      lappend ::balance_actions [format "%s %s drop" [$head getName] [::format_errors $errors]]
       lappend touched [$upper getName]
-    } elseif {!$moves} {
-      continue
     } else {
-      set own [expr {[::group_mean $registers] - [::pin_arrival $pin]}]
-      set wanted [expr {$target - $own}]
-      lappend ::balance_actions [format "%s %.1f up" [$head getName] $late]
+      # The head pin's wanted arrival at the first corner: with one corner, the target less the
+      # delay from the head to its registers; with both, the pin's arrival less the stages'
+      # worth of delay chosen above.
+      set here [::pin_arrival $pin]
+      if {[llength $targets] == 1} {
+        set wanted [expr {$here - [lindex $errors 0]}]
+      } else {
+        set wanted [expr {$here + $stages * $step}]
+      }
+      lappend ::balance_actions [format "%s %s up" [$head getName] [::format_errors $errors]]
       lappend touched [$old getName]
       foreach net [lrange [::nets_above $pin] 1 end] {
         if {[llength [$net getBTerms]] > 0} break
@@ -300,12 +391,27 @@ proc ::drop_unloaded_stages {} {
   return $touched
 }
 
+# The count of groups and, for each of the balance's corners, the earliest and latest group
+# mean.
 proc ::group_spread {} {
   set means {}
   dict for {head registers} [::groups] {
-    lappend means [::group_mean $registers]
+    lappend means [::group_times $registers]
   }
-  list [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]
+  set spread [list [llength $means]]
+  foreach index [lsearch -all [::balance_corners] *] {
+    set times [lmap row $means {lindex $row $index}]
+    lappend spread [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+  }
+  return $spread
+}
+
+proc ::format_spread {spread targets} {
+  set parts {}
+  foreach corner [::balance_corners] target $targets {least most} [lrange $spread 1 end] {
+    lappend parts [format "%.1f to %.1f ps against %.1f ps (%s)" $least $most $target $corner]
+  }
+  format "%d groups from %s" [lindex $spread 0] [join $parts ", "]
 }
 
 # A delay stage taken out of a chain: whatever it drove moves up to the net that drives it.
@@ -341,16 +447,23 @@ proc ::tap_stages {tap} {
   return $stages
 }
 
-# The mean arrival of each group, by the tap whose tree it hangs on.
+# The mean arrivals of each group, one for each of the balance's corners, by the tap whose tree
+# it hangs on.
 proc ::tap_times {} {
   set times [dict create]
   dict for {head registers} [::groups] {
     foreach net [::nets_above [::head_pin $head]] {
       if {[string match clock_tap_* [$net getName]]} {
-        dict lappend times [$net getName] [::group_mean $registers]
+        dict lappend times [$net getName] [::group_times $registers]
         break
       }
     }
   }
   return $times
+}
+
+# The errors of a tap's median group (by the first corner) against the targets.
+proc ::median_errors {times targets} {
+  set times [lsort -real -index 0 $times]
+  ::corner_errors [lindex $times [expr {[llength $times] / 2}]] $targets
 }

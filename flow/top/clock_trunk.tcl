@@ -5,8 +5,8 @@
 # these to each tile's clock pin. Every tile pin is the same length of wire and the same
 # number of stages from the root. A repeater halves each run between the centre and a
 # quarter point. Beside each tile pin a slice tap starts the tree of the top's registers and
-# gates over that tile's width (clock_tap_N), and a tap on the root net does so for the
-# spine's shared logic (clock_tap_spine).
+# gates over that tile's width (clock_tap_N), and a tap on each repeater net does so for
+# one half of the spine's shared logic (clock_tap_spine0 and 1).
 #
 # Stage, wire per branch and cell (design plan, section Clock trunk):
 #   root     pin to centre, 48 um up    BUFx24, super-low Vt
@@ -14,7 +14,7 @@
 #   repeater 103 um                     BUFx16f
 #   quarter  2 x 103 um                 BUFx24
 #   pair     2 x 51 um, two tile pins   BUFx24
-#   taps     slice or spine tree        BUFx12f
+#   taps     slice or spine half tree   BUFx12f
 # Trunk nets route on M6 and M7. Their cells are fixed and kept from repair.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -168,17 +168,29 @@ foreach side {0 1} {
   }
 }
 
-# SPINE TAP
+# SPINE TAPS
 # The shared logic of the spine (register bus, readout control and halves, frame controller,
-# control port and the clock and reset unit) spreads over the middle half of the die from
-# beside the clock pin. Its gates take the clock from a tap on the root net, so that their
-# long trees start early; slice taps would reach them only after the trunk.
-set spine [::trunk_buffer clock_tap_buffer_spine BUFx12f_ASAP7_75t_SL \
-  [expr {$pin_x + 8 * $site * 4}] [expr {[$core yMin] + 3 * $row}]]
-::trunk_load $spine [[$root findITerm Y] getNet]
-set spine_net [odb::dbNet_create $block clock_tap_spine]
-$spine_net setSigType CLOCK
-::trunk_drive $spine $spine_net
+# control port and the clock and reset unit) spreads over the middle half of the die, south of
+# the banks. Its gates take the clock from two spine taps, one for each half of the die, each
+# on its side's repeater net beside the repeater, which stands over the middle of that half.
+# The spine's trees then share the trunk with the tiles' pins up to the repeater: from one tap
+# on the root net, near the clock pin, they needed a common chain of 12 delay stages, and
+# those cells slowed from the fast corner to the slow one by more than the trunk's wires do,
+# so that the spine's gates came up to 23 ps early at the fast corner against the slices'
+# (runs top-13 and top-15). The repeater nets lead the pair nets by two stages, which leaves
+# room for the spine's trees, up to twice a slice's width.
+set spine_taps {}
+foreach side {0 1} {
+  set sign [expr {$side ? 1 : -1}]
+  set repeater_net [$block findNet clock_trunk_repeater_net_$side]
+  set tap [::trunk_buffer clock_tap_buffer_spine$side BUFx12f_ASAP7_75t_SL \
+    [expr {$centre + $sign * $pitch + 2 * $row}] [expr {$trunk_y - $row}]]
+  ::trunk_load $tap $repeater_net
+  set tap_net [odb::dbNet_create $block clock_tap_spine$side]
+  $tap_net setSigType CLOCK
+  ::trunk_drive $tap $tap_net
+  lappend spine_taps $tap_net
+}
 set spine_pattern {^(u_register_bus|u_readout_control|u_frame_control|u_axil_slave|u_ctrl_clock_gate|u_clock_reset|g_half)}
 
 # REGISTERS WITHOUT A GATE
@@ -221,7 +233,8 @@ foreach iterm $sinks {
   }
   set register [string match SDF* [[$inst getMaster] getName]]
   if {!$register && [regexp $spine_pattern [$inst getName]]} {
-    $iterm connect $spine_net
+    lassign [$inst getLocation] x y
+    $iterm connect [lindex $spine_taps [expr {$x < $centre ? 0 : 1}]]
     incr moved
     continue
   }
@@ -252,7 +265,7 @@ foreach inst $::trunk_cells {
 }
 
 # The tree builder takes the slice taps and every gated net below them.
-set tree_nets [concat [lmap tap $taps {[lindex $tap 2] getName}] clock_tap_spine $::ungated]
+set tree_nets [concat [lmap tap $taps {[lindex $tap 2] getName}] [lmap net $spine_taps {$net getName}] $::ungated]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
@@ -260,6 +273,6 @@ foreach inst [$block getInsts] {
   lappend tree_nets [$gated getName]
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
-utl::info FLW 973 "Clock trunk: [llength $::trunk_cells] cells, $moved sinks on 8 slice taps and the spine tap,\
-  [expr {[llength $tree_nets] - 9 - [llength $::ungated]}] gated nets for the tree builder, trunk row at\
+utl::info FLW 973 "Clock trunk: [llength $::trunk_cells] cells, $moved sinks on 8 slice taps and 2 spine taps,\
+  [expr {[llength $tree_nets] - 10 - [llength $::ungated]}] gated nets for the tree builder, trunk row at\
   [ord::dbu_to_microns $trunk_y] um"

@@ -78,20 +78,45 @@ export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export BANK_CLOCK_LEAD_PS = 30
-# The top's registers are brought onto the tiles' mean late arrival at the slow corner, which
-# sets the skew and latency figures (clock_balance.tcl, clock_eco.tcl). The steps are
-# super-low-Vt BUFx4f stages, about 14 ps there: with low-Vt stages the top's tree slowed
-# 1.68 times from the fast corner to the slow one against 1.57 for the tile pins' path and
-# the tile's own tree, and its registers came 16 ps early at the fast corner (run top-12).
+# The top's registers are brought onto the tiles' mean arrival (clock_balance.tcl after the
+# tree, clock_eco.tcl after routing). After the tree the balance times the slow corner only
+# (CLOCK_BALANCE_CORNER): the placement estimate read the spine's groups up to 60 ps apart
+# between the corners' errors, where the routed layout reads 20, and a balance at both
+# corners on it did not settle (run top-17, trials). On the routed layout it times both
+# corners at once (CLOCK_ECO_CORNER), late at the slow corner and early at the fast one, and
+# each group takes the count of stages that leaves its worse corner's error least: the
+# registers' spread at the fast corner was 39.8 ps that way and 50.1 ps with the slow corner
+# alone on the same tree (run top-17). Groups whose delay is mostly stages slow from the fast
+# corner to the slow one by more than those behind the trunk's long wires, so the spine's
+# taps hang on the trunk (clock_trunk.tcl).
+# The steps are super-low-Vt stages: with low-Vt stages the top's tree
+# slowed 1.68 times from the fast corner to the slow one against 1.57 for the tile pins' path
+# and the tile's own tree, and its registers came 16 ps early at the fast corner (run top-12).
+# A group's stage drives one gate's or buffer's clock pin, so it is the smallest buffer: a
+# BUFx2 switches half the internal energy of a BUFx4f for about the same delay there. The
+# common chain ahead of each tap later carries bank gates up to 40 um away (13 to 22 fF),
+# which took a BUFx2 60 ps a stage (run top-15), so it keeps the BUFx4f, about 14 ps a stage
+# late at the slow corner against some 17 ps for a group's BUFx2; early at the fast corner,
+# with the derate, both take about 1.85 times less (the kit's Liberty at their loads).
 # The registers without a gate of each tap hang on one BUFx8.
 export CLOCK_BALANCE_CORNER = slow
-export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_SL
-export CLOCK_BALANCE_STEP_PS = 14
+export CLOCK_ECO_CORNER = both
+export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_SL
+export CLOCK_BALANCE_STEP_PS = 17
+export CLOCK_BALANCE_FAST_STEP_PS = 9
+export CLOCK_SLICE_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_SLICE_STEP_PS = 14
+export CLOCK_SLICE_FAST_STEP_PS = 8
 export CLOCK_BALANCE_ROUNDS = 6
 # The tile's insertion report comes from the tile's own constraints, with a BUFx2 driving its
-# clock pin. Driven by the trunk's BUFx24, the tile's registers come 23.7 ps sooner at the
-# slow corner (flat timing on the layout of run top-12), and the target moves with them.
-export CLOCK_BALANCE_OFFSET_PS = -24
+# clock pin; the offsets move the targets onto the tiles' registers in place. On the layout of
+# run top-13, flat timing put the tiles' mean late arrival at 399.3 ps at the slow corner and
+# 259.9 ps at the fast one, and the flow's timing of the same layout, on the open extractor's
+# parasitics, read the tiles' target at 431.8 ps (late, slow) and 236.6 ps (early, fast) and
+# the top's registers 2.0 ps later than flat timing at the slow corner and 0.871 times flat
+# timing's late mean at the fast one: 399.3 + 2.0 - 431.8 and 0.871 x 259.9 - 236.6.
+export CLOCK_BALANCE_OFFSET_PS = -30.5
+export CLOCK_BALANCE_FAST_OFFSET_PS = -10.2
 # A gate may hang on a trunk net only this close to the net's pins.
 export CLOCK_BALANCE_REACH_UM = 20
 

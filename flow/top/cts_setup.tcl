@@ -5,12 +5,16 @@
 set_wire_rc -clock -layer M5
 
 # TREE CELLS
-# Strong super-low-Vt buffers and no inverters. Below the trunk the top's registers must wait
-# one tile insertion delay behind the tile pins at both corners; super-low-Vt tree cells and
-# gates slow from the fast corner to the slow one about as much as the tile pins' path and
-# the tile's own tree do (design plan, section Clock trunk).
-set_cts_config -root_buf BUFx16f_ASAP7_75t_SL \
-  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# Super-low-Vt buffers and no inverters. Below the trunk the top's registers must wait one tile
+# insertion delay behind the tile pins at both corners; super-low-Vt tree cells and gates slow
+# from the fast corner to the slow one about as much as the tile pins' path and the tile's own
+# tree do (design plan, section Clock trunk). The root of each tree is sized by its load: a
+# fixed BUFx16f put 1.45 mW of the top's 12.95 on 100 roots that mostly carry a few dozen
+# registers (run top-13).
+# Leaves carried 11 registers on average at 20 ps of slew (run top-13); they may take up to 40
+# registers over 60 um, which gave 331 leaves at the tree (run top-15) against 382.
+set_cts_config -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 60
 
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
