@@ -71,7 +71,7 @@ top_picture = cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENRO
 
 .PHONY: top top-synth top-synth-run top-floorplan top-floorplan-run top-place top-place-run \
   top-early top-picture top-floorplan-picture top-power-sources top-power-sources-fails clean-top \
-  top-check top-check-fails top-ir top-cts top-cts-run top-grt top-grt-run top-route top-route-run top-eco top-eco-run top-hold-gap top-hold-gap-fails \
+  top-check top-check-fails top-ir top-cts top-cts-run top-grt top-grt-run top-route top-route-run top-eco top-eco-run top-hold-gap top-hold-gap-fails top-clock-classes \
   top-gds top-gds-run top-views top-views-run top-signoff top-picture-routed top-check-routed
 
 top: top-place top-power-sources
@@ -314,6 +314,19 @@ top-hold-gap:
 	$(foreach mode,func shift,python3 $(PROJECT_ROOT)/scripts/hold_gap.py $(TOP_HOLD_GAP)/$(mode)_signoff.txt \
 	  $(TOP_HOLD_GAP)/$(mode)_flow.txt $(TOP_HOLD_GAP_COUNT) $$(sed -n 's/^export ECO_HOLD_MARGIN_PS = //p' $(TOP_CONFIG)) \
 	  > $(TOP_HOLD_GAP)/$(mode).txt || { tail -3 $(TOP_HOLD_GAP)/$(mode).txt; exit 1; }; tail -1 $(TOP_HOLD_GAP)/$(mode).txt;)
+
+# CLOCK CLASSES
+# Arrivals and the worst paths by the tap that clocks each register (spine halves, slices,
+# control clock) and the tiles, on the open extractor's parasitics of the final layout.
+TOP_CLASSES = $(TOP_BUILD)/reports/classes
+top-clock-classes: top-gds
+	rm -rf $(TOP_CLASSES) && mkdir -p $(TOP_CLASSES)
+	cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_BUILD)/final.def $(TOP_CLASSES)/layout.spef' \
+	  RUN_LOG_NAME_STEM=extract_def run)
+	$(foreach case,func_slow func_fast shift_fast,$(call top_session,flow/top/report_clock_classes.tcl,$(TOP_BUILD)/final.odb \
+	  $(subst _, ,$(case)) $(TOP_CLASSES)/layout.spef $(TOP_CLASSES)/$(case).txt) &&) true
+	grep -h " class \| path " $(TOP_CLASSES)/func_slow.txt $(TOP_CLASSES)/func_fast.txt
 
 # A gap wider than the margin must fail.
 top-hold-gap-fails:
