@@ -1,6 +1,6 @@
 # CLOCK TRUNK
-# The core clock runs from the pin at the south middle up the channel between tiles 3 and 4
-# to the gap band between the banks and the tiles, and there along the spine as a binary tree
+# The core clock runs from the pin at the south middle up through the bank band to the gap
+# band between the banks and the tiles, and there along the spine as a binary tree
 # in one dimension: the centre splits to the quarter points, these to the tile pairs and
 # these to each tile's clock pin. Every tile pin is the same length of wire and the same
 # number of stages from the root. A repeater halves each run between the centre and a
@@ -172,7 +172,7 @@ foreach side {0 1} {
 # The shared logic of the spine (register bus, readout control and halves, frame controller,
 # control port and the clock and reset unit) spreads over the middle half of the die, south of
 # the banks. Its gates take the clock from two spine taps, one for each half of the die, each
-# on its side's repeater net beside the repeater, which stands over the middle of that half.
+# on its side's repeater net beside the repeater, one tile pitch from the centre.
 # The spine's trees then share the trunk with the tiles' pins up to the repeater: from one tap
 # on the root net, near the clock pin, they needed a common chain of 12 delay stages, and
 # those cells slowed from the fast corner to the slow one by more than the trunk's wires do,
