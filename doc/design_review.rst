@@ -431,8 +431,125 @@ found.
        by load, ``BUFx2`` stages) kept its slow-corner spread (41.0 ps) but spread 50.4 ps
        at the fast corner, and sign-off read a skew of 59.1 ps against the 50 ps target.
      - medium
-     - Run top-15 was not kept; the released tree keeps the ``BUFx16f`` roots and ``BUFx4f``
-       stages, whose fast-corner spread is 40.0 ps. A balance at both corners at once was
-       not written.
+     - The spine's gates hang on the trunk's repeater nets, and the clock ECO times both
+       corners at once (design plan, section Clock trunk).
      - sign-off's ``clock_skew_ns``, the flow's clock reports at both corners
-     - open for any new tree; release 1.1 meets skew (44.2 ps, run top-13)
+     - fixed; with the same tree, fast-corner spread 39.8 ps and sign-off skew 47.9 ps (run
+       top-17), 50.1 ps with the ECO at the slow corner alone
+
+Spine taps and balance at both corners
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spine taps on the repeater nets and the balance at both corners of run top-17 change the
+clock plan again. A reviewer who had no part in them read only the requirements and the plan
+and worked the arrivals along the trunk, the hold and setup between the taps and across the
+tile boundary, scan shift and the control clock by hand (rows B1 to B11). Each row was then
+measured on the layout of run top-17 with ``make top-clock-classes``, flat timing and
+sign-off (runs/top_17_clock_corners.rst).
+
+.. list-table:: Review findings, spine taps and balance at both corners
+   :header-rows: 1
+   :widths: 5 34 8 27 16 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - B1
+     - The plan's latency paragraph gave 26 and 40 ps a stage but tile pins at 140 and
+       195 ps, which disagree, and the ratio sets how early the spine lands at the fast
+       corner.
+     - note
+     - The paragraph now gives the measured arrivals: tile pins 183 to 194 ps early and
+       210 to 222 ps late at the slow corner, 132 to 142 and 151 to 162 ps at the fast one.
+     - ``make top-clock-classes`` (trunk and tile pin lines)
+     - fixed
+   * - B2
+     - The repeaters stand one tile pitch from the centre, not over the middle of each half,
+       so the spine's trees reach further than the plan said; and the root net cannot rise
+       between tiles 3 and 4, which lie north of the trunk row.
+     - should check
+     - The plan and the trunk script's comments give the positions as placed. The west
+       tap's registers lie within 108 um of it; the east tap's gates moved up its chain
+       and its registers span 153 to 682 um.
+     - ``make top-clock-classes`` (spine tap lines)
+     - fixed (text); measured
+   * - B3
+     - The tile pins stay balanced only while both repeater nets carry the same loads; a
+       group moved onto a trunk net adds a pin on one side.
+     - note
+     - No clock pin besides the planned buffers and the first stage of each common chain
+       is on a trunk net. The routed west quarter still came 8 ps later than the east one.
+     - ``make top-clock-classes`` (trunk loads)
+     - measured: tile pins spread 6.4 ps (slow) against 4.2 ps in run top-13
+   * - B4
+     - After a slow-corner balance the spine still lands about 11 ps early at the fast
+       corner, which stages of 17 and 9 ps cannot remove.
+     - should check
+     - None beyond the taps on the trunk; the readout chain's paths are timed at sign-off.
+     - ``make top-clock-classes`` (class means), flat timing
+     - measured: spine 259.2 ps against slices 268.8 ps at the fast corner, equal within
+       2.6 ps at the slow one; sign-off skew 47.9 ps
+   * - B5
+     - Spine gates assigned by half can split one unit between the taps, whose paths then
+       part at the centre buffer (19.5 ps of OCV for hold at the fast corner).
+     - must fix
+     - A gate takes one tap, so the registers behind one gate are never split. Only the
+       west readout half node is on the west tap.
+     - ``make top-clock-classes`` (paths between the spine halves)
+     - measured: hold +11.6 and +10.5 ps at the fast corner between the halves, setup
+       +159.5 and +253.1 ps at the slow corner
+   * - B6
+     - Spine registers driving tile inputs need about 20 ps more hold than slice registers,
+       which port budgets counted from the mean do not show.
+     - should check
+     - None needed at the measured slack.
+     - ``make top-clock-classes`` (paths to and from the tiles), flat timing
+     - measured: spine to tile +40.8 ps, tile to spine +27.9, slice to tile +63.7, tile to
+       slice +32.7 ps at the fast corner; flat boundary hold 22.1 and 46.8 ps
+   * - B7
+     - The plan did not say where the control clock's gate hangs now; on the root net it
+       would land about 17 ps late and 20 ps early against the core.
+     - must fix
+     - The plan now says: the gate is a spine gate on the east chain, and the divider and
+       ``ctrl_phase`` hang on the nearest slice tap's ungated net.
+     - ``make top-clock-classes`` (control class), sign-off's clock and slack items
+     - measured: control 5.5 ps later than the slices at the slow corner; control to core
+       hold +12.6 ps and setup +173.7 ps; sign-off latency 384.0 ps is the control clock's
+   * - B8
+     - Scan links between registers on different taps need up to 39 ps of hold, more than a
+       flop's clock-to-output; the plan did not say that hold is repaired after the clock
+       ECO.
+     - should check
+     - Hold is repaired after the clock ECO in every mode (design plan, section Hold
+       margins).
+     - sign-off's shift-mode hold, the scan shift simulation
+     - measured: sign-off hold +3.0 ps in both modes; 422 scan-shift hold buffers (95 in run
+       top-13)
+   * - B9
+     - The two-corner choice has ties, and the ECO runs four rounds without checking that
+       the last one changed nothing.
+     - should check
+     - None yet. Ties go to the smaller change.
+     - the ECO's clock report (``clock.txt``)
+     - open: the fourth round of run top-17 still changed 10 groups; the layout after it is
+       the one signed off
+   * - B10
+     - A group can end worse than under a slow-corner balance, with its error moved onto
+       the slow corner.
+     - should check
+     - The trial with the ECO at the slow corner alone was run on the same tree.
+     - the flow's clock reports at both corners
+     - measured: spread 40.4 and 39.8 ps (slow, fast) against 40.4 and 50.1 ps; not tabulated
+       group by group
+   * - B11
+     - The offsets were measured on run top-13, before the spine moved, and one offset for
+       all groups ignores the classes.
+     - must fix
+     - Re-measured on run top-17 as a whole: -31.6 and -10.6 ps against the -30.5 and
+       -10.2 ps used.
+     - flat timing and the flow's timing of the same layout
+     - partly: offsets by class not measured, since flat timing reports only the tiles' and
+       the top's means

@@ -245,7 +245,7 @@ built for the least delay to the tile pins, and the top's registers are then del
 meet the tiles.
 
 - The root buffer sits at the clock pin in the middle of the south edge. Its net rises
-  48 um through the channel between tiles 3 and 4 to the trunk row, in the gap band
+  48 um through the bank band at the die's centre to the trunk row, in the gap band
   midway between the banks' top and the tiles' bottom.
 - Along the trunk row the clock splits as a binary tree in one dimension: the centre
   drives the quarter points at two tile pitches either side (205.6 um, with a repeater
@@ -258,22 +258,48 @@ meet the tiles.
   allows only 0.032 um or 0.16 um there, and the 0.16 um wire gained 11 ps at the fast
   corner, nothing at the slow one, and M6 spacing markers (run top-12).
 - Beside each tile pin a slice tap (``BUFx12f``) starts the tree of the top's gates and
-  registers over that tile's width. A spine tap on the root net does the same for the
-  gates of the spine's shared logic (register bus, readout control and halves, frame
-  controller, control port), whose trees run up to 530 um and would arrive late behind
-  the trunk. The registers without a gate of each slice, the spine's included, hang on a
-  ``BUFx8`` of their own behind the slice tap.
+  registers over that tile's width. Two spine taps (``BUFx12f``), one on each repeater net
+  beside its repeater, do the same for the gates of the spine's shared logic (register
+  bus, readout control and halves, frame controller, control port) in their half of the
+  die, west or east of the centre, by the position of the gate; each repeater stands one
+  tile pitch (103 um) from the centre. The registers behind one gate are never split. The
+  registers without a gate of each slice, the spine's included, hang on a ``BUFx8`` of
+  their own behind the slice tap.
+- The spine taps hang on the trunk so that the spine's trees share its wires with the
+  tile pins. Up to release 1.1 one spine tap hung on the root net near the clock pin, and
+  the spine's gates then needed a common chain of 12 delay stages to wait for the tiles;
+  a chain of cells slows from the fast corner to the slow one by more than the trunk's
+  wires do, and the spine's gates, balanced at the slow corner, came up to 23 ps early at
+  the fast one against the slices' gates, which the readout chain's paths between the
+  tile nodes and the readout control see as skew. On the repeater nets, two stages ahead
+  of the pair nets, the spine's gates need up to 7 delay stages (4 for the register
+  bus), which leaves room for their trees (run top-17). The spine's gates stay about
+  10 ps early against the slices' at the fast corner, against 20 to 23 ps before, since
+  their common chains are still cells. The repeater nets carry equal pin loads, but the
+  routed west quarter came 8 ps later than the east one, and the tile pins spread 6.4 ps
+  at the slow corner (4.2 ps in run top-13).
+- In run top-17 the balance moved every gate of the east half up onto the east tap's
+  common chain, and the tap buffer, left without loads, was removed; the west tap clocks
+  only the west readout half node. The control clock's gate, beside the clock pin, is a
+  spine gate and hangs on the east chain, 5.5 ps later than the slices' registers at the
+  slow corner. The divider and ``ctrl_phase`` registers have no gate and hang on the
+  ungated net of the nearest slice tap (tile 4).
 - The tree builder makes the trees below the taps, below those buffers and below every
   clock gate.
 
-Balance. The top's registers are brought onto the tiles' mean late arrival at the slow
-corner, which sets the skew and latency figures, in steps of one super-low-Vt ``BUFx4f``
-stage, about 14 ps there. The balance times the slow corner only, so the fast-corner spread
-holds only while the tree's cells speed up alike: with roots sized by load and ``BUFx2``
-stages (run top-15, 0.73 mW less at full load) the slow spread stayed at 41 ps and the fast
-one grew from 40 to 50 ps, and that tree was not kept. A group is the registers behind one gate (the outermost where
-gates nest; a register right behind the control clock's gate, which also clocks the control
-port's gate, is a group of its own), or a slice's registers without a gate.
+Balance. The top's registers are brought onto the tiles' mean arrival in steps of one
+super-low-Vt stage: a ``BUFx4f`` in a tap's common chain (about 14 ps late at the slow
+corner, 8 ps early at the fast one) and a ``BUFx2`` ahead of a group's gate (17 and 9 ps).
+After the tree the balance times the slow corner only; on the routed layout the clock ECO
+times both corners at once, late at the slow corner and early at the fast one, and gives
+each group the count of stages that leaves its worse corner's error least. With the slow
+corner alone the routed groups spread 50 ps at the fast corner (run top-15, and a trial of
+run top-17 on the same tree), with both 39.8 ps. The placement estimate reads the spine's
+groups up to 60 ps apart between the two corners' errors, against about 20 on the routed
+layout, and a balance at both corners after the tree did not settle, so it waits for the
+routed layout. A group is the registers behind one gate (the outermost where gates nest;
+a register right behind the control clock's gate, which also clocks the control port's
+gate, is a group of its own), or a slice's registers without a gate.
 
 - After the tree, on the placement estimate, each tap first gets a common chain of stages
   for its median group. Then an early group gets stages ahead of its gate's clock pin, and
@@ -289,17 +315,26 @@ port's gate, is a group of its own), or a slice's registers without a gate.
   fast corner, as before.
 
 The tile's insertion report comes from the tile's own constraints, with a ``BUFx2`` driving
-its clock pin. Driven by the trunk's ``BUFx24``, the tile's registers come 23.7 ps sooner at
-the slow corner (flat timing, run top-12), and the target is moved by that much. The tree
+its clock pin. In place, driven by the trunk's ``BUFx24``, the tiles' registers come sooner
+than that report says, and each corner's target is moved onto them by an offset measured
+on the layout of run top-13: flat timing put the tiles' mean late arrival at 399.3 ps (slow)
+and 259.9 ps (fast), the flow's timing of the same layout on the open extractor's parasitics
+read the tiles' target at 431.8 ps (late, slow) and 236.6 ps (early, fast), and it read the
+top's registers 2.0 ps later than flat timing at the slow corner and at 0.871 times flat
+timing's late mean at the fast one. The offsets are therefore -30.5 ps at the slow corner
+and -10.2 ps at the fast one (-24 ps at the slow corner alone up to release 1.1, from run
+top-12). The tree
 cells, gates and stages below the trunk are super-low Vt, so that they slow from the fast
 corner to the slow one about as much as the tile's own tree. With low-Vt stages and tree
 cells the top's registers, balanced at the slow corner, came 16 ps early at the fast one.
 
-Latency. At about 26 ps a stage at the fast corner and 40 ps at the slow one, the tile
-pins come at about 140 ps and 195 ps (mid), and the tiles' registers, one tile insertion
-later, at about 250 ps and 395 ps. The top's registers wait the same. A top latency of
-360 ps at the slow corner would need the tile pins at 160 ps, which no trunk of this
-geometry reaches (run top-12, section Trunk).
+Latency. On the routed layout of run top-17 (open extractor, ``make top-clock-classes``)
+the tile pins see the clock at 183 to 194 ps early and 210 to 222 ps late at the slow
+corner, and at 132 to 142 and 151 to 162 ps at the fast one, about 40 and 29 ps a stage.
+The tiles' registers follow at a mean late arrival of 400.3 and 260.7 ps (flat timing), and
+the top's registers wait the same. A top latency of 360 ps at the slow corner would need the
+tile pins about 20 ps earlier, which no trunk of this geometry reaches (run top-12, section
+Trunk).
 
 Resets
 ------

@@ -44,3 +44,7 @@ top-15a,lidar_top,2442c52,cts,,,,,,,,832.90x105.84,power trial after the tree: r
 top-15b,lidar_top,2442c52,cts,,,,,,,,832.90x105.84,as top-15a with BUFx4f common chains ahead of the taps; 11.56 mW at the tree; groups 391 to 448 ps
 top-15,lidar_top,6290207,signoff,30.9,0.0,2.9,0,0,4096.1,31327,832.90x105.84,as top-15b with leaves of up to 40 registers over 60 um; top power 12.22 mW (whole 88.70); 414 hold buffers; flat passes; SIGNOFF OPEN on mutants; skew 59.1 ps against 50 (fast-corner spread 50.4 ps); not kept
 top-16,lidar_top,6290207,routed,23.3,0.0,4.2,0,0,,31408,832.90x105.84,as top-15 with double spacing on every clock net; top power 12.18 mW; fast-corner spread 49.1 ps; not kept
+top-17a,lidar_top,d66a816,cts,,,,,,,,832.90x105.84,trial after the tree: top-15's tree with the balance at both corners there (spine tap on the root net); did not settle (22 groups changed in the sixth round); groups 373 to 467 ps (slow)
+top-17b,lidar_top,d66a816,cts,,,,,,,,832.90x105.84,as top-17a with the spine taps on the repeater nets; did not settle (14 groups in the sixth round); groups 371 to 476 ps (slow)
+top-17,lidar_top,d66a816,signoff,30.3,0.0,3.0,0,0,4133.0,31853,832.90x105.84,spine taps on the repeater nets; slow corner after the tree and both corners in the clock ECO; flat means 3.9 ps (SS) and 0.5 ps (FF) apart; top power 12.15 mW (whole 88.63); 1638 hold buffers; skew 47.9 ps; latency 384.0 ps; scratch sign-off failed only levels and record (scratch build); kept for release 1.2
+top-17d,lidar_top,d66a816,routed,,,,,,,,832.90x105.84,as top-17 with the clock ECO at the slow corner alone; fast-corner spread 50.1 ps against 39.8; top power 12.15 mW; 1693 hold buffers; not kept
