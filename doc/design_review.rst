@@ -323,7 +323,8 @@ found.
      - None within the tile as released; the arithmetic is in the plan, and the target
        stands in the pending list with its figure.
      - sign-off's clock figures, ``flow/top/report_clock.tcl``
-     - open: 381.8 ps by sign-off (run top-13); see runs/top_12_clock_trunk.rst
+     - open: 384.0 ps by sign-off at release 1.2 (381.8 ps in run top-13); see
+       runs/top_12_clock_trunk.rst
    * - T2
      - After the last clock change hold got one ``BUFx2`` an endpoint; a group moved by
        26 ps leaves a -16 ps path at -6 ps.
@@ -346,11 +347,11 @@ found.
      - Balanced at the slow corner only, low-Vt stages (ratio 1.6) against the tile's tree
        (1.81) leave the top 16 ps late or early at the fast corner.
      - moderate
-     - Super-low-Vt tree cells, gates and stages below the trunk; the flat arrivals are
-       reported at both corners.
+     - Super-low-Vt tree cells, gates and stages below the trunk; since run top-17 the
+       spine's taps on the trunk and the clock ECO at both corners.
      - ``make flat-timing``
-     - open: fast-corner means 0.7 ps apart, slow-corner 11.1 ps (run top-13), in the
-       pending list
+     - fixed at release 1.2: 0.5 ps apart at the fast corner and 3.9 ps at the slow one
+       (run top-17; 0.7 and 11.1 ps in run top-13)
    * - T5
      - The plan gave two opposite balances: tile pins delayed onto the top at the fast
        corner, and the top delayed onto the tiles at the slow one.
@@ -385,7 +386,7 @@ found.
      - moderate
      - The designed trunk and the balance (section Clock trunk of the plan).
      - sign-off's clock figures
-     - skew met (44.2 ps, run top-13); latency open (T1)
+     - skew met (47.9 ps at release 1.2, 44.2 ps in run top-13); latency open (T1)
    * - L3
      - The Liberty figures of the integration notes were read by hand from views of an
        older commit.

@@ -77,10 +77,11 @@ clock is brought in and there is no crossing to constrain at the chip level.
 
 The clock enters at the middle of the south edge. Inside, a trunk of our own design
 carries it to the eight tiles' clock pins, all at the same number of stages and length of
-wire, and taps beside each tile and at the root start the trees of the top's own
-registers, which are balanced onto the tiles' registers (design plan, section Clock
-trunk). The insertion delay of the block is given by its Liberty view at each corner; it
-is set by the tile's own tree behind the trunk, about 395 ps at the slow corner.
+wire, and taps beside each tile and on the trunk's two repeater nets start the trees of
+the top's own registers, which are balanced onto the tiles' registers at both the slow and
+the fast corner (design plan, section Clock trunk). The insertion delay of the block is
+given by its Liberty view at each corner; it is set by the tile's own tree behind the
+trunk, about 400 ps at the slow corner.
 
 Hold is repaired on the routed layout only, in each mode at the fast and slow corners on
 the open extractor's parasitics, as sign-off times it, and then on flat timing with the
@@ -215,8 +216,8 @@ The SDC files time the block from its netlist and SPEF, as sign-off does. They n
 pins (the control clock's gate and the mean-arrival register), so they serve a flat or
 hierarchical run on the netlist, not a run on the Liberty model.
 
-The models' figures below were produced by ``make handoff-figures`` on the release 1.1
-layouts (commit 6e12622, runs/release_1_1.rst). The target runs ``make handoff-ports`` first and writes the
+The models' figures below were produced by ``make handoff-figures`` on the release 1.2
+layouts (commit d66a816, runs/release_1_2.rst). The target runs ``make handoff-ports`` first and writes the
 figures of both levels at the three corners to ``build/handoff/figures.txt``, and the table
 is refreshed from that file at each release. Minimum period and insertion are the
 functional models' own, insertion from the tables of the rising clock edge at no slew on
@@ -234,19 +235,19 @@ top, no timed path from an input or to an output goes through any of the 32 bank
      - ``lidar_top`` slow / typical / fast
    * - minimum period
      - 699.6 / 499.2 / 392.9
-     - 686.1 / 575.1 / 517.9 (estimate)
+     - 687.1 / 581.4 / 523.7 (estimate)
    * - clock insertion, earliest to latest
      - 154.1-175.9 / 113.3-129.4 / 90.3-104.7
-     - 282.7-404.7 / 222.4-304.4 / 190.0-260.1
+     - 281.4-391.9 / 220.4-306.7 / 187.7-263.0
    * - widest input hold
      - 136.9 / 102.5 / 84.4
-     - 328.9 / 244.8 / 211.0
+     - 320.6 / 246.9 / 212.0
    * - latest clock-to-output at 4 fF
      - 424.2 / 289.7 / 216.1
-     - 1652.6 / 1141.6 / 859.3
+     - 1685.7 / 1168.1 / 884.7
    * - latest clock-to-output at 4 fF, functional ports
      - 424.2 / 289.7 / 216.1
-     - 692.5 / 504.2 / 398.9
+     - 696.1 / 507.3 / 401.5
 
 The latest clock-to-output of the top is at ``scan_out``, and that of its functional ports
 at ``col_grant``.
@@ -259,8 +260,9 @@ Using the Liberty models
   ``-net_delay`` derates, as for any cell, and with no ``-cell_check`` derate. Timed so,
   the models of both modes agree with the routed layouts within 1.8 ps at every port, at
   the slow, typical and fast corners (``make handoff-ports``, recorded in Hand-off views
-  in both modes at three corners, and again at release 1.1). The largest gaps are at the scan ports, and the
-  functional ports agree within 1.2 ps.
+  in both modes at three corners, and again at releases 1.1 and 1.2). At release 1.2 the
+  largest gap is 1.8 ps, at the tile's typical corner, and the top's ports agree within
+  1.5 ps.
 - Choose the model of the chip's mode. The two modes of ``lidar_top`` have the same pins
   and, at every corner, agree at every port arc but two. Only the ``shift`` models have
   setup arcs at ``scan_in``, which the functional mode does not time, and in ``shift`` the
@@ -310,7 +312,7 @@ Status
 ------
 
 Both levels are routed to GDS from the frozen RTL, and their views are written from those
-layouts (release 1.0). The tile is signed off. The top is not: its sign-off passes every
+layouts (release 1.2). The tile is signed off. The top is not: its sign-off passes every
 check but mutants, which the check cannot decide at this size (README, Release 1.0). Flat
 timing across the hierarchy passes in every mode and corner, and each level's models of both
 modes agree with its layout within 1.8 ps at every port and corner.

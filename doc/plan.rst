@@ -829,6 +829,13 @@ their case analysis.
   against the top's at the slow corner, which the top's own timing cannot see.
 - The stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 
+At release 1.2 the top has 1,638 hold buffers (364 at release 1.1): 1,043 on the tile column
+inputs, 422 on scan shift paths and 173 others. The column inputs count from the mean
+arrival at the top's registers, which the balance at both corners puts about 5 ps earlier
+against the tiles' registers at the slow corner than release 1.1 did, and their paths into
+the tiles lost that much hold. The hold buffers draw little: 0.07 mW at full load for the 1,693 of trial
+top-17d, summed by instance.
+
 The 3 ps margin stays from release 1.0, where it covered the largest gap measured between
 the flow's timing and the sign-off's parasitics. ``make signoff`` fails if a layout widens
 the gap between the ECO's parasitics and the sign-off's past the margin (``make
