@@ -127,10 +127,10 @@ in a scratch build. Flat timing::
      - 1.291% / 1.338%
 
 The scratch sign-off gave ``SIGNOFF FAIL lidar_top: 27 passed; failed: levels, record; open:
-mutants``. Both failures belong to the scratch build: ``levels`` wants a sign-off run of the
-tile in the same build, which the scratch build did not hold, and ``record`` compared the power
-figure with runs/signoff.csv from before ``--record``. The clean clone of release 1.2 runs
-both (runs/release_1_2.rst).
+mutants``. Both failures belong to the scratch build, which held no sign-off run of the tile:
+``levels`` wants one, and without it the top's power figure lacked the tiles' share (131.0 mW
+against the 156.6 mW recorded), which ``record`` reported. The clean clone of release 1.2 runs
+the tile first and gave 156.1 mW (runs/release_1_2.rst).
 
 What got worse
 --------------
