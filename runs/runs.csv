@@ -48,3 +48,5 @@ top-17a,lidar_top,d66a816,cts,,,,,,,,832.90x105.84,trial after the tree: top-15'
 top-17b,lidar_top,d66a816,cts,,,,,,,,832.90x105.84,as top-17a with the spine taps on the repeater nets; did not settle (14 groups in the sixth round); groups 371 to 476 ps (slow)
 top-17,lidar_top,d66a816,signoff,30.3,0.0,3.0,0,0,4133.0,31853,832.90x105.84,spine taps on the repeater nets; slow corner after the tree and both corners in the clock ECO; flat means 3.9 ps (SS) and 0.5 ps (FF) apart; top power 12.15 mW (whole 88.63); 1638 hold buffers; skew 47.9 ps; latency 384.0 ps; scratch sign-off failed only levels and record (scratch build); kept for release 1.2
 top-17d,lidar_top,d66a816,routed,,,,,,,,832.90x105.84,as top-17 with the clock ECO at the slow corner alone; fast-corner spread 50.1 ps against 39.8; top power 12.15 mW; 1693 hold buffers; not kept
+release-1.2,lidar_tile,d66a816,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,make signoff from a clean clone: SIGNOFF PASS with --record; SIGNOFF PASS with --release; layout as at release 1.0
+release-1.2,lidar_top,d66a816,signoff,30.3,0.0,3.0,0,0,4133.0,31853,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); --release: SIGNOFF FAIL on mutants alone; all own checks pass; flat means 3.9 and 0.5 ps apart; 1638 hold buffers; latency 384.0 ps and power 12.15 mW open; 105 minutes

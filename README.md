@@ -4,37 +4,37 @@ The photon-event front end and histogram memory of the logic die of a stacked SP
 
 ## Targets and results
 
-Figures are from the release 1.1 run at commit 6e12622 (`make signoff` from a clean checkout, records in runs/signoff.csv and runs/release_1_1.rst) unless a run is named; the release 1.0 figure follows in brackets where it changed. The tile is as released at 1.0 and its figures are unchanged. Macro power and everything resting on the typical-only macro model is an estimate.
+Figures are from the release 1.2 run at commit d66a816 (`make signoff` from a clean checkout, records in runs/signoff.csv and runs/release_1_2.rst) unless a run is named; the release 1.1 figure follows in brackets where it changed. The tile is as released at 1.0 and its figures are unchanged. Macro power and everything resting on the typical-only macro model is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | release 1.1, 6e12622 |
-| top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every check passes but mutants, whose row in signoff/pending names the tool's limit | release 1.1, 6e12622 |
-| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | release 1.1 |
-| core clock, top, tile as timing view | 714 ps; setup at least +15 ps (SS), hold at least +2 ps (FF) | setup +19.6 ps (+15.8), hold +3.2 ps (+2.1) | release 1.1 (layout of run top-13) |
-| flat timing, top with eight routed tiles | setup and hold met in both modes; setup at least +10 ps (SS), hold at least +3 ps (FF) | pass: setup +19.0 ps (func SS), hold +4.0 ps (func and shift FF), +2.5 ps (func SS) | release 1.1 |
-| mean register arrivals, tiles against top (flat) | within 5 ps | 0.7 ps at FF; 11.1 ps at SS (open, signoff/pending) | release 1.1, runs/top_13_hold_by_setup.rst |
-| hold buffers at the top | at most 3,000 | 364 (7,361): tile column inputs 36, scan shift 95, control to core 0, other 233 | run top-13 (`flow/top/count_hold.tcl`) |
-| hold gap, flow against sign-off parasitics | within the ECO's 3 ps margin | 0.00 ps (+1.30), worst 50 endpoints: the ECO now times on the same extraction | release 1.1 (`make top-hold-gap`) |
-| top standard-cell area | goal at most 4,350 um2 | 4,063.6 um2 (4,625.8) | release 1.1 |
-| clock latency and skew, top | at most 360 and 50 ps | latency 381.8 ps (open, signoff/pending), skew 44.2 ps (450 and 88 ps); port skew 21.0 ps | release 1.1 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | release 1.2, d66a816 |
+| top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every check passes but mutants, whose row in signoff/pending names the tool's limit | release 1.2, d66a816 |
+| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | release 1.2 |
+| core clock, top, tile as timing view | 714 ps; setup at least +15 ps (SS), hold at least +2 ps (FF) | setup +30.3 ps (+19.6), hold +3.0 ps (+3.2) | release 1.2 (layout of run top-17) |
+| flat timing, top with eight routed tiles | setup and hold met in both modes; setup at least +10 ps (SS), hold at least +3 ps (FF) | pass: setup +19.0 ps (func SS), hold +4.0 ps (func and shift FF), +12.5 ps (func SS) (+2.5) | release 1.2 |
+| mean register arrivals, tiles against top (flat) | within 5 ps | 0.5 ps at FF (0.7), 3.9 ps at SS (11.1) | release 1.2, runs/top_17_clock_corners.rst |
+| hold buffers at the top | at most 3,000 | 1,638 (364): tile column inputs 1,043, scan shift 422, control to core 0, other 173 | release 1.2 (`flow/top/count_hold.tcl`) |
+| hold gap, flow against sign-off parasitics | within the ECO's 3 ps margin | 0.00 ps, worst 50 endpoints: the ECO times on the same extraction | release 1.2 (`make top-hold-gap`) |
+| top standard-cell area | goal at most 4,350 um2 | 4,133.0 um2 (4,063.6) | release 1.2 |
+| clock latency and skew, top | at most 360 and 50 ps | latency 384.0 ps, the control clock's (381.8; open, signoff/pending), skew 47.9 ps (44.2); port skew 14.8 ps (21.0) | release 1.2 |
 | full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload` |
 | grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
-| static IR drop, sign-off | tile 0.3%, top 2.1% | tile 0.208%, top 0.74% (at the workload's average power) | release 1.1 |
-| static IR drop at 1.25 times full-load power | 3% for tile and top together | VDD 1.304%, VSS 1.366% (1.371% and 1.282%) (estimate) | release 1.1 (`make power-reports`) |
-| full-load standard-cell power | top at most 11.5 mW, whole design at most 88.0 mW | top 12.95 mW (12.46), whole 89.42 mW (88.97) (open, signoff/pending; three attempts, the last 12.22 and 88.70 mW in run top-15, not kept for its skew) | release 1.1 (`make power-reports`); runs/top_15_power.rst |
-| idle power | at most 15% of full-load standard-cell power | 6.65% | release 1.1 |
-| one tile active | at most 30% of full-load standard-cell power | 18.66% | release 1.1 |
-| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each (estimate) | release 1.1 |
-| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% (98.4% with the tiles) | release 1.1 (`make tile-shares top-shares`) |
-| SLVT cells | at most 32% at each level | tile 7.6%, top 15.3% (8.9% with the tiles) | release 1.1 |
+| static IR drop, sign-off | tile 0.3%, top 2.1% | tile 0.208%, top 0.68% (0.74%) (at the workload's average power) | release 1.2 |
+| static IR drop at 1.25 times full-load power | 3% for tile and top together | VDD 1.291%, VSS 1.338% (1.304% and 1.366%) (estimate) | release 1.2 (`make power-reports`) |
+| full-load standard-cell power | top at most 11.5 mW, whole design at most 88.0 mW | top 12.15 mW (12.95), whole 88.63 mW (89.42) (open, signoff/pending; four attempts) | release 1.2 (`make power-reports`); runs/top_17_clock_corners.rst |
+| idle power | at most 15% of full-load standard-cell power | 6.25% (6.65%) | release 1.2 |
+| one tile active | at most 30% of full-load standard-cell power | 18.30% (18.66%) | release 1.2 |
+| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each (estimate) | release 1.2 |
+| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% (98.4% with the tiles) | release 1.2 (`make tile-shares top-shares`) |
+| SLVT cells | at most 32% at each level | tile 7.6%, top 12.2% (15.3%) (8.4% with the tiles) | release 1.2 |
 | tile utilization | 68% of the routed cell area | 66.1% with taps; the next smaller outline would be 68.9% | release 1.0; design plan, section RTL freeze |
-| die area goals | tile 4,516.31 um2, top 88,153.72 um2 | 4,516.30 and 88,153.71 um2 | release 1.1 |
-| scan chains | every chain shifts, at most about 1,000 flops | tile 4 chains of 855-856, top 40 chains, longest 856 | release 1.1 (`make tile-scan-shift top-scan-shift`) |
-| equivalence of the routed netlists with the RTL | proved | both levels equal | release 1.1 (`make equivalence`) |
-| hand-off port timing | Liberty within a few ps of the layout | every port within 1.8 ps in both modes at the slow, typical and fast corners, tolerance 3.0 ps; the top GDS holds the eight tile copies | release 1.1 (`make handoff-figures`) |
-| mutants | 26 of 30, and 14 of 20 in control logic | tile 26 of 30 and 20 of 20 by its own bench (29 of 30 with the tile bench); top 25 of 30 (open) and 15 of 20 | release 1.1 |
-| coverage | 90% of lines and branches | tile 99.3% / 97.1% by its own bench (99.3% / 99.0% with the tile bench); top 99.2% / 96.7% | release 1.1 |
+| die area goals | tile 4,516.31 um2, top 88,153.72 um2 | 4,516.30 and 88,153.71 um2 | release 1.2 |
+| scan chains | every chain shifts, at most about 1,000 flops | tile 4 chains of 855-856, top 40 chains, longest 856 | release 1.2 (`make tile-scan-shift top-scan-shift`) |
+| equivalence of the routed netlists with the RTL | proved | both levels equal | release 1.2 (`make equivalence`) |
+| hand-off port timing | Liberty within a few ps of the layout | every port within 1.8 ps in both modes at the slow, typical and fast corners (the top's within 1.5 ps), tolerance 3.0 ps; the top GDS holds the eight tile copies | release 1.2 (`make handoff-figures`) |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile 26 of 30 and 20 of 20 by its own bench (29 of 30 with the tile bench); top 25 of 30 (open) and 15 of 20 | release 1.2 |
+| coverage | 90% of lines and branches | tile 99.3% / 97.1% by its own bench (99.3% / 99.0% with the tile bench); top 99.2% / 96.7% | release 1.2 |
 
 ## Build, test and sign off
 
@@ -42,19 +42,30 @@ The machine needs the installed `signoff` command, which is the sign-off of this
 
     bash .ci/run
 
-This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trial on a clean clone (commit 7fda437) passed all 15 steps in 27 minutes, with a sign-off run sharing the machine.
+This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trial on a clean clone (commit 7ad2b06) passed all 15 steps in 31 minutes, with a release run sharing the machine.
 
     make signoff SIGNOFF_FLAGS=--record
 
-This rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the hold gap between the flow and the sign-off's parasitics, the scan shift simulation, the gating and Vt shares, the four-state check, the power reports with their ratios and the drop at 1.25 times full-load power (`make power-reports`), flat timing (`make flat-timing`), equivalence (`make equivalence`) and the hand-off views with their port timing against the layouts (`make handoff-ports`). It took 71 minutes from an empty build at release 1.0 and 91 at release 1.1, with other runs on the machine (4 threads for the flow, 8 cores for the sign-off runs). `--record` writes the figures to runs/signoff.csv.
+This rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the hold gap between the flow and the sign-off's parasitics, the scan shift simulation, the gating and Vt shares, the four-state check, the power reports with their ratios and the drop at 1.25 times full-load power (`make power-reports`), flat timing (`make flat-timing`), equivalence (`make equivalence`) and the hand-off views with their port timing against the layouts (`make handoff-ports`). It took 71 minutes from an empty build at release 1.0, 91 at release 1.1 and 105 at release 1.2, with other runs on the machine (4 threads for the flow, 8 cores for the sign-off runs). `--record` writes the figures to runs/signoff.csv.
 
     make handoff
 
 This writes the hand-off views of both levels into `build/handoff/`: GDS (the top with the tiles in it), LEF, netlists with and without supply pins, SPEF at three corners, Liberty for each mode at three corners and the SDC of each mode. doc/integration.rst lists them.
 
+## Release 1.2
+
+Release 1.2 is commit d66a816: the top of release 1.1 with the spine's clock taps on the trunk's repeater nets, the clock ECO balancing the top's registers at both corners at once, and the tree of run top-15 for power (design plan, section Clock trunk; runs/top_17_clock_corners.rst). The tile, its RTL, scripts, layout and views are those of release 1.0. From a clean clone of the commit, with `build/` linked to an empty folder, `make signoff THREADS=4 SIGNOFF_FLAGS="-j 8 --record"` passed every step, and `signoff run --release` was run at both levels (runs/release_1_2.rst).
+
+| level | `make signoff` (with `--record`) | `signoff run --release` |
+|---|---|---|
+| `lidar_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `lidar_top` | SIGNOFF OPEN: 28 checks pass, mutants open | SIGNOFF FAIL: 29 checks pass, mutants fail, since an open item fails at a release |
+
+Against release 1.1, the tiles' and the top's mean register arrivals now meet their 5 ps at both corners (3.9 ps at the slow corner against 11.1, 0.5 ps at the fast one), the top's full-load power fell from 12.95 to 12.15 mW and the whole design's from 89.42 to 88.63 mW, and setup at sign-off rose from +19.6 to +30.3 ps. Skew (47.9 ps), hold (+3.0 ps), the hold buffers (1,638) and the cell-area goal (4,133.0 um2) are still met, each a little further from its bound. Two targets are still missed and stand in signoff/pending with their figures, causes and attempts: the latency (384.0 ps against 360) and full-load power (top 12.15 mW against 11.5, whole design 88.63 mW against 88.0). The changed clock plan was reviewed again (doc/design_review.rst, rows B1 to B11).
+
 ## Release 1.1
 
-Release 1.1 is commit 6e12622: the top with a designed clock trunk and hold repaired on the routed layout only, at each corner and on flat timing, each buffer on a pin whose setup keeps its margin (design plan, sections Clock trunk and Hold margins; runs/top_12_clock_trunk.rst and runs/top_13_hold_by_setup.rst). The tile, its RTL, scripts, layout and views are those of release 1.0. From a clean clone of the commit, with `build/` linked to an empty folder, `make signoff THREADS=4 SIGNOFF_FLAGS="-j 8 --record"` passed every step, and `signoff run --release` was run at both levels (runs/release_1_1.rst).
+Release 1.1 is commit 6e12622, superseded by release 1.2: the top with a designed clock trunk and hold repaired on the routed layout only, at each corner and on flat timing, each buffer on a pin whose setup keeps its margin (design plan, sections Clock trunk and Hold margins; runs/top_12_clock_trunk.rst and runs/top_13_hold_by_setup.rst). The tile, its RTL, scripts, layout and views are those of release 1.0. From a clean clone of the commit, with `build/` linked to an empty folder, `make signoff THREADS=4 SIGNOFF_FLAGS="-j 8 --record"` passed every step, and `signoff run --release` was run at both levels (runs/release_1_1.rst).
 
 | level | `make signoff` (with `--record`) | `signoff run --release` |
 |---|---|---|
@@ -82,9 +93,9 @@ The RTL was frozen at commit 203c6cd. Two changes followed, each with its reason
 
 ## Status
 
-Closed: both levels from the frozen RTL to GDS and hand-off views; the tile signed off; the top's slack, DRC, LVS, IR and every other sign-off check but mutants, at release 1.1 with the designed clock trunk; hold repair by mode and corner on the routed layout (364 hold buffers against 7,361) and the top's cell-area goal; flat timing across the hierarchy at its margins; the tile cases that the top's ports cannot reach, in a tile-level bench; the power reports and the drop at 1.25 times full-load power; the Liberty figures of the integration notes from a script, and the hand-off views compared with the layouts in both modes at three corners.
+Closed: both levels from the frozen RTL to GDS and hand-off views; the tile signed off; the top's slack, DRC, LVS, IR and every other sign-off check but mutants, at release 1.2 with the designed clock trunk; hold repair by mode and corner on the routed layout (1,638 hold buffers against 7,361 at release 1.0) and the top's cell-area goal; the balance of the tiles' and the top's mean arrivals at both corners; flat timing across the hierarchy at its margins; the tile cases that the top's ports cannot reach, in a tile-level bench; the power reports and the drop at 1.25 times full-load power; the Liberty figures of the integration notes from a script, and the hand-off views compared with the layouts in both modes at three corners.
 
-Open: the top's mutants, as under Release 1.0; the top's clock latency, the slow-corner balance of the tiles' and the top's mean arrivals, and the full-load power targets of release 1.1, each in signoff/pending after three attempts. The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
+Open: the top's mutants, as under Release 1.0; the top's clock latency and the full-load power targets, each in signoff/pending after three or more attempts; review findings B9 (the clock ECO's last round still changes groups) and B11 (balance offsets by class). The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
 
 ## Tools
 
