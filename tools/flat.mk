@@ -4,7 +4,7 @@
 # sign-off run, whose slack the flat figures are compared with.
 FLAT_BUILD := $(BUILD_ROOT)/flat
 FLAT_THREADS := 2
-FLAT_TOP_ODB ?= $(TOP_BUILD)/routed.odb
+FLAT_TOP_DEF ?= $(TOP_BUILD)/routed.def
 FLAT_TILE_NETLIST ?= $(BUILD_ROOT)/signoff/lidar_tile/layout/final.v
 FLAT_TILE_SPEF_SS ?= $(BUILD_ROOT)/signoff/lidar_tile/parasitics/SS.spef
 FLAT_TILE_SPEF_FF ?= $(BUILD_ROOT)/signoff/lidar_tile/parasitics/FF.spef
@@ -27,14 +27,19 @@ flat_time = cd $(FLAT_BUILD) && $(flat_environment) FLAT_STEP=time FLAT_MODE=$(1
 
 .PHONY: flat-timing flat-timing-extract flat-timing-fails
 
-# The top's routed database is copied first, since a new route may replace it during the run.
+# The top's routed layout is copied first, since a new route may replace it during the run.
+# Its wires are extracted by the open extractor from the DEF, as sign-off's are: the layout
+# tool's own extraction of the routed database read the clock trunk's quarter and pair stages
+# up to 7 ps early at the slow corner against it, on the same layout.
 flat-timing-extract:
 	mkdir -p $(FLAT_BUILD)
-	cp $(FLAT_TOP_ODB) $(FLAT_BUILD)/lidar_top_routed.odb
-	ls -l --time-style=+%F_%T $(FLAT_TOP_ODB) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF_SS) $(FLAT_TILE_SPEF_FF) > $(FLAT_BUILD)/inputs.txt
-	cd $(FLAT_BUILD) && FLAT_FOLDER=$(FLAT_BUILD) FLAT_STEP=extract FLAT_TILE_MODULE=lidar_tile FLAT_TOP_ODB=$(FLAT_BUILD)/lidar_top_routed.odb \
+	cp $(FLAT_TOP_DEF) $(FLAT_BUILD)/lidar_top_routed.def
+	ls -l --time-style=+%F_%T $(FLAT_TOP_DEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF_SS) $(FLAT_TILE_SPEF_FF) > $(FLAT_BUILD)/inputs.txt
+	cd $(FLAT_BUILD) && FLAT_FOLDER=$(FLAT_BUILD) FLAT_STEP=extract FLAT_TILE_MODULE=lidar_tile \
+	  FLAT_TOP_DEF=$(FLAT_BUILD)/lidar_top_routed.def FLAT_DEF_LEFS='$(SYNTH_LEFS) $(TILE_LEF) $(TOP_BANK_LEF)' \
 	  FLAT_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl FLAT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(flat_session) > $(FLAT_BUILD)/extract.log 2>&1 || { tail -20 $(FLAT_BUILD)/extract.log; exit 1; }
+	  $(VIEW_EXE) -exit -no_init -threads $(FLAT_THREADS) -no_splash $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+	  > $(FLAT_BUILD)/extract.log 2>&1 || { tail -20 $(FLAT_BUILD)/extract.log; exit 1; }
 
 # Every mode and corner runs, and the target fails after them if any failed or did not finish.
 flat-timing: flat-timing-extract
