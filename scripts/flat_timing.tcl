@@ -22,11 +22,20 @@ proc env_or_empty {name} {
 # EXTRACTION
 # The top has no SPEF of its own yet, so its routed wires are extracted here. The via
 # resistances of the platform's RC script go into the technology first, as the tile's
-# sign-off extraction does; the extraction rules leave vias at zero otherwise.
+# sign-off extraction does; the extraction rules leave vias at zero otherwise. Given a DEF
+# (FLAT_TOP_DEF, with FLAT_DEF_LEFS), the layout is read from it, so that the open extractor
+# can run on the layout as sign-off's extraction does; else the database FLAT_TOP_ODB is read.
 proc extract_top {} {
   set folder [need FLAT_FOLDER]
   file mkdir $folder
-  read_db [need_file [need FLAT_TOP_ODB]]
+  if {[env_or_empty FLAT_TOP_DEF] ne ""} {
+    foreach lef [need FLAT_DEF_LEFS] {
+      read_lef [need_file $lef]
+    }
+    read_def [need_file $::env(FLAT_TOP_DEF)]
+  } else {
+    read_db [need_file [need FLAT_TOP_ODB]]
+  }
 
   set technology [ord::get_db_tech]
   set rc_script [open [need_file [need FLAT_RC_SCRIPT]]]
@@ -53,6 +62,39 @@ proc extract_top {} {
   write_spef $folder/lidar_top.spef
   write_verilog $folder/lidar_top.v
   puts "FLAT extract nets [llength [[ord::get_db_block] getNets]] to $folder"
+}
+
+# CLASS OF A TOP REGISTER
+# The clock pin is traced up through buffers and clock gates: control for a register behind
+# the control clock's gate, spine_west or spine_east for one on a spine tap or its common
+# chain, slice for one on a slice tap, its common chain or its ungated buffer, else root.
+proc register_class {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return root
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    set name [get_full_name $cell]
+    if {[string match *u_ctrl_clock_gate* $name]} {
+      return control
+    }
+    if {[regexp {^clock_(tap_buffer_spine|slice_delay_spine)([01])} $name -> kind side]} {
+      return [expr {$side ? "spine_east" : "spine_west"}]
+    }
+    if {[regexp {^clock_(tap_buffer|slice_delay|ungated)_[0-7]} $name]} {
+      return slice
+    }
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set pin [get_pins $name/CLK]
+    } elseif {[string match BUF* $master]} {
+      set pin [get_pins $name/A]
+    } else {
+      return root
+    }
+  }
+  return root
 }
 
 # ONE MODE AT ONE CORNER
@@ -146,6 +188,21 @@ proc time_mode {} {
   }
   puts $arrivals
 
+  # Late mean arrival of the top's registers by the tap that clocks them, by the rules of the
+  # flow's class report (flow/top/report_clock_classes.tcl), so that the balance's offsets can
+  # be read class by class against the flow's timing of the same layout.
+  set by_class [dict create]
+  foreach pin $top_pins {
+    dict lappend by_class [register_class $pin] [get_property $pin arrival_max_rise]
+  }
+  set classes [format "FLAT %s %s classes" $mode $corner]
+  foreach class [lsort [dict keys $by_class]] {
+    set times [dict get $by_class $class]
+    append classes [format " %s %d %.1f" $class [llength $times] \
+      [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]]
+  }
+  puts $classes
+
   set tile_registers [lsort -unique [lmap pin $tile_pins {get_full_name [get_cells -of_objects $pin]}]]
   set top_registers [lsort -unique [lmap pin $top_pins {get_full_name [get_cells -of_objects $pin]}]]
   set boundary [format "FLAT %s %s boundary_hold" $mode $corner]
@@ -177,6 +234,7 @@ proc time_mode {} {
   set summary [open ${stem}.txt w]
   puts $summary $line
   puts $summary $arrivals
+  puts $summary $classes
   puts $summary $boundary
   close $summary
   puts $line
