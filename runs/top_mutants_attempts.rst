@@ -90,6 +90,15 @@ and note::
 
 and its report gives the control item as passed, 15 of 20 caught.
 
+A third retry with version 1.6d, on the sources of commit 36a9fa3 (release 1.2 with its
+records; ``--only mutants -j 4`` into a scratch folder, 686 s), once more drew the same
+mutants and gave the same verdicts, the same five survivors (9, 13, 16, 17 and 26 of the
+full draw) and the same note::
+
+    OPEN  mutants      1 of 2 items passed, 686 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
 Standing
 --------
 
