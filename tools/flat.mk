@@ -30,7 +30,7 @@ flat_time = cd $(FLAT_BUILD) && $(flat_environment) FLAT_STEP=time FLAT_MODE=$(1
 # The top's routed layout is copied first, since a new route may replace it during the run.
 # Its wires are extracted by the open extractor from the DEF, as sign-off's are: the layout
 # tool's own extraction of the routed database read the clock trunk's quarter and pair stages
-# up to 7 ps early at the slow corner against it, on the same layout.
+# up to 9 ps early at the slow corner against it, on the same layout.
 flat-timing-extract:
 	mkdir -p $(FLAT_BUILD)
 	cp $(FLAT_TOP_DEF) $(FLAT_BUILD)/lidar_top_routed.def

@@ -196,8 +196,9 @@ top-route-run:
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_route.odb fast $(TOP_BUILD)/reports/routed/clock_fast.txt extracted)
 
 # CLOCK AND HOLD ECO
-# The clock balance is finished on the routed layout, in up to four rounds on extracted wires
-# (clock_eco.tcl), and setup is repaired again on the extracted wires. Hold is repaired then,
+# The clock balance is finished on the routed layout, in rounds on extracted wires
+# (clock_eco.tcl) until one changes nothing, at most six, and setup is repaired again on the
+# extracted wires. Hold is repaired then,
 # and nowhere before it. Each mode is timed alone at
 # each corner on extracted wires, as sign-off times it; every endpoint under the margin gets
 # buffers for its shortfall at the pin nearest it whose slow-corner setup keeps its margin,
@@ -213,7 +214,7 @@ top_open_extract = $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_
   cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_ECO)/layout.def $(TOP_ECO_SPEF)' \
   RUN_LOG_NAME_STEM=extract_def run)
-TOP_CLOCK_ECO_ROUNDS := 1 2 3 4
+TOP_CLOCK_ECO_ROUNDS := 1 2 3 4 5 6
 TOP_ECO_ROUNDS := 1 2 3 4 5 6
 # One round: each mode timed alone at each corner; the hold misses of three sessions are
 # candidates, and the slow corner's functional session picks for each, and for its own, the
@@ -248,9 +249,15 @@ top_flat_pad = $(call top_flat_session,FLAT_STEP=pad FLAT_MODE=$(1) FLAT_CORNER=
   FLAT_TILE_SPEF=$(TILE_BUILD)/handoff/lidar_tile_$(if $(filter SS,$(2)),slow,fast).spef \
   FLAT_PAD_LIST=$(TOP_FLAT_ECO)/$(1)_$(2)_$(3).txt \
   FLAT_PAD_CANDIDATES='$(4)',pad_$(1)_$(2)_$(3))
+# The top's wires are extracted by the open extractor from a DEF of the layout, as for the
+# ECO's own timing and for sign-off.
 top_flat_round = mkdir -p $(TOP_FLAT_ECO) && \
-  $(call top_flat_session,FLAT_STEP=extract FLAT_TOP_ODB=$(TOP_RESULTS)/5_5_eco.odb \
-    FLAT_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl FLAT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,extract_$(1)) && \
+  $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_ECO)/layout) && \
+  cd $(TOP_FLAT_ECO) && $(top_flat_env) FLAT_STEP=extract FLAT_TOP_DEF=$(TOP_ECO)/layout.def \
+    FLAT_DEF_LEFS='$(SYNTH_LEFS) $(TILE_LEF) $(TOP_BANK_LEF)' \
+    FLAT_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl FLAT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    $(VIEW_EXE) -exit -no_init -threads $(THREADS) -no_splash $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+    > $(TOP_FLAT_ECO)/extract_$(1).log 2>&1 || { tail -20 $(TOP_FLAT_ECO)/extract_$(1).log; exit 1; } && \
   $(call top_flat_pad,func,FF,$(1),) && $(call top_flat_pad,shift,FF,$(1),) && \
   $(call top_flat_pad,shift,SS,$(1),) && \
   $(call top_flat_pad,func,SS,$(1),$(TOP_FLAT_ECO)/func_FF_$(1).txt $(TOP_FLAT_ECO)/shift_FF_$(1).txt \
@@ -261,7 +268,7 @@ top_flat_round = mkdir -p $(TOP_FLAT_ECO) && \
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl flow/top/count_hold.tcl \
   flow/top/eco_flat.tcl scripts/flat_timing.tcl \
   flow/top/clock_eco.tcl flow/top/clock_groups.tcl flow/top/extract.tcl flow/top/setup_eco.tcl \
-  flow/top/extract_def.tcl flow/common/save_def.tcl flow/top/report_clock.tcl
+  flow/top/extract_def.tcl flow/common/save_def.tcl flow/top/report_clock.tcl flow/top/report_routed.tcl
 top-eco: top-route
 	@if $(STAMP) check $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' $(TOP_ECO_INPUTS); then \
 	  echo "top-eco: up to date"; \
@@ -272,8 +279,11 @@ top-eco: top-route
 top-eco-run:
 	rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/5_4_routed.odb $(TOP_RESULTS)/5_5_eco.odb
-	$(foreach round,$(TOP_CLOCK_ECO_ROUNDS),$(top_open_extract) && $(call top_session,flow/top/clock_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb \
-	  $(TOP_RESULTS)/5_5_eco.odb $(round) $(TOP_ECO)/clock.txt $(TOP_ECO_SPEF)) &&) true
+	$(foreach round,$(TOP_CLOCK_ECO_ROUNDS),{ grep -q '^settled' $(TOP_ECO)/clock.txt 2>/dev/null || { $(top_open_extract) && \
+	  $(call top_session,flow/top/clock_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb $(round) $(TOP_ECO)/clock.txt \
+	  $(TOP_ECO_SPEF)); }; } &&) true
+	grep -q '^settled' $(TOP_ECO)/clock.txt || echo "not settled after $(words $(TOP_CLOCK_ECO_ROUNDS)) rounds" >> $(TOP_ECO)/clock.txt
+	grep -v '^  ' $(TOP_ECO)/clock.txt
 	$(call top_session,flow/top/setup_eco.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_5_eco.odb)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb slow $(TOP_ECO)/clock_slow.txt extracted)
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb fast $(TOP_ECO)/clock_fast.txt extracted)
@@ -290,7 +300,9 @@ top-eco-run:
 	fi
 	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed)
-	$(call top_session,flow/common/report_timing.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_ECO) tree extracted)
+	$(foreach corner,slow fast,$(call top_session,flow/top/report_routed.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_ECO) \
+	  $(corner) $(TOP_ECO_SPEF)) &&) true
+	cat $(TOP_ECO)/summary_slow.txt $(TOP_ECO)/summary_fast.txt > $(TOP_ECO)/summary.txt
 	$(call top_session,flow/common/count_cells.tcl,odb $(TOP_RESULTS)/5_route.odb $(TOP_ECO)/counts.txt)
 	$(call top_session,flow/top/count_hold.tcl,$(TOP_RESULTS)/5_route.odb $(TOP_ECO)/hold_classes.txt)
 
