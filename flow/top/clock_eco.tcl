@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
 lassign [session_args 4] input output round report spef
 set ::env(CLOCK_BALANCE_CORNER) $::env(CLOCK_ECO_CORNER)
+set ::balance_min_gain $::env(CLOCK_ECO_MIN_GAIN_PS)
+# A group's stage counts as measured on the routed layout, not as estimated after the tree.
+set ::env(CLOCK_BALANCE_STEP_PS) $::env(CLOCK_ECO_STEP_PS)
+set ::env(CLOCK_BALANCE_FAST_STEP_PS) $::env(CLOCK_ECO_FAST_STEP_PS)
 
 set ::env(CORNERS) [::balance_corners]
 set ::clock_tree_built 1
@@ -103,6 +107,10 @@ foreach name $kept_nets {
 puts $stream "round $round: $changed groups changed, [llength $added] stages added"
 foreach action $::balance_actions {
   puts $stream "  $action"
+}
+# A round that changes nothing ends the balance; the rounds after it are not run.
+if {$changed == 0} {
+  puts $stream "settled in round $round"
 }
 close $stream
 utl::info FLW 996 "Clock ECO, round $round: $changed groups changed, [llength $added] stages added"
