@@ -108,27 +108,15 @@ export CLOCK_SLICE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_SLICE_STEP_PS = 14
 export CLOCK_SLICE_FAST_STEP_PS = 8
 export CLOCK_BALANCE_ROUNDS = 6
-# On the routed layout a group's BUFx2 stage counts 20 ps late at the slow corner and 10 ps
-# early at the fast one, and a group changes only if that lowers its worse corner's error by
-# 3 ps or more. In rounds 3 and 4 of run top-17, with 17 and 9 ps, 8 groups took back in
-# round 4 the stage they had gained or lost in round 3; their errors moved by 18.1 to 21.4 ps
-# (mean 19.8) at the slow corner and 9.0 to 10.4 ps (mean 9.9) at the fast one, so that 20 of
-# the 22 changes of those rounds only moved an error to the other side of its target, 10 of
-# them for a predicted gain under 3 ps. The margin covers the stages' spread about the mean.
-export CLOCK_ECO_STEP_PS = 20
-export CLOCK_ECO_FAST_STEP_PS = 10
-export CLOCK_ECO_MIN_GAIN_PS = 3
 # The tile's insertion report comes from the tile's own constraints, with a BUFx2 driving its
-# clock pin; the offsets move the targets onto the tiles' registers in place. They were first
-# measured on run top-13 (-30.5 and -10.2 ps), with flat timing on the layout tool's own
-# extraction of the top. On the layout of run top-17, flat timing on the open extractor's
-# parasitics, which the balance and sign-off read, put the top's registers 1.2 ps early at the
-# slow corner (late means 406.3 against the tiles' 407.5 ps) and 3.5 ps early at the fast one
-# (early means 227.2 against 230.7 ps), so each offset moves by that much. Class by class
-# (slices, spine halves, control clock) the flow's timing read the same layout within 1.1 ps
-# of flat timing, so one offset serves every group.
-export CLOCK_BALANCE_OFFSET_PS = -29.3
-export CLOCK_BALANCE_FAST_OFFSET_PS = -6.7
+# clock pin; the offsets move the targets onto the tiles' registers in place. On the layout of
+# run top-13, flat timing put the tiles' mean late arrival at 399.3 ps at the slow corner and
+# 259.9 ps at the fast one, and the flow's timing of the same layout, on the open extractor's
+# parasitics, read the tiles' target at 431.8 ps (late, slow) and 236.6 ps (early, fast) and
+# the top's registers 2.0 ps later than flat timing at the slow corner and 0.871 times flat
+# timing's late mean at the fast one: 399.3 + 2.0 - 431.8 and 0.871 x 259.9 - 236.6.
+export CLOCK_BALANCE_OFFSET_PS = -30.5
+export CLOCK_BALANCE_FAST_OFFSET_PS = -10.2
 # A gate may hang on a trunk net only this close to the net's pins.
 export CLOCK_BALANCE_REACH_UM = 20
 
@@ -171,10 +159,8 @@ export ECO_HOLD_MAX_CHAIN = 4
 # (flat timing of run top-12). Two last rounds therefore time the top with the tiles' routed
 # netlists and parasitics, each mode alone at each corner, and pad the misses on the top's
 # side (flow/top/eco_flat.tcl): towards 4 ps at the fast corner, 1 ps above the flat target
-# of 3 ps for the gap between the flow's timing and the sign-off's, and towards 2 ps at the
-# slow corner. The top's wires come from the open extractor, as in the flat timing check; the
-# layout tool's own extraction, used up to run top-17, read the trunk up to 9 ps early and
-# one top scan path's hold 1 ps better. A pin is padded only if its slow-corner setup slack keeps 15 ps, the
+# of 3 ps for the gap between the flow's extraction and the sign-off's, and towards 2 ps at
+# the slow corner. A pin is padded only if its slow-corner setup slack keeps 15 ps, the
 # sign-off's setup margin, after 30 ps a buffer (BUFx2 at the slow corner, loaded, with the
 # 5% derate); at the slow corner a buffer counts as 16 ps of hold (24 ps by the library at
 # the lightest load, less the derate and a margin for slew).
