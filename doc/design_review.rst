@@ -351,7 +351,8 @@ found.
        spine's taps on the trunk and the clock ECO at both corners.
      - ``make flat-timing``
      - fixed at release 1.2: 0.5 ps apart at the fast corner and 3.9 ps at the slow one
-       (run top-17; 0.7 and 11.1 ps in run top-13)
+       (run top-17; 0.7 and 11.1 ps in run top-13); 4.0 and 1.2 ps with the top's wires from
+       the open extractor (runs/flat_timing_04.rst)
    * - T5
      - The plan gave two opposite balances: tile pins delayed onto the top at the fast
        corner, and the top delayed onto the tiles at the slow one.
@@ -533,10 +534,15 @@ sign-off (runs/top_17_clock_corners.rst).
      - The two-corner choice has ties, and the ECO runs four rounds without checking that
        the last one changed nothing.
      - should check
-     - None yet. Ties go to the smaller change.
-     - the ECO's clock report (``clock.txt``)
-     - open: the fourth round of run top-17 still changed 10 groups; the layout after it is
-       the one signed off
+     - Ties go to the smaller change. The ECO's report now says whether a round changed
+       nothing (``settled in round N``) or not (``not settled after 4 rounds``). A stage on
+       the routed layout measures 18 to 21 ps (slow) and 9 to 10 ps (fast) against the 17
+       and 9 ps assumed, so groups near half a stage take a stage and give it back. Run
+       top-19 counted 20 and 10 ps with a gain margin of 3 ps and six rounds.
+     - the ECO's clock report (``clock.txt``); runs/top_19_balance_settled.rst
+     - open: run top-19 settled in round 5, but sign-off's skew rose to 53.0 ps against the
+       50 ps target and the run was not kept; release 1.2's ECO still changes 10 groups in its
+       fourth round and says so
    * - B10
      - A group can end worse than under a slow-corner balance, with its error moved onto
        the slow corner.
@@ -549,8 +555,15 @@ sign-off (runs/top_17_clock_corners.rst).
      - The offsets were measured on run top-13, before the spine moved, and one offset for
        all groups ignores the classes.
      - must fix
-     - Re-measured on run top-17 as a whole: -31.6 and -10.6 ps against the -30.5 and
-       -10.2 ps used.
-     - flat timing and the flow's timing of the same layout
-     - partly: offsets by class not measured, since flat timing reports only the tiles' and
-       the top's means
+     - Flat timing now reports the top's registers by class and, like the balance and
+       sign-off, reads the top's wires from the open extractor; the layout tool's own
+       extraction, which it read before, put the trunk's quarter and pair stages up to 9 ps
+       early. On run top-17's layout the flow's timing then reads every class within 1.1 ps
+       of flat timing, so one offset serves all classes. On that extraction release 1.2's
+       top sits 1.2 ps (slow) and 4.0 ps (fast) early against the tiles, within the 5 ps
+       target, with the offsets of -30.5 and -10.2 ps.
+     - flat timing (``FLAT ... classes``) against ``make top-clock-classes``
+       (runs/flat_timing_04.rst)
+     - measured: one offset serves every class. Offsets moved by the 1.2 and 3.5 ps measured
+       (run top-19) put the means 1.1 and 2.1 ps apart but came with the skew of row B9, and
+       were not kept

@@ -306,11 +306,20 @@ gate, is a group of its own), or a slice's registers without a gate.
   a late one loses such a stage or moves up its chain of clock nets, onto a trunk net only
   within 20 um of that net's pins, so that the trunk's stages keep their loads.
 - The estimate reads the trunk and the long trees 15 to 50 ps early, so the clock ECO
-  finishes the balance on the routed layout, in four rounds on extracted wires. There a
-  slice whose median group is late first drops stages of its common chain, and a group
-  then only gains or loses stages of its own, since a move up the tree would change the
-  arrivals of the groups that stay on it. The target is the tiles' mean. Setup is
-  repaired again on the extracted wires afterwards.
+  finishes the balance on the routed layout, in up to four rounds on extracted wires, and
+  its report says whether a round changed nothing (``settled in round N``) or not
+  (``not settled after 4 rounds``, as for release 1.2). There a slice whose median group
+  is late first drops stages of its common chain, and a group then only gains or loses
+  stages of its own, since a move up the tree would change the arrivals of the groups that
+  stay on it. The target is the tiles' mean. Setup is repaired again on the extracted wires
+  afterwards.
+- On the routed layout a group's ``BUFx2`` stage measures 18 to 21 ps at the slow corner and
+  9 to 10 ps at the fast one, not the 17 and 9 ps that the choice assumes, so groups near
+  half a stage from the target take a stage and give it back in the next round. Run top-19
+  counted 20 and 10 ps and changed a group only for a gain of 3 ps or more: the balance
+  settled in round 5, but the spread of the registers at the fast corner, and sign-off's
+  skew with it, rose from 47.9 to 53.0 ps, and the run was not kept
+  (runs/top_19_balance_settled.rst).
 - The bank gates are hung after the first balance, 30 ps ahead of their registers at the
   fast corner, as before.
 
@@ -323,7 +332,15 @@ read the tiles' target at 431.8 ps (late, slow) and 236.6 ps (early, fast), and 
 top's registers 2.0 ps later than flat timing at the slow corner and at 0.871 times flat
 timing's late mean at the fast one. The offsets are therefore -30.5 ps at the slow corner
 and -10.2 ps at the fast one (-24 ps at the slow corner alone up to release 1.1, from run
-top-12). The tree
+top-12). That flat timing read the top's wires from the layout tool's own extraction, which
+put the trunk's quarter and pair stages up to 9 ps earlier than the open extractor that the
+balance and sign-off read. On the open extractor, flat timing of release 1.2's layout puts
+the top's registers 1.2 ps early at the slow corner and 4.0 ps early at the fast one (late
+means) against the tiles', within the 5 ps target, and the flow's timing reads each class of
+the top's registers (slices, spine halves, control clock) within 1.1 ps of flat timing, so
+one offset serves every group (runs/flat_timing_04.rst). Offsets moved by the measured 1.2
+and 3.5 ps (run top-19) brought the means to 1.1 and 2.1 ps apart, with the skew above. The
+tree
 cells, gates and stages below the trunk are super-low Vt, so that they slow from the fast
 corner to the slow one about as much as the tile's own tree. With low-Vt stages and tree
 cells the top's registers, balanced at the slow corner, came 16 ps early at the fast one.
@@ -331,8 +348,9 @@ cells the top's registers, balanced at the slow corner, came 16 ps early at the 
 Latency. On the routed layout of run top-17 (open extractor, ``make top-clock-classes``)
 the tile pins see the clock at 183 to 194 ps early and 210 to 222 ps late at the slow
 corner, and at 132 to 142 and 151 to 162 ps at the fast one, about 40 and 29 ps a stage.
-The tiles' registers follow at a mean late arrival of 400.3 and 260.7 ps (flat timing), and
-the top's registers wait the same. A top latency of 360 ps at the slow corner would need the
+The tiles' registers follow at a mean late arrival of 407.5 and 267.6 ps (flat timing on the
+open extractor; 400.3 and 260.7 ps on the layout tool's extraction), and the top's registers
+wait the same. A top latency of 360 ps at the slow corner would need the
 tile pins about 20 ps earlier, which no trunk of this geometry reaches (run top-12, section
 Trunk).
 

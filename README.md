@@ -12,8 +12,8 @@ Figures are from the release 1.2 run at commit d66a816 (`make signoff` from a cl
 | top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every check passes but mutants, whose row in signoff/pending names the tool's limit | release 1.2, d66a816 |
 | core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | release 1.2 |
 | core clock, top, tile as timing view | 714 ps; setup at least +15 ps (SS), hold at least +2 ps (FF) | setup +30.3 ps (+19.6), hold +3.0 ps (+3.2) | release 1.2 (layout of run top-17) |
-| flat timing, top with eight routed tiles | setup and hold met in both modes; setup at least +10 ps (SS), hold at least +3 ps (FF) | pass: setup +19.0 ps (func SS), hold +4.0 ps (func and shift FF), +12.5 ps (func SS) (+2.5) | release 1.2 |
-| mean register arrivals, tiles against top (flat) | within 5 ps | 0.5 ps at FF (0.7), 3.9 ps at SS (11.1) | release 1.2, runs/top_17_clock_corners.rst |
+| flat timing, top with eight routed tiles | setup and hold met in both modes; setup at least +10 ps (SS), hold at least +3 ps (FF) | pass: setup +19.0 ps (func SS), hold +3.0 ps (func and shift FF), +14.3 ps (func SS), with the top's wires from the open extractor; the release's own run, on the layout tool's extraction, read +4.0 and +12.5 ps | release 1.2 layout, runs/flat_timing_04.rst |
+| mean register arrivals, tiles against top (flat) | within 5 ps | top 4.0 ps early at FF, 1.2 ps early at SS, with the top's wires from the open extractor (0.5 and 3.9 ps on the layout tool's extraction; release 1.1: 0.7 and 11.1) | release 1.2 layout, runs/flat_timing_04.rst |
 | hold buffers at the top | at most 3,000 | 1,638 (364): tile column inputs 1,043, scan shift 422, control to core 0, other 173 | release 1.2 (`flow/top/count_hold.tcl`) |
 | hold gap, flow against sign-off parasitics | within the ECO's 3 ps margin | 0.00 ps, worst 50 endpoints: the ECO times on the same extraction | release 1.2 (`make top-hold-gap`) |
 | top standard-cell area | goal at most 4,350 um2 | 4,133.0 um2 (4,063.6) | release 1.2 |
@@ -83,7 +83,7 @@ Release 1.0 is commit 8975963. From a clean clone of it, with `build/` linked to
 | `lidar_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `lidar_top` | SIGNOFF OPEN: 28 checks pass, mutants open | SIGNOFF FAIL: 29 checks pass, mutants fail, since an open item fails at a release |
 
-The tile is signed off. The top is not. Its only open item is the mutants check, 25 of 30 caught where 26 are needed. The five survivors change no port of the top: three hold a clock gate open, one is masked by a bank engine's gate, and one swaps row ranks inside one macropixel row. The check replaces such mutants only by a proof, which it does not attempt on a design this size, and it runs mutants without the RTL's assertions, so the assertions that catch each survivor in the bench cannot count. Three attempts are recorded in runs/top_mutants_attempts.rst. The row in signoff/pending starts with `tool:`, and our own check stands in for it (`make gating-assertions-fail tile-bench-fails`, in CI).
+The tile is signed off. The top is not. Its only open item is the mutants check, 25 of 30 caught where 26 are needed. The five survivors change no port of the top: three hold a clock gate open, one is masked by a bank engine's gate, and one swaps row ranks inside one macropixel row. The check replaces such mutants only by a proof, which it does not attempt on a design this size, and it runs mutants without the RTL's assertions, so the assertions that catch each survivor in the bench cannot count. Three attempts and three retries with the command's version 1.6d are recorded in runs/top_mutants_attempts.rst. The row in signoff/pending starts with `tool:`, and our own check stands in for it (`make gating-assertions-fail tile-bench-fails`, in CI).
 
 Every project check passes at the release commit: flat timing, the hold gap, scan shift, gating and Vt shares, the four-state check, the power ratios and the drop at 1.25 times full-load power, equivalence, and the hand-off port timing.
 
@@ -95,7 +95,7 @@ The RTL was frozen at commit 203c6cd. Two changes followed, each with its reason
 
 Closed: both levels from the frozen RTL to GDS and hand-off views; the tile signed off; the top's slack, DRC, LVS, IR and every other sign-off check but mutants, at release 1.2 with the designed clock trunk; hold repair by mode and corner on the routed layout (1,638 hold buffers against 7,361 at release 1.0) and the top's cell-area goal; the balance of the tiles' and the top's mean arrivals at both corners; flat timing across the hierarchy at its margins; the tile cases that the top's ports cannot reach, in a tile-level bench; the power reports and the drop at 1.25 times full-load power; the Liberty figures of the integration notes from a script, and the hand-off views compared with the layouts in both modes at three corners.
 
-Open: the top's mutants, as under Release 1.0; the top's clock latency and the full-load power targets, each in signoff/pending after three or more attempts; review findings B9 (the clock ECO's last round still changes groups) and B11 (balance offsets by class). The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
+Open: the top's mutants, as under Release 1.0; the top's clock latency and the full-load power targets, each in signoff/pending after three or more attempts; review finding B9 (the clock ECO's last round still changes groups: run top-19 made it settle, but skew rose to 53.0 ps against 50 and the run was not kept, runs/top_19_balance_settled.rst). Finding B11 is measured: flat timing now reads the top's wires from the open extractor and reports arrivals by class, and the flow's timing agrees with it within 1.1 ps for every class, so one offset serves (runs/flat_timing_04.rst). The mutants check was retried once more with the sign-off command's version 1.6d, with the same result. The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
 
 ## Tools
 
