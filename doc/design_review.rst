@@ -541,8 +541,10 @@ sign-off (runs/top_17_clock_corners.rst).
        top-19 counted 20 and 10 ps with a gain margin of 3 ps and six rounds.
      - the ECO's clock report (``clock.txt``); runs/top_19_balance_settled.rst
      - open: run top-19 settled in round 5, but sign-off's skew rose to 53.0 ps against the
-       50 ps target and the run was not kept; release 1.2's ECO still changes 10 groups in its
-       fourth round and says so
+       50 ps target and the run was not kept; with release 1.2's offsets (trial top-19b) it
+       settled with a skew of 47.9 ps and 1,142 hold buffers, but the flat hold rounds after it
+       left a column input at +0.8 ps against the +2 ps target. Release 1.2's ECO still
+       changes 10 groups in its fourth round and says so
    * - B10
      - A group can end worse than under a slow-corner balance, with its error moved onto
        the slow corner.

@@ -87,7 +87,9 @@ Hold is repaired on the routed layout only, in each mode at the fast and slow co
 the open extractor's parasitics, as sign-off times it, and then on flat timing with the
 tiles' routed netlists, each buffer on a pin whose setup keeps its margin (design plan,
 section Hold margins). A chip that re-extracts the block with another tool should leave the few ps
-that separate extractors on the block's boundary paths.
+that separate extractors on the block's boundary paths: on the layout of release 1.2 the
+layout tool's own extraction read the top's clock trunk up to 9 ps earlier than the open
+extractor that sign-off uses (runs/flat_timing_04.rst).
 
 Resets
 ------

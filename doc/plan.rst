@@ -318,8 +318,9 @@ gate, is a group of its own), or a slice's registers without a gate.
   half a stage from the target take a stage and give it back in the next round. Run top-19
   counted 20 and 10 ps and changed a group only for a gain of 3 ps or more: the balance
   settled in round 5, but the spread of the registers at the fast corner, and sign-off's
-  skew with it, rose from 47.9 to 53.0 ps, and the run was not kept
-  (runs/top_19_balance_settled.rst).
+  skew with it, rose from 47.9 to 53.0 ps, and the run was not kept; with release 1.2's
+  offsets (trial top-19b) the skew stayed at 47.9 ps, but a column input's hold fell to
+  +0.8 ps in the flat hold rounds that follow (runs/top_19_balance_settled.rst).
 - The bank gates are hung after the first balance, 30 ps ahead of their registers at the
   fast corner, as before.
 
