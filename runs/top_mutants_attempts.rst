@@ -99,6 +99,15 @@ full draw) and the same note::
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
             note: survivors were not tried for differences that no output uses: the design is too large
 
+A fourth retry with version 1.6d, on the sources of commit dc87b42 (``--only mutants -j 4``
+into a scratch folder, 634 s), after the sign-off command's notes on closing were corrected,
+drew the same mutants and gave the same verdicts, the same five survivors (9, 13, 16, 17 and
+26 of the full draw) and the same note::
+
+    OPEN  mutants      1 of 2 items passed, 634 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
 Standing
 --------
 

@@ -83,7 +83,7 @@ Release 1.0 is commit 8975963. From a clean clone of it, with `build/` linked to
 | `lidar_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `lidar_top` | SIGNOFF OPEN: 28 checks pass, mutants open | SIGNOFF FAIL: 29 checks pass, mutants fail, since an open item fails at a release |
 
-The tile is signed off. The top is not. Its only open item is the mutants check, 25 of 30 caught where 26 are needed. The five survivors change no port of the top: three hold a clock gate open, one is masked by a bank engine's gate, and one swaps row ranks inside one macropixel row. The check replaces such mutants only by a proof, which it does not attempt on a design this size, and it runs mutants without the RTL's assertions, so the assertions that catch each survivor in the bench cannot count. Three attempts and three retries with the command's version 1.6d are recorded in runs/top_mutants_attempts.rst. The row in signoff/pending starts with `tool:`, and our own check stands in for it (`make gating-assertions-fail tile-bench-fails`, in CI).
+The tile is signed off. The top is not. Its only open item is the mutants check, 25 of 30 caught where 26 are needed. The five survivors change no port of the top: three hold a clock gate open, one is masked by a bank engine's gate, and one swaps row ranks inside one macropixel row. The check replaces such mutants only by a proof, which it does not attempt on a design this size, and it runs mutants without the RTL's assertions, so the assertions that catch each survivor in the bench cannot count. Three attempts and four retries with the command's version 1.6d are recorded in runs/top_mutants_attempts.rst. The row in signoff/pending starts with `tool:`, and our own check stands in for it (`make gating-assertions-fail tile-bench-fails`, in CI).
 
 Every project check passes at the release commit: flat timing, the hold gap, scan shift, gating and Vt shares, the four-state check, the power ratios and the drop at 1.25 times full-load power, equivalence, and the hand-off port timing.
 
