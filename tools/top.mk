@@ -197,8 +197,8 @@ top-route-run:
 
 # CLOCK AND HOLD ECO
 # The clock balance is finished on the routed layout, in rounds on extracted wires
-# (clock_eco.tcl) until one changes nothing, at most four, and the report says whether it
-# settled; setup is repaired again on the extracted wires. Hold is repaired then,
+# (clock_eco.tcl) until one changes nothing, at most six, and setup is repaired again on the
+# extracted wires. Hold is repaired then,
 # and nowhere before it. Each mode is timed alone at
 # each corner on extracted wires, as sign-off times it; every endpoint under the margin gets
 # buffers for its shortfall at the pin nearest it whose slow-corner setup keeps its margin,
@@ -214,7 +214,7 @@ top_open_extract = $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_
   cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_ECO)/layout.def $(TOP_ECO_SPEF)' \
   RUN_LOG_NAME_STEM=extract_def run)
-TOP_CLOCK_ECO_ROUNDS := 1 2 3 4
+TOP_CLOCK_ECO_ROUNDS := 1 2 3 4 5 6
 TOP_ECO_ROUNDS := 1 2 3 4 5 6
 # One round: each mode timed alone at each corner; the hold misses of three sessions are
 # candidates, and the slow corner's functional session picks for each, and for its own, the
@@ -249,13 +249,15 @@ top_flat_pad = $(call top_flat_session,FLAT_STEP=pad FLAT_MODE=$(1) FLAT_CORNER=
   FLAT_TILE_SPEF=$(TILE_BUILD)/handoff/lidar_tile_$(if $(filter SS,$(2)),slow,fast).spef \
   FLAT_PAD_LIST=$(TOP_FLAT_ECO)/$(1)_$(2)_$(3).txt \
   FLAT_PAD_CANDIDATES='$(4)',pad_$(1)_$(2)_$(3))
-# The top's wires come from the layout tool's own extraction here; the flat timing check reads
-# them from the open extractor, which read one top scan path's hold 1 ps worse on the layout of
-# release 1.2 (runs/flat_timing_04.rst). Run top-19 took the open extractor here too, with
-# other changes to the balance, and was not kept (runs/top_19_balance_settled.rst).
+# The top's wires are extracted by the open extractor from a DEF of the layout, as for the
+# ECO's own timing and for sign-off.
 top_flat_round = mkdir -p $(TOP_FLAT_ECO) && \
-  $(call top_flat_session,FLAT_STEP=extract FLAT_TOP_ODB=$(TOP_RESULTS)/5_5_eco.odb \
-    FLAT_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl FLAT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,extract_$(1)) && \
+  $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_ECO)/layout) && \
+  cd $(TOP_FLAT_ECO) && $(top_flat_env) FLAT_STEP=extract FLAT_TOP_DEF=$(TOP_ECO)/layout.def \
+    FLAT_DEF_LEFS='$(SYNTH_LEFS) $(TILE_LEF) $(TOP_BANK_LEF)' \
+    FLAT_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl FLAT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    $(VIEW_EXE) -exit -no_init -threads $(THREADS) -no_splash $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+    > $(TOP_FLAT_ECO)/extract_$(1).log 2>&1 || { tail -20 $(TOP_FLAT_ECO)/extract_$(1).log; exit 1; } && \
   $(call top_flat_pad,func,FF,$(1),) && $(call top_flat_pad,shift,FF,$(1),) && \
   $(call top_flat_pad,shift,SS,$(1),) && \
   $(call top_flat_pad,func,SS,$(1),$(TOP_FLAT_ECO)/func_FF_$(1).txt $(TOP_FLAT_ECO)/shift_FF_$(1).txt \

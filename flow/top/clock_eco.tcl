@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
 lassign [session_args 4] input output round report spef
 set ::env(CLOCK_BALANCE_CORNER) $::env(CLOCK_ECO_CORNER)
+set ::balance_min_gain $::env(CLOCK_ECO_MIN_GAIN_PS)
+# A group's stage counts as measured on the routed layout, not as estimated after the tree.
+set ::env(CLOCK_BALANCE_STEP_PS) $::env(CLOCK_ECO_STEP_PS)
+set ::env(CLOCK_BALANCE_FAST_STEP_PS) $::env(CLOCK_ECO_FAST_STEP_PS)
 
 set ::env(CORNERS) [::balance_corners]
 set ::clock_tree_built 1

@@ -294,14 +294,18 @@ proc ::stage_cost {errors steps n} {
 
 # The count of stages from low to high, the smallest change first, that leaves the worse
 # corner's error least; with one corner that is the count nearest to cancelling the error.
+# A change must lower the worse corner's error by at least ::balance_min_gain (ps), so that
+# a group whose error a stage only moves to the other side stays where it is.
+set ::balance_min_gain 0.01
 proc ::best_stages {errors steps low high} {
   set best 0
-  set best_cost [::stage_cost $errors $steps 0]
+  set base [::stage_cost $errors $steps 0]
+  set best_cost $base
   for {set size 1} {$size <= max(-$low, $high)} {incr size} {
     foreach n [list [expr {-$size}] $size] {
       if {$n < $low || $n > $high} continue
       set cost [::stage_cost $errors $steps $n]
-      if {$cost < $best_cost - 0.01} {
+      if {$cost < $best_cost - 0.01 && $cost <= $base - $::balance_min_gain} {
         set best $n
         set best_cost $cost
       }

@@ -108,13 +108,26 @@ export CLOCK_SLICE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_SLICE_STEP_PS = 14
 export CLOCK_SLICE_FAST_STEP_PS = 8
 export CLOCK_BALANCE_ROUNDS = 6
+# On the routed layout a group's BUFx2 stage counts 20 ps late at the slow corner and 10 ps
+# early at the fast one, and a group changes only if that lowers its worse corner's error by
+# 3 ps or more. In rounds 3 and 4 of run top-17, with 17 and 9 ps, 8 groups took back in
+# round 4 the stage they had gained or lost in round 3; their errors moved by 18.1 to 21.4 ps
+# (mean 19.8) at the slow corner and 9.0 to 10.4 ps (mean 9.9) at the fast one, so that 20 of
+# the 22 changes of those rounds only moved an error to the other side of its target, 10 of
+# them for a predicted gain under 3 ps. The margin covers the stages' spread about the mean.
+export CLOCK_ECO_STEP_PS = 20
+export CLOCK_ECO_FAST_STEP_PS = 10
+export CLOCK_ECO_MIN_GAIN_PS = 3
 # The tile's insertion report comes from the tile's own constraints, with a BUFx2 driving its
 # clock pin; the offsets move the targets onto the tiles' registers in place. On the layout of
 # run top-13, flat timing put the tiles' mean late arrival at 399.3 ps at the slow corner and
 # 259.9 ps at the fast one, and the flow's timing of the same layout, on the open extractor's
 # parasitics, read the tiles' target at 431.8 ps (late, slow) and 236.6 ps (early, fast) and
 # the top's registers 2.0 ps later than flat timing at the slow corner and 0.871 times flat
-# timing's late mean at the fast one: 399.3 + 2.0 - 431.8 and 0.871 x 259.9 - 236.6.
+# timing's late mean at the fast one: 399.3 + 2.0 - 431.8 and 0.871 x 259.9 - 236.6. Run
+# top-19 moved them by the means that flat timing read on the open extractor's parasitics of
+# run top-17 (-29.3 and -6.7 ps), and sign-off's skew rose to 53.0 ps; with these offsets and
+# the settled ECO (trial top-19b) it was 47.9 ps (runs/top_19_balance_settled.rst).
 export CLOCK_BALANCE_OFFSET_PS = -30.5
 export CLOCK_BALANCE_FAST_OFFSET_PS = -10.2
 # A gate may hang on a trunk net only this close to the net's pins.
@@ -159,8 +172,13 @@ export ECO_HOLD_MAX_CHAIN = 4
 # (flat timing of run top-12). Two last rounds therefore time the top with the tiles' routed
 # netlists and parasitics, each mode alone at each corner, and pad the misses on the top's
 # side (flow/top/eco_flat.tcl): towards 4 ps at the fast corner, 1 ps above the flat target
-# of 3 ps for the gap between the flow's extraction and the sign-off's, and towards 2 ps at
-# the slow corner. A pin is padded only if its slow-corner setup slack keeps 15 ps, the
+# of 3 ps for the gap between the flow's timing and the sign-off's, and towards 2 ps at the
+# slow corner. The top's wires come from the open extractor, as in the flat timing check; the
+# layout tool's own extraction, used up to release 1.2, read the trunk up to 9 ps early and
+# one top scan path's hold 1 ps better. The touched nets' new routes and the added loads can
+# take hold from paths that the top's own rounds had left above their margin (0.73 ps at the
+# fast corner on a column input after the first flat round of trial top-19b), so one more
+# round of the top's own timing follows the flat rounds. A pin is padded only if its slow-corner setup slack keeps 15 ps, the
 # sign-off's setup margin, after 30 ps a buffer (BUFx2 at the slow corner, loaded, with the
 # 5% derate); at the slow corner a buffer counts as 16 ps of hold (24 ps by the library at
 # the lightest load, less the derate and a margin for slew).
