@@ -197,14 +197,14 @@ top-route-run:
 
 # CLOCK AND HOLD ECO
 # The clock balance is finished on the routed layout, in rounds on extracted wires
-# (clock_eco.tcl) until one changes nothing, at most six, and setup is repaired again on the
-# extracted wires. Hold is repaired then,
-# and nowhere before it. Each mode is timed alone at
-# each corner on extracted wires, as sign-off times it; every endpoint under the margin gets
-# buffers for its shortfall at the pin nearest it whose slow-corner setup keeps its margin,
-# and the touched nets are routed again, for up to six rounds; two more rounds do the same
-# on flat timing. The stage fails if a hold miss at the fast corner or a setup miss at the
-# slow one is left.
+# (clock_eco.tcl) until one changes nothing, at most six, and the report says whether it
+# settled; setup is repaired again on the extracted wires. Hold is repaired then, and nowhere
+# before it. Each mode is timed alone at each corner on extracted wires, as sign-off times it;
+# every endpoint under the margin gets buffers for its shortfall at the pin nearest it whose
+# slow-corner setup keeps its margin, and the touched nets are routed again, for up to six
+# rounds; two more rounds do the same on flat timing, and a last round of the top's own
+# timing mends what their new routes took from the paths that the first six had cleared. The
+# stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 TOP_ECO = $(TOP_BUILD)/reports/eco
 top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) $(4) $(TOP_ECO)/$(5).txt $(6))
 # The ECO's timing reads the parasitics that the open extractor writes from a DEF of the layout,
@@ -289,9 +289,10 @@ top-eco-run:
 	$(call top_session,flow/top/report_clock.tcl,$(TOP_RESULTS)/5_5_eco.odb fast $(TOP_ECO)/clock_fast.txt extracted)
 	$(foreach round,$(TOP_ECO_ROUNDS),$(call top_eco_round,$(round)) &&) true
 	$(foreach round,$(TOP_FLAT_ROUNDS),$(call top_flat_round,$(round)) &&) true
+	$(call top_eco_round,last)
 	cat $(TOP_REPORTS)/5_route_drc.rpt $$(ls $(TOP_ECO)/clock_drc_*.rpt 2>/dev/null) \
 	  $(foreach round,$(TOP_ECO_ROUNDS),$(TOP_ECO)/drc_$(round).rpt) \
-	  $(foreach round,$(TOP_FLAT_ROUNDS),$(TOP_ECO)/drc_flat_$(round).rpt) > $(TOP_ECO)/drc.rpt
+	  $(foreach round,$(TOP_FLAT_ROUNDS),$(TOP_ECO)/drc_flat_$(round).rpt) $(TOP_ECO)/drc_last.rpt > $(TOP_ECO)/drc.rpt
 	$(top_open_extract)
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),fast,0,$(mode)_fast_after,$(TOP_ECO_SPEF)) &&) true
 	$(foreach mode,func shift,$(call top_eco_select,$(TOP_RESULTS)/5_5_eco.odb,$(mode),slow,0,$(mode)_slow_after,$(TOP_ECO_SPEF)) &&) true
