@@ -447,7 +447,8 @@ clock plan again. A reviewer who had no part in them read only the requirements 
 and worked the arrivals along the trunk, the hold and setup between the taps and across the
 tile boundary, scan shift and the control clock by hand (rows B1 to B11). Each row was then
 measured on the layout of run top-17 with ``make top-clock-classes``, flat timing and
-sign-off (runs/top_17_clock_corners.rst).
+sign-off (runs/top_17_clock_corners.rst). Row B12 was found later, in our own runs, and
+stands here since it bears on the same ECO.
 
 .. list-table:: Review findings, spine taps and balance at both corners
    :header-rows: 1
@@ -540,11 +541,12 @@ sign-off (runs/top_17_clock_corners.rst).
        and 9 ps assumed, so groups near half a stage take a stage and give it back. Run
        top-19 counted 20 and 10 ps with a gain margin of 3 ps and six rounds.
      - the ECO's clock report (``clock.txt``); runs/top_19_balance_settled.rst
-     - open: run top-19 settled in round 5, but sign-off's skew rose to 53.0 ps against the
-       50 ps target and the run was not kept; with release 1.2's offsets (trial top-19b) it
-       settled with a skew of 47.9 ps and 1,142 hold buffers, but the flat hold rounds after it
-       left a column input at +0.8 ps against the +2 ps target. Release 1.2's ECO still
-       changes 10 groups in its fourth round and says so
+     - fixed at release 1.3 (run top-20): the ECO counts 20 and 10 ps with a gain margin of
+       3 ps and settles in round 5 with release 1.2's offsets; sign-off skew 47.9 ps,
+       latency 376.7 ps, hold +2.8 ps at the fast corner, after a last hold round that
+       follows the flat rounds (row B12). Run top-19, with other offsets, settled too but
+       its skew was 53.0 ps; release 1.2's ECO changed 10 groups in its fourth round
+       (runs/top_19_balance_settled.rst, runs/top_20_settled_eco.rst)
    * - B10
      - A group can end worse than under a slow-corner balance, with its error moved onto
        the slow corner.
@@ -569,3 +571,124 @@ sign-off (runs/top_17_clock_corners.rst).
      - measured: one offset serves every class. Offsets moved by the 1.2 and 3.5 ps measured
        (run top-19) put the means 1.1 and 2.1 ps apart but came with the skew of row B9, and
        were not kept
+   * - B12
+     - Found in trial top-19b and run top-20, not by the review: the port budgets count from
+       the register nearest the mean arrival, and the minimum input delays from its early
+       arrival. A few femtoseconds on the mean can change the register, and registers at
+       the same mean differ in early arrival.
+     - should check
+     - A last hold round of the top's own timing follows the flat rounds, so that the ECO
+       ends with every endpoint at its 3 ps margin under the pick of its final timing; the
+       margin also covers a different pick at sign-off.
+     - the ECO's report (``select.txt``); sign-off's hold at the fast corner
+     - measured: the pick moved after the first flat round, from a register with an early
+       arrival of 227.4 ps to one at 224.5 ps (both 245.3 ps midway), and 583 paths from
+       input ports fell from 3.09 ps or more to 0.73 ps; the last round padded them (588
+       buffers) and sign-off, with a third pick, read +2.8 ps (runs/top_20_settled_eco.rst)
+
+Settled clock ECO and the last hold round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 changes the balance on the routed layout (stages counted at 20 and 10 ps, a
+change only for a gain of 3 ps, rounds until one changes nothing) and adds a last hold
+round after the flat rounds. A reviewer who had no part in it read only the requirements
+and the plan and worked the cases by hand (rows R1 to R11). Each row was then set against
+the layout of run top-20, which is release 1.3 (runs/top_20_settled_eco.rst,
+runs/release_1_3.rst). No flow change followed the review before the release.
+
+.. list-table:: Review findings, settled clock ECO (release 1.3)
+   :header-rows: 1
+   :widths: 5 34 8 27 16 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The ECO pads to 3 ps at the fast corner and sign-off needs +2 ps, so only 1 ps is
+       left for a gap between extractions or a different reference pick (row B12). A port
+       path left at 3.5 ps reads 0.6 ps if sign-off picks a register 2.9 ps earlier.
+     - must fix
+     - Stable reference first (R2), then an ECO target of the sign-off limit plus the
+       measured gap plus an allowance, and ``make top-hold-gap`` held to the same.
+     - sign-off hold at the fast corner
+     - open: sign-off read +2.8 ps with its own pick; not changed at this release
+   * - R2
+     - The reference is picked by its mean arrival and used by its early arrival, so a
+       swap moves every port path at once; used at another corner than the one it was
+       picked at, the step is larger.
+     - must fix
+     - Count the budgets from a quantity that moves smoothly (such as the mean early
+       arrival), or name the register at freeze for the flow, flat timing and sign-off.
+     - sign-off's reference lines per corner (``sta.tsv``)
+     - open, measured: sign-off picks at each corner, and its slow corner's pick
+       (``u_readout_control.count_q[2]``) sits 4.5 ps before its fast corner's pick. The
+       hand-off SDC files name the flow's slow-corner pick, which on sign-off's parasitics
+       is 4.4 ps (slow) and 7.8 ps (fast) later than sign-off's picks (integration notes,
+       section Clocks)
+   * - R3
+     - Nothing checks flat timing after the last round, and the flat rounds leave 1 ps
+       above the flat target.
+     - should check
+     - One joint last round for the top's and the flat shortfalls, then a check of both.
+     - ``make flat-timing`` in ``make signoff``
+     - measured: flat hold +4.1 ps in both modes after the last round
+   * - R4
+     - The 3 ps gain margin widens the band in which a group stays, up to 3.5 ps of skew
+       against a 2.1 ps margin.
+     - should check
+     - Apply the margin only to a change that reverses an earlier one, or allow a
+       ``BUFx4f`` stage for finer steps.
+     - sign-off skew
+     - measured: 47.9 ps, as at release 1.2
+   * - R5
+     - A stage measured 4 ps or more off its count can make a group flip every round; the
+       plan did not say what happens when six rounds do not settle.
+     - should check
+     - Count such a stage at its measured delay, and fail or keep the best round.
+     - the ECO's clock report
+     - measured: settled in round 5; an unsettled ECO is reported (``not settled after 6
+       rounds``) and the stage goes on, which the plan now says
+   * - R6
+     - The control clock's gate and the control port's group may share one stage
+       position and undo each other's changes.
+     - should check
+     - State each group's stage position and decide outer groups first.
+     - the ECO's clock report
+     - measured: the ECO settled, so no pair kept alternating
+   * - R7
+     - The fast-corner means are 4.7 ps apart against 5 ps, and the ECO has no term that
+       holds them.
+     - should check
+     - Use groups inside the band to steer the fast mean, or move the fast offset alone.
+     - flat timing
+     - measured: 4.7 ps (slow 2.3 ps); within the target
+   * - R8
+     - Latency 376.7 ps against 360 ps is not recorded as a miss.
+     - must fix
+     - Record it with its cause and attempts.
+     - signoff/pending
+     - fixed: it stands in signoff/pending (``top_clock_latency``) with three trunk
+       attempts; the tile's insertion is frozen with the tile
+   * - R9
+     - The readout half nodes hang on long trees from the repeater nets and can settle
+       15 ps late at the slow corner.
+     - note
+     - Mixed stage types on single-group taps, or the half nodes on the slice taps.
+     - sign-off skew, ``make top-clock-classes``
+     - not tried
+   * - R10
+     - Scan chains are ordered by clock at the slow corner before routing; after the ECO
+       some links run against the clock at the fast corner.
+     - note
+     - Keep each group's flops together in a chain and order groups by both corners.
+     - hold buffers by class
+     - measured: 449 scan-shift hold buffers; not tried
+   * - R11
+     - The bank gates' 30 ps lead moves by a stage when the ECO changes an engine group.
+     - note
+     - Move the bank gates with their group, or say that the ECO leaves them.
+     - sign-off's macro hold and setup
+     - measured only through sign-off's slack, which passes; not tabulated by bank

@@ -86,8 +86,19 @@ trunk, about 400 ps at the slow corner.
 Hold is repaired on the routed layout only, in each mode at the fast and slow corners on
 the open extractor's parasitics, as sign-off times it, and then on flat timing with the
 tiles' routed netlists, each buffer on a pin whose setup keeps its margin (design plan,
-section Hold margins). A chip that re-extracts the block with another tool should leave the few ps
-that separate extractors on the block's boundary paths: on the layout of release 1.2 the
+section Hold margins), and a last round of the top's own timing follows. The minimum input
+delays count from the early arrival of the register nearest the mean clock arrival, which
+sign-off picks again on its own extraction at each corner: two registers at the same mean
+were 2.9 ps apart in early arrival on the layout of run top-20, so the block's input ports
+can read hold that much differently with another pick (runs/top_20_settled_eco.rst). The
+hand-off SDC files name the register that the flow picked at the slow corner on its own
+extraction (``g_tile[2].g_bank[3].u_bank.s1_word_q[5]`` for the core clock at release
+1.3). On sign-off's parasitics its clock arrives 4.4 ps after sign-off's pick at the slow
+corner and 7.8 ps after it at the fast one. Timed with these files, the input ports' setup
+and the output ports' hold therefore read up to that much tighter than at sign-off, and
+input hold and output setup that much looser (design review, row R2). A chip that re-extracts the
+block with another tool should also leave the few ps that separate extractors on the
+block's boundary paths: on the layout of release 1.2 the
 layout tool's own extraction read the top's clock trunk up to 9 ps earlier than the open
 extractor that sign-off uses (runs/flat_timing_04.rst).
 
@@ -218,8 +229,8 @@ The SDC files time the block from its netlist and SPEF, as sign-off does. They n
 pins (the control clock's gate and the mean-arrival register), so they serve a flat or
 hierarchical run on the netlist, not a run on the Liberty model.
 
-The models' figures below were produced by ``make handoff-figures`` on the release 1.2
-layouts (commit d66a816, runs/release_1_2.rst). The target runs ``make handoff-ports`` first and writes the
+The models' figures below were produced by ``make handoff-figures`` on the release 1.3
+layouts (commit ecd6294, runs/release_1_3.rst). The target runs ``make handoff-ports`` first and writes the
 figures of both levels at the three corners to ``build/handoff/figures.txt``, and the table
 is refreshed from that file at each release. Minimum period and insertion are the
 functional models' own, insertion from the tables of the rising clock edge at no slew on
@@ -243,13 +254,13 @@ top, no timed path from an input or to an output goes through any of the 32 bank
      - 281.4-391.9 / 220.4-306.7 / 187.7-263.0
    * - widest input hold
      - 136.9 / 102.5 / 84.4
-     - 320.6 / 246.9 / 212.0
+     - 322.3 / 247.4 / 212.8
    * - latest clock-to-output at 4 fF
      - 424.2 / 289.7 / 216.1
-     - 1685.7 / 1168.1 / 884.7
+     - 1654.4 / 1146.9 / 870.0
    * - latest clock-to-output at 4 fF, functional ports
      - 424.2 / 289.7 / 216.1
-     - 696.1 / 507.3 / 401.5
+     - 670.1 / 489.7 / 388.2
 
 The latest clock-to-output of the top is at ``scan_out``, and that of its functional ports
 at ``col_grant``.
@@ -262,8 +273,8 @@ Using the Liberty models
   ``-net_delay`` derates, as for any cell, and with no ``-cell_check`` derate. Timed so,
   the models of both modes agree with the routed layouts within 1.8 ps at every port, at
   the slow, typical and fast corners (``make handoff-ports``, recorded in Hand-off views
-  in both modes at three corners, and again at releases 1.1 and 1.2). At release 1.2 the
-  largest gap is 1.8 ps, at the tile's typical corner, and the top's ports agree within
+  in both modes at three corners, and again at releases 1.1, 1.2 and 1.3). At release 1.3
+  the largest gap is 1.8 ps, at the tile's typical corner, and the top's ports agree within
   1.5 ps.
 - Choose the model of the chip's mode. The two modes of ``lidar_top`` have the same pins
   and, at every corner, agree at every port arc but two. Only the ``shift`` models have
@@ -284,7 +295,8 @@ Using the Liberty models
   clock enable allows.
 - The functional model of the top keeps the late clock-to-output arcs of ``scan_out``,
   whose setup the functional mode does not time, because the model leaves out exceptions
-  with ``-to``. Its latest arc there is 1713.7 ps at the slow corner, longer than the core
+  with ``-to``. Its latest arc there was 1713.7 ps at the slow corner at release 1.2 (read
+  from the model, not by the figures script), longer than the core
   period, so the chip's functional constraints must take the setup of paths from
   ``scan_out`` off, as the block's own do.
 
@@ -314,7 +326,7 @@ Status
 ------
 
 Both levels are routed to GDS from the frozen RTL, and their views are written from those
-layouts (release 1.2). The tile is signed off. The top is not: its sign-off passes every
+layouts (release 1.3). The tile is signed off. The top is not: its sign-off passes every
 check but mutants, which the check cannot decide at this size (README, Release 1.0). Flat
 timing across the hierarchy passes in every mode and corner, and each level's models of both
 modes agree with its layout within 1.8 ps at every port and corner.

@@ -306,21 +306,24 @@ gate, is a group of its own), or a slice's registers without a gate.
   a late one loses such a stage or moves up its chain of clock nets, onto a trunk net only
   within 20 um of that net's pins, so that the trunk's stages keep their loads.
 - The estimate reads the trunk and the long trees 15 to 50 ps early, so the clock ECO
-  finishes the balance on the routed layout, in up to four rounds on extracted wires, and
-  its report says whether a round changed nothing (``settled in round N``) or not
-  (``not settled after 4 rounds``, as for release 1.2). There a slice whose median group
+  finishes the balance on the routed layout, in rounds on extracted wires until one changes
+  nothing, at most six, and its report says whether it settled (``settled in round 5`` for
+  release 1.3; release 1.2 stopped after four rounds, ``not settled after 4 rounds``).
+  If six rounds do not settle, the report says so and the stage goes on with the last
+  round's balance, which sign-off's skew then judges.
+  There a slice whose median group
   is late first drops stages of its common chain, and a group then only gains or loses
   stages of its own, since a move up the tree would change the arrivals of the groups that
   stay on it. The target is the tiles' mean. Setup is repaired again on the extracted wires
   afterwards.
 - On the routed layout a group's ``BUFx2`` stage measures 18 to 21 ps at the slow corner and
-  9 to 10 ps at the fast one, not the 17 and 9 ps that the choice assumes, so groups near
-  half a stage from the target take a stage and give it back in the next round. Run top-19
-  counted 20 and 10 ps and changed a group only for a gain of 3 ps or more: the balance
-  settled in round 5, but the spread of the registers at the fast corner, and sign-off's
-  skew with it, rose from 47.9 to 53.0 ps, and the run was not kept; with release 1.2's
-  offsets (trial top-19b) the skew stayed at 47.9 ps, but a column input's hold fell to
-  +0.8 ps in the flat hold rounds that follow (runs/top_19_balance_settled.rst).
+  9 to 10 ps at the fast one, against the 17 and 9 ps of the balance after the tree, so with
+  those figures groups near half a stage from the target took a stage and gave it back in
+  the next round (release 1.2). The ECO therefore counts 20 and 10 ps and changes a group
+  only for a gain of 3 ps or more, and the balance settles in round 5. Run top-19 did so
+  with offsets moved by the flat means and was not kept for its skew of 53.0 ps
+  (runs/top_19_balance_settled.rst); with release 1.2's offsets (run top-20, release 1.3)
+  sign-off's skew is 47.9 ps and the latency 376.7 ps (runs/top_20_settled_eco.rst).
 - The bank gates are hung after the first balance, 30 ps ahead of their registers at the
   fast corner, as before.
 
@@ -340,8 +343,9 @@ the top's registers 1.2 ps early at the slow corner and 4.0 ps early at the fast
 means) against the tiles', within the 5 ps target, and the flow's timing reads each class of
 the top's registers (slices, spine halves, control clock) within 1.1 ps of flat timing, so
 one offset serves every group (runs/flat_timing_04.rst). Offsets moved by the measured 1.2
-and 3.5 ps (run top-19) brought the means to 1.1 and 2.1 ps apart, with the skew above. The
-tree
+and 3.5 ps (run top-19) brought the means to 1.1 and 2.1 ps apart, with the skew above, so
+the offsets stay. With the settled ECO of release 1.3 the means are 2.3 ps apart at the slow
+corner and 4.7 ps at the fast one (flat timing, open extractor). The tree
 cells, gates and stages below the trunk are super-low Vt, so that they slow from the fast
 corner to the slow one about as much as the tile's own tree. With low-Vt stages and tree
 cells the top's registers, balanced at the slow corner, came 16 ps early at the fast one.
@@ -841,22 +845,34 @@ their case analysis.
   their misses with the eligible pins of each path, and that session chooses. Padding at
   the register's own pin, as run top-12 did, took 52 ps of setup from the readout data
   registers, whose long setup path and short hold path both start at ``ro_ready``.
-- Two last rounds do the same on flat timing: the top with each tile's routed netlist and
-  the parasitics of its views, as the flat timing check reads it, padded on the top's side
-  only, towards 4 ps at the fast corner and 2 ps at the slow one. The tile's views hold
-  its insertion as measured alone; in place the tiles' registers sit 10 to 11 ps earlier
-  against the top's at the slow corner, which the top's own timing cannot see.
+- Two more rounds do the same on flat timing: the top with each tile's routed netlist and
+  the parasitics of its views, as the flat timing check reads it (the top's wires from the
+  open extractor), padded on the top's side only, towards 4 ps at the fast corner and 2 ps
+  at the slow one. The tile's views hold its insertion as measured alone; in place the
+  tiles' registers sit 10 to 11 ps earlier against the top's at the slow corner, which the
+  top's own timing cannot see.
+- A last round of the top's own timing follows the flat rounds. The port budgets count from
+  the register nearest the mean clock arrival (midway between its early and late arrival),
+  and the minimum input delays from that register's early arrival. In run top-20 the first
+  flat round's routes moved the pick from one register to another at the same mean whose
+  early arrival is 2.9 ps sooner, and 583 paths from input ports, which the six rounds had
+  left at 3.09 ps or more, fell to as little as 0.73 ps; the last round padded them again
+  (runs/top_20_settled_eco.rst). The pick at sign-off, made again on its own extraction, can
+  move the same way, which the 3 ps margin covers.
 - The stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 
-At release 1.2 the top has 1,638 hold buffers (364 at release 1.1): 1,043 on the tile column
-inputs, 422 on scan shift paths and 173 others. The column inputs count from the mean
+At release 1.3 the top has 1,725 hold buffers: 1,111 on the tile column inputs, 449 on scan
+shift paths and 165 others, 588 of them from the last round. At release 1.2 it had 1,638
+(364 at release 1.1): 1,043 on the tile column inputs, 422 on scan shift paths and 173
+others. The column inputs count from the mean
 arrival at the top's registers, which the balance at both corners puts about 5 ps earlier
 against the tiles' registers at the slow corner than release 1.1 did, and their paths into
 the tiles lost that much hold. The hold buffers draw little: 0.07 mW at full load for the 1,693 of trial
 top-17d, summed by instance.
 
 The 3 ps margin stays from release 1.0, where it covered the largest gap measured between
-the flow's timing and the sign-off's parasitics. ``make signoff`` fails if a layout widens
+the flow's timing and the sign-off's parasitics; since run top-20 it is known to cover the
+pick of the port budgets' reference register too (2.9 ps there). ``make signoff`` fails if a layout widens
 the gap between the ECO's parasitics and the sign-off's past the margin (``make
 top-hold-gap``).
 
