@@ -153,14 +153,18 @@ export SETUP_ECO_MARGIN_PS = 20
 # Hold is repaired only after routing: the placement estimate misplaces the clock arrivals by
 # up to 30 ps, and repair on it padded thousands of paths that the routed layout meets. Each
 # mode is timed alone at each corner on extracted wires with via resistance, and every
-# endpoint whose hold slack is under the margin (3 ps at the fast corner, FLAT_PAD_SS_MARGIN_PS
+# endpoint whose hold slack is under the margin (5 ps at the fast corner, FLAT_PAD_SS_MARGIN_PS
 # at the slow one) gets one BUFx2 for each 8 ps it is short at the fast corner (16 ps at the
 # slow one), up to four a round, at the pin of its path nearest the endpoint whose setup
 # slack keeps FLAT_PAD_SETUP_PS (flow/top/eco_flat.tcl): padding at the register's own pin
 # took 52 ps of setup from the ro_ready paths of the readout registers (run top-12). The
-# margin covers the largest gap measured between this timing and the sign-off's on the same
-# layout (design plan, section Hold margins).
-export ECO_HOLD_MARGIN_PS = 3
+# margin is the sign-off's +2 ps at the fast corner plus 3 ps: the port budgets count from the
+# early arrival of the register nearest the mean arrival, which sign-off picks again on its
+# own extraction, and two such registers were 2.9 ps apart in run top-20; the 3 ps also cover
+# the largest gap measured between this timing and the sign-off's on the same layout, which
+# make top-hold-gap holds to HOLD_GAP_LIMIT_PS (design plan, section Hold margins).
+export ECO_HOLD_MARGIN_PS = 5
+export HOLD_GAP_LIMIT_PS = 3
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_PS = 8
 export ECO_HOLD_MAX_CHAIN = 4
