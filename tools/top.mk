@@ -311,7 +311,7 @@ top-eco-run:
 # The hold slack of the worst fast-corner endpoints under the sign-off's parasitics against the
 # extraction that the ECO times with (the open extractor on the final layout's DEF), in the same
 # session setup; it fails where the flow reads a path better than sign-off by more than the
-# ECO's margin. Run after a sign-off run.
+# ECO's margin over the sign-off's hold target (HOLD_GAP_LIMIT_PS). Run after a sign-off run.
 TOP_HOLD_GAP = $(TOP_BUILD)/reports/hold_gap
 TOP_SIGNOFF_SPEF ?= $(BUILD_ROOT)/signoff/lidar_top/parasitics/FF.spef
 TOP_HOLD_GAP_COUNT ?= 50
@@ -325,7 +325,7 @@ top-hold-gap:
 	  $(call top_session,flow/top/eco_hold.tcl,select $(TOP_BUILD)/final.odb $(mode) fast 40 $(TOP_HOLD_GAP)/$(mode)_flow.txt \
 	  $(TOP_HOLD_GAP)/flow.spef) &&) true
 	$(foreach mode,func shift,python3 $(PROJECT_ROOT)/scripts/hold_gap.py $(TOP_HOLD_GAP)/$(mode)_signoff.txt \
-	  $(TOP_HOLD_GAP)/$(mode)_flow.txt $(TOP_HOLD_GAP_COUNT) $$(sed -n 's/^export ECO_HOLD_MARGIN_PS = //p' $(TOP_CONFIG)) \
+	  $(TOP_HOLD_GAP)/$(mode)_flow.txt $(TOP_HOLD_GAP_COUNT) $$(sed -n 's/^export HOLD_GAP_LIMIT_PS = //p' $(TOP_CONFIG)) \
 	  > $(TOP_HOLD_GAP)/$(mode).txt || { tail -3 $(TOP_HOLD_GAP)/$(mode).txt; exit 1; }; tail -1 $(TOP_HOLD_GAP)/$(mode).txt;)
 
 # CLOCK CLASSES
