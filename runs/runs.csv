@@ -51,6 +51,8 @@ top-17d,lidar_top,d66a816,routed,,,,,,,,832.90x105.84,as top-17 with the clock E
 release-1.2,lidar_tile,d66a816,signoff,17.4,0.0,7.2,0,0,2867.9,20044,95.04x47.52,make signoff from a clean clone: SIGNOFF PASS with --record; SIGNOFF PASS with --release; layout as at release 1.0
 release-1.2,lidar_top,d66a816,signoff,30.3,0.0,3.0,0,0,4133.0,31853,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); --release: SIGNOFF FAIL on mutants alone; all own checks pass; flat means 3.9 and 0.5 ps apart; 1638 hold buffers; latency 384.0 ps and power 12.15 mW open; 105 minutes
 top-19,lidar_top,966737e,signoff,28.1,0.0,2.9,0,0,4134.1,31884,832.90x105.84,clock ECO stage measured on the routed layout (20/10 ps) with a 3 ps gain margin and rounds until settled (settled in round 5); offsets -29.3/-6.7 ps from flat timing on the open extractor; flat means 1.1 (SS) and 2.1 ps (FF) apart; flat hold +3.9 ps; 1665 hold buffers; latency 380.4 ps; skew 53.0 ps against 50; top power 12.18 mW (whole 88.66); clean-clone sign-off SIGNOFF OPEN on mutants; not kept
-top-19b,lidar_top,966737e,clocks+slack,30.3,0.0,0.8,,,,31373,832.90x105.84,as top-19 with the offsets of release 1.2 (-30.5/-10.2 ps); settled in round 5; 1142 hold buffers; skew 47.9 ps and latency 376.7 ps; hold +0.8 ps at FF on a column input after the flat hold rounds (target +2); judged by signoff --only clocks,slack; not kept
-top-20,lidar_top,ecd6294,clocks+slack,30.3,0.0,2.8,,,,31916,832.90x105.84,settled clock ECO of top-19 with release 1.2's offsets and a last hold round of the top's own timing after the flat rounds; settled in round 5; the first flat round moved the port budgets' reference register (early arrival 2.9 ps sooner) and the last round padded 583 port paths; 1725 hold buffers; skew 47.9 ps; latency 376.7 ps; flat hold +4.1 ps; flat means 2.3 and 4.7 ps apart; judged by signoff --only clocks,slack and make flat-timing; kept as release 1.3
+top-19b,lidar_top,966737e,clocks+slack,30.3,0.0,0.8,,,,31373,832.90x105.84,"as top-19 with the offsets of release 1.2 (-30.5/-10.2 ps); settled in round 5; 1142 hold buffers; skew 47.9 ps and latency 376.7 ps; hold +0.8 ps at FF on a column input after the flat hold rounds (target +2); judged by signoff --only clocks,slack; not kept"
+top-20,lidar_top,ecd6294,clocks+slack,30.3,0.0,2.8,,,,31916,832.90x105.84,"settled clock ECO of top-19 with release 1.2's offsets and a last hold round of the top's own timing after the flat rounds; settled in round 5; the first flat round moved the port budgets' reference register (early arrival 2.9 ps sooner) and the last round padded 583 port paths; 1725 hold buffers; skew 47.9 ps; latency 376.7 ps; flat hold +4.1 ps; flat means 2.3 and 4.7 ps apart; judged by signoff --only clocks,slack and make flat-timing; kept as release 1.3"
 release-1.3,lidar_top,ecd6294,signoff,30.3,0.0,2.8,0,0,4137.3,31916,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); all own checks pass; 1725 hold buffers; latency 376.7 ps and power 12.13 mW (whole 88.61) open; 85 minutes
+top-21,lidar_top,442dc9d,clocks+slack,30.3,0.0,5.0,,,,,832.90x105.84,"the settled ECO of release 1.3 with the hold ECO's fast-corner margin at 5 ps (3 ps before); settled in round 5; flat rounds and last round padded nothing; 2273 hold buffers (1559 tile column inputs / 532 scan / 0 / 182); skew 47.9 ps; latency 376.7 ps; flat hold +5.0 ps; flat means 2.3 and 4.7 ps apart; judged by signoff --only clocks,slack and make flat-timing; kept as release 1.4"
+release-1.4,lidar_top,585f7a9,signoff,30.3,0.0,5.0,0,0,4177.2,32464,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); all own checks pass; 2273 hold buffers; latency 376.7 ps and power 12.16 mW (whole 88.63) open; 80 minutes
