@@ -578,8 +578,9 @@ stands here since it bears on the same ECO.
        the same mean differ in early arrival.
      - should check
      - A last hold round of the top's own timing follows the flat rounds, so that the ECO
-       ends with every endpoint at its 3 ps margin under the pick of its final timing; the
-       margin also covers a different pick at sign-off.
+       ends with every endpoint at its margin under the pick of its final timing. From
+       release 1.4 that margin is 5 ps at the fast corner, so a different pick at
+       sign-off still leaves the +2 ps target (row R1).
      - the ECO's report (``select.txt``); sign-off's hold at the fast corner
      - measured: the pick moved after the first flat round, from a register with an early
        arrival of 227.4 ps to one at 224.5 ps (both 245.3 ps midway), and 583 paths from
@@ -594,7 +595,8 @@ change only for a gain of 3 ps, rounds until one changes nothing) and adds a las
 round after the flat rounds. A reviewer who had no part in it read only the requirements
 and the plan and worked the cases by hand (rows R1 to R11). Each row was then set against
 the layout of run top-20, which is release 1.3 (runs/top_20_settled_eco.rst,
-runs/release_1_3.rst). No flow change followed the review before the release.
+runs/release_1_3.rst). Release 1.4 then raised the hold ECO's margin for row R1 (run
+top-21); the other rows did not change the flow.
 
 .. list-table:: Review findings, settled clock ECO (release 1.3)
    :header-rows: 1
@@ -613,8 +615,11 @@ runs/release_1_3.rst). No flow change followed the review before the release.
      - must fix
      - Stable reference first (R2), then an ECO target of the sign-off limit plus the
        measured gap plus an allowance, and ``make top-hold-gap`` held to the same.
-     - sign-off hold at the fast corner
-     - open: sign-off read +2.8 ps with its own pick; not changed at this release
+     - sign-off hold at the fast corner, ``make top-hold-gap``
+     - fixed at release 1.4 (run top-21): the ECO pads to 5 ps at the fast corner, and
+       ``make top-hold-gap`` keeps its own 3 ps limit; sign-off hold +5.0 ps in both modes
+       (+2.8 ps at release 1.3), flat hold +5.0 ps, for 548 more hold buffers; the clean-clone
+       release run gave the same (runs/release_1_4.rst)
    * - R2
      - The reference is picked by its mean arrival and used by its early arrival, so a
        swap moves every port path at once; used at another corner than the one it was

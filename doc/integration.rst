@@ -92,9 +92,10 @@ sign-off picks again on its own extraction at each corner: two registers at the 
 were 2.9 ps apart in early arrival on the layout of run top-20, so the block's input ports
 can read hold that much differently with another pick (runs/top_20_settled_eco.rst). The
 hand-off SDC files name the register that the flow picked at the slow corner on its own
-extraction (``g_tile[2].g_bank[3].u_bank.s1_word_q[5]`` for the core clock at release
-1.3). On sign-off's parasitics its clock arrives 4.4 ps after sign-off's pick at the slow
-corner and 7.8 ps after it at the fast one. Timed with these files, the input ports' setup
+extraction (``g_tile[2].g_bank[3].u_bank.s1_word_q[5]`` for the core clock at releases
+1.3 and 1.4). On sign-off's parasitics its clock arrives 4.4 ps after sign-off's pick at the slow
+corner and 7.8 ps after it at the fast one (measured on the layout of release 1.3, whose
+clock tree release 1.4 keeps). Timed with these files, the input ports' setup
 and the output ports' hold therefore read up to that much tighter than at sign-off, and
 input hold and output setup that much looser (design review, row R2). A chip that re-extracts the
 block with another tool should also leave the few ps that separate extractors on the
@@ -229,8 +230,8 @@ The SDC files time the block from its netlist and SPEF, as sign-off does. They n
 pins (the control clock's gate and the mean-arrival register), so they serve a flat or
 hierarchical run on the netlist, not a run on the Liberty model.
 
-The models' figures below were produced by ``make handoff-figures`` on the release 1.3
-layouts (commit ecd6294, runs/release_1_3.rst). The target runs ``make handoff-ports`` first and writes the
+The models' figures below were produced by ``make handoff-figures`` on the release 1.4
+layouts (commit 585f7a9, runs/release_1_4.rst). The target runs ``make handoff-ports`` first and writes the
 figures of both levels at the three corners to ``build/handoff/figures.txt``, and the table
 is refreshed from that file at each release. Minimum period and insertion are the
 functional models' own, insertion from the tables of the rising clock edge at no slew on
@@ -254,13 +255,13 @@ top, no timed path from an input or to an output goes through any of the 32 bank
      - 281.4-391.9 / 220.4-306.7 / 187.7-263.0
    * - widest input hold
      - 136.9 / 102.5 / 84.4
-     - 322.3 / 247.4 / 212.8
+     - 314.8 / 242.8 / 209.7
    * - latest clock-to-output at 4 fF
      - 424.2 / 289.7 / 216.1
      - 1654.4 / 1146.9 / 870.0
    * - latest clock-to-output at 4 fF, functional ports
      - 424.2 / 289.7 / 216.1
-     - 670.1 / 489.7 / 388.2
+     - 670.2 / 489.8 / 388.2
 
 The latest clock-to-output of the top is at ``scan_out``, and that of its functional ports
 at ``col_grant``.
@@ -273,7 +274,7 @@ Using the Liberty models
   ``-net_delay`` derates, as for any cell, and with no ``-cell_check`` derate. Timed so,
   the models of both modes agree with the routed layouts within 1.8 ps at every port, at
   the slow, typical and fast corners (``make handoff-ports``, recorded in Hand-off views
-  in both modes at three corners, and again at releases 1.1, 1.2 and 1.3). At release 1.3
+  in both modes at three corners, and again at releases 1.1 to 1.4). At release 1.4
   the largest gap is 1.8 ps, at the tile's typical corner, and the top's ports agree within
   1.5 ps.
 - Choose the model of the chip's mode. The two modes of ``lidar_top`` have the same pins
@@ -326,7 +327,7 @@ Status
 ------
 
 Both levels are routed to GDS from the frozen RTL, and their views are written from those
-layouts (release 1.3). The tile is signed off. The top is not: its sign-off passes every
+layouts (release 1.4). The tile is signed off. The top is not: its sign-off passes every
 check but mutants, which the check cannot decide at this size (README, Release 1.0). Flat
 timing across the hierarchy passes in every mode and corner, and each level's models of both
 modes agree with its layout within 1.8 ps at every port and corner.

@@ -836,7 +836,7 @@ their case analysis.
   parasitics that the open extractor writes from a DEF of the layout with the platform's
   via resistances, as sign-off's are made. The layout tool's own extraction read paths
   across trunk branches up to 11 ps better than sign-off (run top-12). Every endpoint
-  under 3 ps at the fast corner, or under 2 ps at the slow one, gets one ``BUFx2`` for
+  under 5 ps at the fast corner, or under 2 ps at the slow one, gets one ``BUFx2`` for
   each 8 ps (fast) or 16 ps (slow) that it is short, up to four a round, for up to six
   rounds.
 - A buffer goes on the pin of the miss's path nearest its endpoint whose setup slack at
@@ -858,11 +858,13 @@ their case analysis.
   early arrival is 2.9 ps sooner, and 583 paths from input ports, which the six rounds had
   left at 3.09 ps or more, fell to as little as 0.73 ps; the last round padded them again
   (runs/top_20_settled_eco.rst). The pick at sign-off, made again on its own extraction, can
-  move the same way, which the 3 ps margin covers.
+  move the same way, which the margin below covers. With that margin (run top-21) the flat
+  rounds and the last round find nothing to pad.
 - The stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 
-At release 1.3 the top has 1,725 hold buffers: 1,111 on the tile column inputs, 449 on scan
-shift paths and 165 others, 588 of them from the last round. At release 1.2 it had 1,638
+At release 1.4 the top has 2,273 hold buffers: 1,559 on the tile column inputs, 532 on scan
+shift paths and 182 others. Release 1.3, with a margin of 3 ps, had 1,725 (1,111, 449 and
+165), 588 of them from the last round. At release 1.2 it had 1,638
 (364 at release 1.1): 1,043 on the tile column inputs, 422 on scan shift paths and 173
 others. The column inputs count from the mean
 arrival at the top's registers, which the balance at both corners puts about 5 ps earlier
@@ -870,11 +872,15 @@ against the tiles' registers at the slow corner than release 1.1 did, and their 
 the tiles lost that much hold. The hold buffers draw little: 0.07 mW at full load for the 1,693 of trial
 top-17d, summed by instance.
 
-The 3 ps margin stays from release 1.0, where it covered the largest gap measured between
-the flow's timing and the sign-off's parasitics; since run top-20 it is known to cover the
-pick of the port budgets' reference register too (2.9 ps there). ``make signoff`` fails if a layout widens
-the gap between the ECO's parasitics and the sign-off's past the margin (``make
-top-hold-gap``).
+The margin at the fast corner is 5 ps: sign-off's +2 ps and 3 ps above it. Up to release
+1.3 it was 3 ps in all, from release 1.0, where it covered the largest gap measured between
+the flow's timing and the sign-off's parasitics, which left 1 ps above the sign-off target.
+Run top-20 showed that the pick of the port budgets' reference register can move every port
+path by 2.9 ps (design review, rows B12, R1 and R2), so the 3 ps above the target now cover
+either the pick or the gap. ``make signoff`` fails if a layout widens the gap between the
+ECO's parasitics and the sign-off's past 3 ps (``make top-hold-gap``). The cost is 548 hold
+buffers, 39.9 um2 of cell area and 0.03 mW at full load against release 1.3 (run top-21,
+release 1.4).
 
 Hold at the tile column inputs is padded at the top, where needed, since the tile's own
 repair pads only 32 of its input paths and its views carry no clock uncertainty. Each path
