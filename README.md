@@ -42,7 +42,7 @@ The machine needs the installed `signoff` command, which is the sign-off of this
 
     bash .ci/run
 
-This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trial on a clean clone (commit 585f7a9) passed all 15 steps in 34 minutes, beside a `make signoff` run.
+This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trials on a clean clone passed all 15 steps: commit 585f7a9 in 34 minutes, beside a `make signoff` run, and commit 181c227, the release 1.4 records, in 36 minutes.
 
     make signoff SIGNOFF_FLAGS=--record
 
