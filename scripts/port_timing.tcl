@@ -1,4 +1,5 @@
-# SESSION_ARGS: layout DATABASE CORNER MODE TABLE, or model LIBERTY WRAPPER CORNER MODE TABLE
+# SESSION_ARGS: layout DATABASE SPEF CORNER MODE TABLE, or model LIBERTY WRAPPER CORNER MODE TABLE
+# The layout is timed on the hand-off's parasitics, on which its models were written.
 proc need_file {path} {
   if {![file readable $path]} {
     error "missing input $path"
@@ -8,7 +9,7 @@ proc need_file {path} {
 
 set words $::env(SESSION_ARGS)
 switch [lindex $words 0] {
-  layout { set count 5 }
+  layout { set count 6 }
   model { set count 6 }
   default { error "unknown view in SESSION_ARGS '$words'" }
 }
@@ -41,12 +42,7 @@ foreach lib [dict get $libraries $corner] {
 
 if {$view eq "layout"} {
   read_db [need_file [lindex $words 1]]
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $table.spef
-  read_spef $table.spef
-  file delete $table.spef
+  read_spef [need_file [lindex $words 2]]
 } else {
   read_liberty [need_file [lindex $words 1]]
   read_verilog [need_file [lindex $words 2]]

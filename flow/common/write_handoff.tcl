@@ -3,41 +3,15 @@
 # reads them, or the netlists.
 # SESSION_ARGS: DATABASE FOLDER spef CORNER, DATABASE FOLDER lib CORNER MODE,
 # DATABASE FOLDER sdc MODE, or DATABASE FOLDER netlist
+# The hand-off's models (lib) read the wires from FOLDER/NAME_CORNER.spef, which the open
+# extractor writes from the layout's DEF beforehand, as sign-off extracts them; the hand-off's
+# constraints come from flow/common/handoff_sdc.tcl. The spef and sdc kinds write the flow's
+# own views of a level, on the layout tool's extraction.
 source [file dirname [info script]]/load.tcl
+source [file join [file dirname [info script]] handoff_common.tcl]
 lassign [session_args 3] odb folder kind which mode
 set name $::env(DESIGN_NAME)
 file mkdir $folder
-
-# A mode is its own file in the level's constraints folder, followed by its case analysis
-# where that stands apart (the top's func_case.sdc), as the sign-off configuration reads them.
-proc mode_constraints {mode} {
-  set here [file dirname $::env(TILE_SDC_FILE)]
-  if {![file exists $here/$mode.sdc]} {
-    error "no constraints for mode '$mode' in $here"
-  }
-  set files [list $here/$mode.sdc]
-  if {[file exists $here/${mode}_case.sdc]} {
-    lappend files $here/${mode}_case.sdc
-  }
-  return $files
-}
-
-# One corner's cell libraries and macro views. The typical corner is none of the flow's
-# corners, so its cell libraries come from the platform and its macro views from
-# TYPICAL_MACRO_LIBS.
-proc read_corner {corner} {
-  set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
-  dict set libraries typical $::env(TC_NLDM_LIB_FILES)
-  if {[info exists ::env(TYPICAL_MACRO_LIBS)]} {
-    dict lappend libraries typical {*}$::env(TYPICAL_MACRO_LIBS)
-  }
-  if {![dict exists $libraries $corner]} {
-    error "unknown corner '$corner'"
-  }
-  foreach lib [dict get $libraries $corner] {
-    read_liberty $lib
-  }
-}
 
 # Extracted wires reach the timer through a SPEF file; they come before the constraints, so
 # that the register standing for the mean clock arrival is picked on the real wires.
@@ -65,10 +39,12 @@ switch $kind {
     # clock-to-output.
     read_corner $which
     read_db $odb
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set spef $folder/${name}_${mode}_$which.spef.tmp
-    read_extracted $spef
-    file delete $spef
+    set spef $folder/${name}_$which.spef
+    if {![file readable $spef]} {
+      error "missing hand-off parasitics $spef"
+    }
+    read_spef $spef
+    set ::clock_tree_built 1
 
     # The model is written without port drivers, because write_timing_model counts the clock
     # port's driving cell into every arc. The mode's files are read with set_driving_cell

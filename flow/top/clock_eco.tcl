@@ -4,7 +4,7 @@
 # changed are routed again.
 # SESSION_ARGS: INPUT OUTPUT ROUND REPORT [SPEF]
 source [file join [file dirname [info script]] .. common load.tcl]
-source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] .. common extract.tcl]
 source [file join [file dirname [info script]] clock_groups.tcl]
 lassign [session_args 4] input output round report spef
 set ::env(CLOCK_BALANCE_CORNER) $::env(CLOCK_ECO_CORNER)

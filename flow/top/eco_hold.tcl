@@ -10,7 +10,7 @@ source [file dirname [info script]]/../common/load.tcl
 set words [session_args 3]
 set step [lindex $words 0]
 
-source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] .. common extract.tcl]
 
 # PAD
 # One mode at one corner, timed as "select" times it, handed to pad_mode of eco_flat.tcl, which

@@ -3,7 +3,7 @@
 # routed again, aiming SETUP_ECO_MARGIN_PS beyond zero to leave room for the hold ECO.
 # SESSION_ARGS: INPUT OUTPUT
 source [file join [file dirname [info script]] .. common load.tcl]
-source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] .. common extract.tcl]
 lassign [session_args 2] input output
 
 set ::env(CORNERS) slow

@@ -1,0 +1,5 @@
+current_design lidar_tile
+create_clock -name clk_core -period 0.714000 [get_ports {clk}]
+set_input_delay 0.000000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_a.q_reg/CLK}] [get_ports {acq}]
+set_input_delay 0.428400 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_a.q_reg/CLK}] [get_ports {acq}]
+set_output_delay 0.000000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_a.q_reg/CLK}] [get_ports {busy}]
