@@ -212,7 +212,7 @@ top_eco_select = $(call top_session,flow/top/eco_hold.tcl,select $(1) $(2) $(3) 
 TOP_ECO_SPEF = $(TOP_ECO)/layout.spef
 top_open_extract = $(call top_session,flow/common/save_def.tcl,$(TOP_RESULTS)/5_5_eco.odb $(TOP_ECO)/layout) && \
   cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
-  RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_ECO)/layout.def $(TOP_ECO_SPEF)' \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract_def.tcl SESSION_ARGS='$(TOP_ECO)/layout.def $(TOP_ECO_SPEF)' \
   RUN_LOG_NAME_STEM=extract_def run)
 TOP_CLOCK_ECO_ROUNDS := 1 2 3 4 5 6
 TOP_ECO_ROUNDS := 1 2 3 4 5 6
@@ -267,8 +267,8 @@ top_flat_round = mkdir -p $(TOP_FLAT_ECO) && \
   $(TOP_ECO)/drc_flat_$(1).rpt $(TOP_FLAT_ECO)/func_SS_$(1).txt)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/top/config.mk flow/top/eco_hold.tcl flow/top/count_hold.tcl \
   flow/top/eco_flat.tcl scripts/flat_timing.tcl \
-  flow/top/clock_eco.tcl flow/top/clock_groups.tcl flow/top/extract.tcl flow/top/setup_eco.tcl \
-  flow/top/extract_def.tcl flow/common/save_def.tcl flow/top/report_clock.tcl flow/top/report_routed.tcl
+  flow/top/clock_eco.tcl flow/top/clock_groups.tcl flow/common/extract.tcl flow/top/setup_eco.tcl \
+  flow/common/extract_def.tcl flow/common/save_def.tcl flow/top/report_clock.tcl flow/top/report_routed.tcl
 top-eco: top-route
 	@if $(STAMP) check $(TOP_STAMPS)/eco '$(TOP_DONT_USE)' $(TOP_ECO_INPUTS); then \
 	  echo "top-eco: up to date"; \
@@ -318,7 +318,7 @@ TOP_HOLD_GAP_COUNT ?= 50
 top-hold-gap:
 	rm -rf $(TOP_HOLD_GAP) && mkdir -p $(TOP_HOLD_GAP)
 	cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_BUILD)/final.def $(TOP_HOLD_GAP)/flow.spef' \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract_def.tcl SESSION_ARGS='$(TOP_BUILD)/final.def $(TOP_HOLD_GAP)/flow.spef' \
 	  RUN_LOG_NAME_STEM=extract_def run)
 	$(foreach mode,func shift,$(call top_session,flow/top/eco_hold.tcl,select $(TOP_BUILD)/final.odb $(mode) fast 40 \
 	  $(TOP_HOLD_GAP)/$(mode)_signoff.txt $(TOP_SIGNOFF_SPEF)) && \
@@ -335,7 +335,7 @@ TOP_CLASSES = $(TOP_BUILD)/reports/classes
 top-clock-classes: top-gds
 	rm -rf $(TOP_CLASSES) && mkdir -p $(TOP_CLASSES)
 	cd $(PROJECT_ROOT) && $(call orfs,$(TOP_CONFIG),$(TOP_WORK),OPENROAD_EXE=$(shell command -v $(VIEW_EXE)) \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/extract_def.tcl SESSION_ARGS='$(TOP_BUILD)/final.def $(TOP_CLASSES)/layout.spef' \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/extract_def.tcl SESSION_ARGS='$(TOP_BUILD)/final.def $(TOP_CLASSES)/layout.spef' \
 	  RUN_LOG_NAME_STEM=extract_def run)
 	$(foreach case,func_slow func_fast shift_fast,$(call top_session,flow/top/report_clock_classes.tcl,$(TOP_BUILD)/final.odb \
 	  $(subst _, ,$(case)) $(TOP_CLASSES)/layout.spef $(TOP_CLASSES)/$(case).txt) &&) true
