@@ -40,8 +40,10 @@ ci-top-function:
 ci-column-sizes: column-sizes column-sizes-fails
 
 # BENCH CASES: broken copies of the RTL that the gating assertions and the tile bench must catch,
-# and the broken model that the hand-off figures must refuse
-ci-bench-cases: gating-assertions-fail tile-bench-fails handoff-figures-fails
+# the broken model that the hand-off figures must refuse, the clock gate that the library copy
+# must refuse and the hand-off constraints that the reference check must fail
+ci-bench-cases: gating-assertions-fail tile-bench-fails handoff-figures-fails handoff-liberty-fails \
+  handoff-references-fails
 
 # SUPPORTED SIZES
 # COLS_PER_TILE is a package constant, which no parameter override reaches, so each size is
@@ -117,7 +119,7 @@ check-stage-fails:
 # the sign-off command does not make. Each step runs; the target fails if any failed.
 SIGNOFF_STEPS := tile-signoff top-signoff top-hold-gap tile-scan-shift top-scan-shift tile-shares top-shares \
   xcheck power-reports flat-timing tile-equivalence top-equivalence handoff-figures handoff-ports-fails \
-  handoff-figures-fails handoff-gds-fails
+  handoff-figures-fails handoff-gds-fails handoff-references handoff-references-fails handoff-liberty-fails
 
 .PHONY: signoff
 signoff:
