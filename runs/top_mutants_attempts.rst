@@ -108,6 +108,16 @@ drew the same mutants and gave the same verdicts, the same five survivors (9, 13
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
             note: survivors were not tried for differences that no output uses: the design is too large
 
+A fifth retry with version 1.6d, on the sources of commit 6d60feb (release 1.4 with its
+records; ``--only mutants -j 4`` into a scratch folder, 794 s), after the sign-off command's
+notes asked that every ``tool:`` row be tried again, drew the same mutants and gave the same
+verdicts, the same five survivors (9, 13, 16, 17 and 26 of the full draw; 91, 92, 93, 94 and
+97 of the control draw, which passes) and the same note::
+
+    OPEN  mutants      1 of 2 items passed, 794 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
 Standing
 --------
 
