@@ -81,9 +81,10 @@ Two causes, both removed:
      * - open timer, the kit's sequential libraries
        - 12,698
      * - open timer, copies without that one condition (``scripts/icg_liberty.py``)
-       - 2
+       - 2: the data inputs of the two reset synchronizers' first stages
      * - layout tool, the kit's sequential libraries
-       - 6
+       - 6: the same two, and the four unread address inputs ``axil_araddr[1:0]`` and
+         ``axil_awaddr[1:0]``
 
   The copies are made at run time into ``build/handoff/liberty`` and read only by the SDC
   sessions. ``make handoff-liberty-fails`` shows the copy refusing a clock gate whose falling
