@@ -627,12 +627,15 @@ top-21); the other rows did not change the flow.
      - must fix
      - Count the budgets from a quantity that moves smoothly (such as the mean early
        arrival), or name the register at freeze for the flow, flat timing and sign-off.
-     - sign-off's reference lines per corner (``sta.tsv``)
-     - open, measured: sign-off picks at each corner, and its slow corner's pick
-       (``u_readout_control.count_q[2]``) sits 4.5 ps before its fast corner's pick. The
-       hand-off SDC files name the flow's slow-corner pick, which on sign-off's parasitics
-       is 4.4 ps (slow) and 7.8 ps (fast) later than sign-off's picks (integration notes,
-       section Clocks)
+     - sign-off's reference lines per corner (``sta.tsv``); ``make handoff-references``
+     - fixed for the hand-off at release 1.5: each mode and corner has its own SDC file,
+       written by the open timer on the open extractor's SPEF (equal to sign-off's
+       parasitics), and every port delay of each file counts from sign-off's register with
+       sign-off's value, at both levels in both modes at the three corners
+       (runs/handoff_views_03.rst; up to release 1.4 the files named the flow's slow-corner
+       pick, 4.4 ps (slow) and 7.8 ps (fast) after sign-off's). Sign-off itself still picks
+       by mean arrival and counts from early arrival, so a pick can still jump by a few ps
+       between layouts; the ECO's 5 ps margin (R1) covers that
    * - R3
      - Nothing checks flat timing after the last round, and the flat rounds leave 1 ps
        above the flat target.

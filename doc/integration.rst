@@ -90,18 +90,28 @@ section Hold margins), and a last round of the top's own timing follows. The min
 delays count from the early arrival of the register nearest the mean clock arrival, which
 sign-off picks again on its own extraction at each corner: two registers at the same mean
 were 2.9 ps apart in early arrival on the layout of run top-20, so the block's input ports
-can read hold that much differently with another pick (runs/top_20_settled_eco.rst). The
-hand-off SDC files name the register that the flow picked at the slow corner on its own
-extraction (``g_tile[2].g_bank[3].u_bank.s1_word_q[5]`` for the core clock at releases
-1.3 and 1.4). On sign-off's parasitics its clock arrives 4.4 ps after sign-off's pick at the slow
-corner and 7.8 ps after it at the fast one (measured on the layout of release 1.3, whose
-clock tree release 1.4 keeps). Timed with these files, the input ports' setup
-and the output ports' hold therefore read up to that much tighter than at sign-off, and
-input hold and output setup that much looser (design review, row R2). A chip that re-extracts the
-block with another tool should also leave the few ps that separate extractors on the
-block's boundary paths: on the layout of release 1.2 the
-layout tool's own extraction read the top's clock trunk up to 9 ps earlier than the open
-extractor that sign-off uses (runs/flat_timing_04.rst).
+can read hold that much differently with another pick (runs/top_20_settled_eco.rst).
+
+The hand-off therefore has one SDC file for each mode and corner, written by the open timer on
+the hand-off's SPEF, which is the open extractor's and holds the same wires as sign-off's
+parasitics. Each file names the register that sign-off picks in that mode at that corner, and
+``make handoff-references`` compares every port delay of each file with the constraints that
+sign-off read there (register and value; runs/handoff_views_03.rst). Up to release 1.4 the
+hand-off had one file a mode, picked by the layout tool at the slow corner on its own
+extraction, whose core-clock register came 4.4 ps after sign-off's pick at the slow corner and
+7.8 ps after it at the fast one (design review, row R2). A chip that re-extracts the block with
+another tool should leave the few ps that separate extractors on the block's boundary paths:
+on the layout of release 1.2 the layout tool's own extraction read the top's clock trunk up
+to 9 ps earlier than the open extractor that sign-off uses (runs/flat_timing_04.rst).
+
+The kit's clock gates (``ICGx*``) give their output two falling arcs from ``CLK``, one with the
+condition ``(ENA) + (!ENA * SE)``. Where the scan enable is held at 1, as in the shift mode, the
+open timer (OpenSTA, and so OpenROAD) then passes no rising edge through the gates, and every
+register behind them goes untimed: 12,698 endpoints of the top, against 2 with the condition
+taken off (runs/handoff_views_03.rst); the layout tool, which writes the Liberty models, left 6
+untimed there with the kit's own libraries. A chip timed in
+that timer should read the kit's sequential libraries with that condition taken off, as
+``scripts/icg_liberty.py`` does for the hand-off's own constraint sessions.
 
 Resets
 ------
@@ -167,13 +177,17 @@ Hand-off views
 places ``lidar_top`` and needs its views only. The tile's views are those that the top's
 own sign-off and flat timing read.
 
-Each Liberty model is written in a session of its own, with one corner and one mode
-loaded. With several corners loaded, every model would get the slow corner's
-clock-to-output. The constraints are the mode's own files, as sign-off reads them, read
-without their port drivers, since the model would otherwise count the clock port's
-driving cell into every arc. The kit has one set of extraction rules, so the three SPEF
-files of a level hold the same wires.
-Sizes are those of the views written by the release 1.0 run at commit 8975963.
+The SPEF is written by the open extractor from the layout's DEF, as sign-off extracts it, and
+its wires equal those of sign-off's parasitics (runs/handoff_views_03.rst). The kit has one set
+of extraction rules, so the three SPEF files of a level hold the same wires. Each Liberty model
+is written in a session of its own, with one corner and one mode loaded, on that SPEF. With
+several corners loaded, every model would get the slow corner's clock-to-output. The
+constraints are the mode's own files, as sign-off reads them, read without their port drivers,
+since the model would otherwise count the clock port's driving cell into every arc. Each SDC
+file is written by the open timer in a session of its own, one mode and one corner, on the
+same SPEF (section Clocks).
+Sizes are those of the views written by the release 1.0 run at commit 8975963, but for the
+SPEF and SDC files, whose sizes are of the release 1.5 run.
 
 .. list-table:: Views of each level, written by ``make handoff``
    :header-rows: 1
@@ -210,8 +224,9 @@ Sizes are those of the views written by the release 1.0 run at commit 8975963.
    * - SPEF
      - slow, typical, fast
      - ``LEVEL_CORNER.spef``
-     - 19.4 / 45.6 MB each
-     - the routed wires, extracted with the kit's one set of rules
+     - 31.8 / 69.0 MB each
+     - the routed wires, extracted by the open extractor from the DEF with the kit's one set
+       of rules and the platform's via resistances, as sign-off extracts them
    * - Liberty
      - ``func`` and ``shift``, each at slow, typical and fast
      - ``LEVEL_MODE_CORNER.lib``
@@ -220,18 +235,19 @@ Sizes are those of the views written by the release 1.0 run at commit 8975963.
        tile's functional models and the bank macro's typical-only view, derated by 10% at
        the slow and fast corners
    * - SDC
-     - ``func`` and ``shift``
-     - ``LEVEL_MODE.sdc``
-     - 0.33 / 2.4 MB
+     - ``func`` and ``shift``, each at slow, typical and fast
+     - ``LEVEL_MODE_CORNER.sdc``
+     - 0.33 / 2.3-2.5 MB each
      - the mode's files as sign-off reads them (at the top, ``func`` with its case
        analysis), with the register that stands for the mean clock arrival in this layout
+       at that corner, as sign-off picks it
 
-The SDC files time the block from its netlist and SPEF, as sign-off does. They name inner
-pins (the control clock's gate and the mean-arrival register), so they serve a flat or
-hierarchical run on the netlist, not a run on the Liberty model.
+The SDC files time the block from its netlist and SPEF, as sign-off does, each at its own
+corner. They name inner pins (the control clock's gate and the mean-arrival register), so they
+serve a flat or hierarchical run on the netlist, not a run on the Liberty model.
 
-The models' figures below were produced by ``make handoff-figures`` on the release 1.4
-layouts (commit 585f7a9, runs/release_1_4.rst). The target runs ``make handoff-ports`` first and writes the
+The models' figures below were produced by ``make handoff-figures`` on the release 1.5
+layouts (commit fc8ea46, runs/release_1_5.rst). The target runs ``make handoff-ports`` first and writes the
 figures of both levels at the three corners to ``build/handoff/figures.txt``, and the table
 is refreshed from that file at each release. Minimum period and insertion are the
 functional models' own, insertion from the tables of the rising clock edge at no slew on
@@ -248,20 +264,26 @@ top, no timed path from an input or to an output goes through any of the 32 bank
      - ``lidar_tile`` slow / typical / fast
      - ``lidar_top`` slow / typical / fast
    * - minimum period
-     - 699.6 / 499.2 / 392.9
-     - 687.1 / 581.4 / 523.7 (estimate)
+     - 695.0 / 496.1 / 390.7
+     - 684.0 / 580.2 / 522.8 (estimate)
    * - clock insertion, earliest to latest
-     - 154.1-175.9 / 113.3-129.4 / 90.3-104.7
-     - 281.4-391.9 / 220.4-306.7 / 187.7-263.0
+     - 153.4-175.2 / 112.9-129.4 / 90.1-104.7
+     - 285.8-394.0 / 224.7-313.2 / 191.9-271.3
    * - widest input hold
-     - 136.9 / 102.5 / 84.4
-     - 314.8 / 242.8 / 209.7
+     - 140.0 / 104.4 / 85.0
+     - 314.0 / 243.4 / 211.2
    * - latest clock-to-output at 4 fF
-     - 424.2 / 289.7 / 216.1
-     - 1654.4 / 1146.9 / 870.0
+     - 418.9 / 287.4 / 214.7
+     - 1640.9 / 1142.2 / 869.6
    * - latest clock-to-output at 4 fF, functional ports
-     - 424.2 / 289.7 / 216.1
-     - 670.2 / 489.8 / 388.2
+     - 418.9 / 287.4 / 214.7
+     - 679.1 / 498.6 / 397.0
+
+Since release 1.5 the models read the wires of sign-off's parasitics; on the layout tool's
+extraction, release 1.4's models put the top's latest insertion 2.1 ps earlier at the slow
+corner and 8.3 ps earlier at the fast one (runs/handoff_views_03.rst). The widest input hold
+of the top is at ``ro_ready`` at the slow and typical corners and at ``col_coarse[419]`` at the
+fast one.
 
 The latest clock-to-output of the top is at ``scan_out``, and that of its functional ports
 at ``col_grant``.
@@ -272,11 +294,11 @@ Using the Liberty models
 - The models hold the block's own 5% derates in their setup and hold arcs, but not in
   their clock-to-output arcs. Time the instance with the chip's ``-cell_delay`` and
   ``-net_delay`` derates, as for any cell, and with no ``-cell_check`` derate. Timed so,
-  the models of both modes agree with the routed layouts within 1.8 ps at every port, at
+  the models of both modes agree with the routed layouts within 2.0 ps at every port, at
   the slow, typical and fast corners (``make handoff-ports``, recorded in Hand-off views
-  in both modes at three corners, and again at releases 1.1 to 1.4). At release 1.4
-  the largest gap is 1.8 ps, at the tile's typical corner, and the top's ports agree within
-  1.5 ps.
+  in both modes at three corners, and again at releases 1.1 to 1.5). At release 1.5, with
+  both read on the hand-off's SPEF, the largest gap is 2.0 ps, at the tile's scan inputs at
+  the typical corner, and the top's ports agree within 1.6 ps.
 - Choose the model of the chip's mode. The two modes of ``lidar_top`` have the same pins
   and, at every corner, agree at every port arc but two. Only the ``shift`` models have
   setup arcs at ``scan_in``, which the functional mode does not time, and in ``shift`` the
@@ -327,10 +349,11 @@ Status
 ------
 
 Both levels are routed to GDS from the frozen RTL, and their views are written from those
-layouts (release 1.4). The tile is signed off. The top is not: its sign-off passes every
+layouts (release 1.5). The tile is signed off. The top is not: its sign-off passes every
 check but mutants, which the check cannot decide at this size (README, Release 1.0). Flat
-timing across the hierarchy passes in every mode and corner, and each level's models of both
-modes agree with its layout within 1.8 ps at every port and corner.
+timing across the hierarchy passes in every mode and corner, each level's models of both
+modes agree with its layout within 2.0 ps at every port and corner, and each SDC file counts
+its port budgets from the register that sign-off picks in its mode and corner.
 The bank macros have no layout in the kit, so the top's GDS holds an empty cell for each,
 and the chip must merge the memory's own layout before any physical check. Until then the
 views are not for tape-out use.

@@ -56,3 +56,5 @@ top-20,lidar_top,ecd6294,clocks+slack,30.3,0.0,2.8,,,,31916,832.90x105.84,"settl
 release-1.3,lidar_top,ecd6294,signoff,30.3,0.0,2.8,0,0,4137.3,31916,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); all own checks pass; 1725 hold buffers; latency 376.7 ps and power 12.13 mW (whole 88.61) open; 85 minutes
 top-21,lidar_top,442dc9d,clocks+slack,30.3,0.0,5.0,,,,,832.90x105.84,"the settled ECO of release 1.3 with the hold ECO's fast-corner margin at 5 ps (3 ps before); settled in round 5; flat rounds and last round padded nothing; 2273 hold buffers (1559 tile column inputs / 532 scan / 0 / 182); skew 47.9 ps; latency 376.7 ps; flat hold +5.0 ps; flat means 2.3 and 4.7 ps apart; judged by signoff --only clocks,slack and make flat-timing; kept as release 1.4"
 release-1.4,lidar_top,585f7a9,signoff,30.3,0.0,5.0,0,0,4177.2,32464,832.90x105.84,make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); all own checks pass; 2273 hold buffers; latency 376.7 ps and power 12.16 mW (whole 88.63) open; 80 minutes
+handoff-03,lidar_top,585f7a9,handoff,,,,,,,,832.90x105.84,"hand-off views of both levels on release 1.4's layouts with the scripts of fc8ea46: SPEF by the open extractor (equal to sign-off's parasitics), models and port comparison on it, one SDC file per mode and corner by the open timer with the clock gates' conditioned arc made plain; every hand-off SDC file counts from sign-off's register in both modes at three corners at both levels (none before); port gaps within 2.0 ps (top 1.6); 11 minutes"
+release-1.5,lidar_top,fc8ea46,signoff,30.3,0.0,5.0,0,0,4177.2,32464,832.90x105.84,"make signoff from a clean clone: SIGNOFF OPEN (mutants 25 of 30); all 19 steps pass, the hand-off reference check included; every sign-off figure as release 1.4; latency 376.7 ps and power 12.16 mW (whole 88.63) open; 123 minutes beside a CI trial and the top's release run"

@@ -4,37 +4,38 @@ The photon-event front end and histogram memory of the logic die of a stacked SP
 
 ## Targets and results
 
-Figures are from the release 1.4 run at commit 585f7a9 (`make signoff` from a clean checkout, records in runs/signoff.csv and runs/release_1_4.rst) unless a run is named; the release 1.3 figure follows in brackets where it changed. The tile is as released at 1.0 and its figures are unchanged. Macro power and everything resting on the typical-only macro model is an estimate.
+Figures are from the release 1.5 run at commit fc8ea46 (`make signoff` from a clean checkout, records in runs/signoff.csv and runs/release_1_5.rst) unless a run is named. Release 1.5 changed only the hand-off views, and every other figure is release 1.4's, value for value; the release 1.3 figure follows in brackets where it changed at release 1.4. The tile is as released at 1.0 and its figures are unchanged. Macro power and everything resting on the typical-only macro model is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | release 1.4, 585f7a9 |
-| top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every check passes but mutants, whose row in signoff/pending names the tool's limit | release 1.4, 585f7a9 |
-| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | release 1.4 |
-| core clock, top, tile as timing view | 714 ps; setup at least +15 ps (SS), hold at least +2 ps (FF) | setup +30.3 ps, hold +5.0 ps (+2.8) | release 1.4 (layout of run top-21) |
-| flat timing, top with eight routed tiles | setup and hold met in both modes; setup at least +10 ps (SS), hold at least +3 ps (FF) | pass: setup +19.0 ps (func SS), hold +5.0 ps (func and shift FF; +4.1), +14.3 ps (func SS), with the top's wires from the open extractor | release 1.4 (`make flat-timing`) |
-| mean register arrivals, tiles against top (flat) | within 5 ps | top 4.7 ps early at FF, 2.3 ps early at SS, as at release 1.3, with the top's wires from the open extractor | release 1.4 (`make flat-timing`) |
-| hold buffers at the top | at most 3,000 | 2,273 (1,725): tile column inputs 1,559, scan shift 532, control to core 0, other 182; the hold ECO pads to 5 ps at the fast corner (3 ps) | release 1.4 (`flow/top/count_hold.tcl`) |
-| hold gap, flow against sign-off parasitics | within 3 ps (`HOLD_GAP_LIMIT_PS`) | 0.00 ps, worst 50 endpoints: the ECO times on the same extraction | release 1.4 (`make top-hold-gap`) |
-| top standard-cell area | goal at most 4,350 um2 | 4,177.2 um2 (4,137.3) | release 1.4 |
-| clock latency and skew, top | at most 360 and 50 ps | latency 376.7 ps, the core clock's (open, signoff/pending), skew 47.9 ps; port skew 14.2 ps | release 1.4 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | release 1.5, fc8ea46 |
+| top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, every check passes but mutants, whose row in signoff/pending names the tool's limit | release 1.5, fc8ea46 |
+| core clock, tile, slow and fast corners, 5% OCV | 714 ps, setup and hold met | setup +17.4 ps (SS), hold +7.2 ps (FF) | release 1.5 |
+| core clock, top, tile as timing view | 714 ps; setup at least +15 ps (SS), hold at least +2 ps (FF) | setup +30.3 ps, hold +5.0 ps (+2.8) | release 1.5 (layout of run top-21) |
+| flat timing, top with eight routed tiles | setup and hold met in both modes; setup at least +10 ps (SS), hold at least +3 ps (FF) | pass: setup +19.0 ps (func SS), hold +5.0 ps (func and shift FF; +4.1), +14.3 ps (func SS), with the top's wires from the open extractor | release 1.5 (`make flat-timing`) |
+| mean register arrivals, tiles against top (flat) | within 5 ps | top 4.7 ps early at FF, 2.3 ps early at SS, as at release 1.3, with the top's wires from the open extractor | release 1.5 (`make flat-timing`) |
+| hold buffers at the top | at most 3,000 | 2,273 (1,725): tile column inputs 1,559, scan shift 532, control to core 0, other 182; the hold ECO pads to 5 ps at the fast corner (3 ps) | release 1.5 (`flow/top/count_hold.tcl`) |
+| hold gap, flow against sign-off parasitics | within 3 ps (`HOLD_GAP_LIMIT_PS`) | 0.00 ps, worst 50 endpoints: the ECO times on the same extraction | release 1.5 (`make top-hold-gap`) |
+| top standard-cell area | goal at most 4,350 um2 | 4,177.2 um2 (4,137.3) | release 1.5 |
+| clock latency and skew, top | at most 360 and 50 ps | latency 376.7 ps, the core clock's (open, signoff/pending), skew 47.9 ps; port skew 14.2 ps | release 1.5 |
 | full-load throughput | at least 15,840 increments per 1000 acquisition cycles | 16,000 | bench `test=workload` |
 | grant latency | at most 4 cycles | 3 cycles, every strobe checked | bench, every run |
-| static IR drop, sign-off | tile 0.3%, top 2.1% | tile 0.208%, top 0.68% (at the workload's average power) | release 1.4 |
-| static IR drop at 1.25 times full-load power | 3% for tile and top together | VDD 1.291%, VSS 1.338% (estimate) | release 1.4 (`make power-reports`) |
-| full-load standard-cell power | top at most 11.5 mW, whole design at most 88.0 mW | top 12.16 mW (12.13), whole 88.63 mW (88.61) (open, signoff/pending; four attempts) | release 1.4 (`make power-reports`); runs/top_17_clock_corners.rst |
-| idle power | at most 15% of full-load standard-cell power | 6.23% | release 1.4 |
-| one tile active | at most 30% of full-load standard-cell power | 18.29% (18.28%) | release 1.4 |
-| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each (estimate) | release 1.4 |
-| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% (98.4% with the tiles) | release 1.4 (`make tile-shares top-shares`) |
-| SLVT cells | at most 32% at each level | tile 7.6%, top 12.0% (12.2%; 8.4% with the tiles) | release 1.4 |
+| static IR drop, sign-off | tile 0.3%, top 2.1% | tile 0.208%, top 0.68% (at the workload's average power) | release 1.5 |
+| static IR drop at 1.25 times full-load power | 3% for tile and top together | VDD 1.291%, VSS 1.338% (estimate) | release 1.5 (`make power-reports`) |
+| full-load standard-cell power | top at most 11.5 mW, whole design at most 88.0 mW | top 12.16 mW (12.13), whole 88.63 mW (88.61) (open, signoff/pending; four attempts) | release 1.5 (`make power-reports`); runs/top_17_clock_corners.rst |
+| idle power | at most 15% of full-load standard-cell power | 6.23% | release 1.5 |
+| one tile active | at most 30% of full-load standard-cell power | 18.29% (18.28%) | release 1.5 |
+| histogram macros, full load | at least 2.0 mW each (estimate) | 3.9 mW each (estimate) | release 1.5 |
+| flops behind clock gates | at least 90% at each level | tile 98.5%, top 97.6% (98.4% with the tiles) | release 1.5 (`make tile-shares top-shares`) |
+| SLVT cells | at most 32% at each level | tile 7.6%, top 12.0% (12.2%; 8.4% with the tiles) | release 1.5 |
 | tile utilization | 68% of the routed cell area | 66.1% with taps; the next smaller outline would be 68.9% | release 1.0; design plan, section RTL freeze |
-| die area goals | tile 4,516.31 um2, top 88,153.72 um2 | 4,516.30 and 88,153.71 um2 | release 1.4 |
-| scan chains | every chain shifts, at most about 1,000 flops | tile 4 chains of 855-856, top 40 chains, longest 856 | release 1.4 (`make tile-scan-shift top-scan-shift`) |
-| equivalence of the routed netlists with the RTL | proved | both levels equal | release 1.4 (`make equivalence`) |
-| hand-off port timing | Liberty within a few ps of the layout | every port within 1.8 ps in both modes at the slow, typical and fast corners (the top's within 1.5 ps), tolerance 3.0 ps; the top GDS holds the eight tile copies | release 1.4 (`make handoff-figures`) |
-| mutants | 26 of 30, and 14 of 20 in control logic | tile 26 of 30 and 20 of 20 by its own bench (29 of 30 with the tile bench); top 25 of 30 (open) and 15 of 20 | release 1.4 |
-| coverage | 90% of lines and branches | tile 99.3% / 97.1% by its own bench (99.3% / 99.0% with the tile bench); top 99.2% / 96.7% | release 1.4 |
+| die area goals | tile 4,516.31 um2, top 88,153.72 um2 | 4,516.30 and 88,153.71 um2 | release 1.5 |
+| scan chains | every chain shifts, at most about 1,000 flops | tile 4 chains of 855-856, top 40 chains, longest 856 | release 1.5 (`make tile-scan-shift top-scan-shift`) |
+| equivalence of the routed netlists with the RTL | proved | both levels equal | release 1.5 (`make equivalence`) |
+| hand-off port timing | Liberty within a few ps of the layout | every port within 2.0 ps in both modes at the slow, typical and fast corners (the top's within 1.6 ps), both read on the hand-off's SPEF, which equals sign-off's parasitics; tolerance 3.0 ps; the top GDS holds the eight tile copies | release 1.5 (`make handoff-figures`) |
+| hand-off constraints | port budgets as sign-off times them | every port delay of each level's SDC file of each mode and corner counts from sign-off's register with sign-off's value: 12 of 12 cases (0 of 12 at release 1.4) | release 1.5 (`make handoff-references`); runs/handoff_views_03.rst |
+| mutants | 26 of 30, and 14 of 20 in control logic | tile 26 of 30 and 20 of 20 by its own bench (29 of 30 with the tile bench); top 25 of 30 (open) and 15 of 20 | release 1.5 |
+| coverage | 90% of lines and branches | tile 99.3% / 97.1% by its own bench (99.3% / 99.0% with the tile bench); top 99.2% / 96.7% | release 1.5 |
 
 ## Build, test and sign off
 
@@ -42,15 +43,26 @@ The machine needs the installed `signoff` command, which is the sign-off of this
 
     bash .ci/run
 
-This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trials on a clean clone passed all 15 steps: commit 585f7a9 in 34 minutes, beside a `make signoff` run, and commit 181c227, the release 1.4 records, in 36 minutes.
+This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trials on a clean clone passed all 15 steps: commit 585f7a9 in 34 minutes, beside a `make signoff` run, commit 181c227, the release 1.4 records, in 36 minutes, and commit fc8ea46, release 1.5, in 38 minutes, beside a `make signoff` run. The broken-input cases include those of the hand-off's clock-gate library copy and reference check.
 
     make signoff SIGNOFF_FLAGS=--record
 
-This rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the hold gap between the flow and the sign-off's parasitics, the scan shift simulation, the gating and Vt shares, the four-state check, the power reports with their ratios and the drop at 1.25 times full-load power (`make power-reports`), flat timing (`make flat-timing`), equivalence (`make equivalence`) and the hand-off views with their port timing against the layouts (`make handoff-ports`). It took 71 minutes from an empty build at release 1.0, 91 at release 1.1, 105 at release 1.2, 85 at release 1.3 and 80 at release 1.4, with other runs on the machine (4 threads for the flow, 8 cores for the sign-off runs). `--record` writes the figures to runs/signoff.csv.
+This rebuilds both levels to GDS and runs the whole sign-off of the tile and then of the top, the hold gap between the flow and the sign-off's parasitics, the scan shift simulation, the gating and Vt shares, the four-state check, the power reports with their ratios and the drop at 1.25 times full-load power (`make power-reports`), flat timing (`make flat-timing`), equivalence (`make equivalence`), the hand-off views with their port timing against the layouts (`make handoff-ports`), and the check of each hand-off SDC file against the constraints that sign-off read in its mode and corner (`make handoff-references`): 19 steps. It took 71 minutes from an empty build at release 1.0, 91 at release 1.1, 105 at release 1.2, 85 at release 1.3, 80 at release 1.4 and 123 at release 1.5, with other runs on the machine (4 threads for the flow, 8 cores for the sign-off runs; at release 1.5 a CI trial and a release run beside it). `--record` writes the figures to runs/signoff.csv.
 
     make handoff
 
-This writes the hand-off views of both levels into `build/handoff/`: GDS (the top with the tiles in it), LEF, netlists with and without supply pins, SPEF at three corners, Liberty for each mode at three corners and the SDC of each mode. doc/integration.rst lists them.
+This writes the hand-off views of both levels into `build/handoff/`: GDS (the top with the tiles in it), LEF, netlists with and without supply pins, SPEF at three corners (the open extractor's, equal to sign-off's parasitics), Liberty for each mode at three corners on that SPEF, and the SDC of each mode at each corner, which counts the port budgets from the register that sign-off picks there. doc/integration.rst lists them, with what a chip timed in the open timer needs for the kit's clock gates in shift mode.
+
+## Release 1.5
+
+Release 1.5 is commit fc8ea46: release 1.4 with hand-off views on sign-off's extraction. The hand-off's SPEF is now the open extractor's, whose wires equal sign-off's parasitics, its Liberty models and the port comparison read it, and each mode has an SDC file at each corner, written by the open timer, so that every port budget counts from the register that sign-off picks in that mode and corner (review finding R2, fixed for the hand-off; runs/handoff_views_03.rst). Release 1.4's files named one register a mode, sign-off's in none of the twelve cases of both levels. On the way, the open timer was seen to leave 12,698 of the top's endpoints untimed in shift mode with the kit's clock gates as shipped; the hand-off's constraint sessions read run-time copies of the kit's sequential libraries that take one condition off the gates' falling arc, and the integration notes tell a chip timed in that timer to do the same. The layouts, the flow and the tile are those of release 1.4. From a clean clone of the commit, with `build/` linked to an empty folder, `make signoff THREADS=4 SIGNOFF_FLAGS="-j 8 --record"` passed all 19 steps in 123 minutes and wrote every sign-off figure of release 1.4 again, and `signoff run --release` was run at both levels (runs/release_1_5.rst).
+
+| level | `make signoff` (with `--record`) | `signoff run --release` |
+|---|---|---|
+| `lidar_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `lidar_top` | SIGNOFF OPEN: 28 checks pass, mutants open | SIGNOFF FAIL: 29 checks pass, mutants fail, since an open item fails at a release |
+
+Against release 1.4, the hand-off models read the top's clock trunk as sign-off does (latest insertion 394.0 ps at the slow corner and 271.3 ps at the fast one, against 391.9 and 263.0 ps on the layout tool's extraction), and the port comparison's largest gap is 2.0 ps (1.8 ps). The two missed targets stand in signoff/pending as at release 1.4: the latency (376.7 ps against 360) and full-load power (top 12.16 mW against 11.5, whole design 88.63 mW against 88.0). The top's mutants check was tried again with the command's version 1.6d, with the same 25 of 30.
 
 ## Release 1.4
 
@@ -105,7 +117,7 @@ Release 1.0 is commit 8975963. From a clean clone of it, with `build/` linked to
 | `lidar_tile` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `lidar_top` | SIGNOFF OPEN: 28 checks pass, mutants open | SIGNOFF FAIL: 29 checks pass, mutants fail, since an open item fails at a release |
 
-The tile is signed off. The top is not. Its only open item is the mutants check, 25 of 30 caught where 26 are needed. The five survivors change no port of the top: three hold a clock gate open, one is masked by a bank engine's gate, and one swaps row ranks inside one macropixel row. The check replaces such mutants only by a proof, which it does not attempt on a design this size, and it runs mutants without the RTL's assertions, so the assertions that catch each survivor in the bench cannot count. Three attempts and four retries with the command's version 1.6d are recorded in runs/top_mutants_attempts.rst. The row in signoff/pending starts with `tool:`, and our own check stands in for it (`make gating-assertions-fail tile-bench-fails`, in CI).
+The tile is signed off. The top is not. Its only open item is the mutants check, 25 of 30 caught where 26 are needed. The five survivors change no port of the top: three hold a clock gate open, one is masked by a bank engine's gate, and one swaps row ranks inside one macropixel row. The check replaces such mutants only by a proof, which it does not attempt on a design this size, and it runs mutants without the RTL's assertions, so the assertions that catch each survivor in the bench cannot count. Three attempts and five retries with the command's version 1.6d are recorded in runs/top_mutants_attempts.rst. The row in signoff/pending starts with `tool:`, and our own check stands in for it (`make gating-assertions-fail tile-bench-fails`, in CI).
 
 Every project check passes at the release commit: flat timing, the hold gap, scan shift, gating and Vt shares, the four-state check, the power ratios and the drop at 1.25 times full-load power, equivalence, and the hand-off port timing.
 
@@ -115,9 +127,9 @@ The RTL was frozen at commit 203c6cd. Two changes followed, each with its reason
 
 ## Status
 
-Closed: both levels from the frozen RTL to GDS and hand-off views; the tile signed off; the top's slack, DRC, LVS, IR and every other sign-off check but mutants, at release 1.4 with the designed clock trunk; hold repair by mode and corner on the routed layout (2,273 hold buffers against 7,361 at release 1.0), with 3 ps above sign-off's hold target for the pick of the port budgets' reference register (review finding R1) and the top's cell-area goal; a clock ECO that settles (review finding B9); the balance of the tiles' and the top's mean arrivals at both corners; flat timing across the hierarchy at its margins; the tile cases that the top's ports cannot reach, in a tile-level bench; the power reports and the drop at 1.25 times full-load power; the Liberty figures of the integration notes from a script, and the hand-off views compared with the layouts in both modes at three corners.
+Closed: both levels from the frozen RTL to GDS and hand-off views; the tile signed off; the top's slack, DRC, LVS, IR and every other sign-off check but mutants, at releases 1.4 and 1.5 with the designed clock trunk; hold repair by mode and corner on the routed layout (2,273 hold buffers against 7,361 at release 1.0), with 3 ps above sign-off's hold target for the pick of the port budgets' reference register (review finding R1) and the top's cell-area goal; a clock ECO that settles (review finding B9); the balance of the tiles' and the top's mean arrivals at both corners; flat timing across the hierarchy at its margins; the tile cases that the top's ports cannot reach, in a tile-level bench; the power reports and the drop at 1.25 times full-load power; the Liberty figures of the integration notes from a script, the hand-off views compared with the layouts in both modes at three corners, and, since release 1.5, hand-off views on sign-off's extraction whose SDC files count every port budget from sign-off's register in each mode and corner (review finding R2).
 
-Open: the top's mutants, as under Release 1.0; the top's clock latency and the full-load power targets, each in signoff/pending after three or more attempts. Finding B11 is measured: flat timing reads the top's wires from the open extractor and reports arrivals by class, and the flow's timing agrees with it within 1.1 ps for every class, so one offset serves (runs/flat_timing_04.rst). Finding B12 is measured, not removed: the port budgets' reference register can change with a few femtoseconds of mean arrival, which moved 583 port paths' hold by 2.9 ps in run top-20; since release 1.4 the ECO pads to 5 ps at the fast corner, 3 ps above sign-off's target, which covers it (R1, fixed), and timing the budgets against the earliest register the pick could take was not tried. Of the two must-fix findings of the independent review of release 1.3's ECO, one stays open: the pick itself jumps between registers whose early arrivals differ (R2; the register that the hand-off SDC files name comes 4.4 ps after sign-off's pick at the slow corner and 7.8 ps after it at the fast one). The mutants check was retried again with the sign-off command's version 1.6d, with the same result. Each level's Liberty views are written one corner a session, so no fast view carries the slow corner's delays (checked again on the release build: the tile's fast clock-to-output at `busy` is 170 ps against 321 ps slow). The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
+Open: the top's mutants, as under Release 1.0; the top's clock latency and the full-load power targets, each in signoff/pending after three or more attempts. Finding B11 is measured: flat timing reads the top's wires from the open extractor and reports arrivals by class, and the flow's timing agrees with it within 1.1 ps for every class, so one offset serves (runs/flat_timing_04.rst). Finding B12 is measured, not removed: the port budgets' reference register can change with a few femtoseconds of mean arrival, which moved 583 port paths' hold by 2.9 ps in run top-20; since release 1.4 the ECO pads to 5 ps at the fast corner, 3 ps above sign-off's target, which covers it (R1, fixed), and timing the budgets against the earliest register the pick could take was not tried. Both must-fix findings of the independent review of release 1.3's ECO are fixed: R1 at release 1.4, and R2 for the hand-off at release 1.5, whose SDC files now name sign-off's pick in every mode and corner where release 1.4's named a register 4.4 ps (slow) and 7.8 ps (fast) after it; sign-off's own pick still jumps between registers whose early arrivals differ, which the ECO's 5 ps margin covers. The mutants check was retried a fifth time with the sign-off command's version 1.6d, with the same result (runs/top_mutants_attempts.rst). Each level's Liberty views are written one corner a session, so no fast view carries the slow corner's delays (checked again on the release build: the tile's fast clock-to-output at `busy` is 170 ps against 321 ps slow). The figures that rest on the typical-only bank model are estimates, and the bank macros have no layout in the kit, so the top's GDS holds an empty cell for each. doc/design_review.rst gives the status of every review finding.
 
 ## Tools
 
