@@ -862,7 +862,7 @@ their case analysis.
   rounds and the last round find nothing to pad.
 - The stage fails if a hold miss at the fast corner or a setup miss at the slow one is left.
 
-At release 1.4 the top has 2,273 hold buffers: 1,559 on the tile column inputs, 532 on scan
+At releases 1.4 and 1.5 (the same layout) the top has 2,273 hold buffers: 1,559 on the tile column inputs, 532 on scan
 shift paths and 182 others. Release 1.3, with a margin of 3 ps, had 1,725 (1,111, 449 and
 165), 588 of them from the last round. At release 1.2 it had 1,638
 (364 at release 1.1): 1,043 on the tile column inputs, 422 on scan shift paths and 173
