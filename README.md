@@ -43,7 +43,7 @@ The machine needs the installed `signoff` command, which is the sign-off of this
 
     bash .ci/run
 
-This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trials on a clean clone passed all 15 steps: commit 585f7a9 in 34 minutes, beside a `make signoff` run, commit 181c227, the release 1.4 records, in 36 minutes, and commit fc8ea46, release 1.5, in 38 minutes, beside a `make signoff` run. The broken-input cases include those of the hand-off's clock-gate library copy and reference check.
+This is the test command. It runs `make ci`: `signoff run --only lock,design,bench,coverage,mutants` for `lidar_tile` and `lidar_top`, the elaboration of both levels at 8 and 16 columns a tile and their expected stop at 12, the flow at full size through detailed routing and the top's hold ECO, with slack and router markers held to signoff/pending, the floorplan checks, `signoff run --early` on each placed design, the scan shift simulation and the gating and Vt shares, the four-state check after reset, the equivalence of each level's last netlist with the RTL, and the broken-RTL cases that the gating assertions and the tile bench must catch. The last trials on a clean clone passed all 15 steps: commit 585f7a9 in 34 minutes, beside a `make signoff` run, commit 181c227, the release 1.4 records, in 36 minutes, commit fc8ea46, release 1.5, in 38 minutes, beside a `make signoff` run, and commit fa830ac, the release 1.5 records, in 30 minutes. The broken-input cases include those of the hand-off's clock-gate library copy and reference check.
 
     make signoff SIGNOFF_FLAGS=--record
 
